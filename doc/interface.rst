@@ -1,0 +1,522 @@
+Redstart-DPC interface
+======================
+
+Redstart-DPC (``redstart_dpc``) sits beside one system-cache slice and taps the
+slice's CHI traffic. It never drives the interconnect. Every tap port is an
+input, and the block tells the safety island through two fault flags when line
+data was corrupted in flight or when poison was dropped. Software reads the
+counters and the fault log through an AXI4-Lite slave. This document gives
+what you see at the ports and registers, with enough detail to verify the
+block from it. The pipeline and the physical design are in
+the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+Every input on the tap ports is sampled on the rising edge of ``core_clk``.
+The AXI4-Lite ports are sampled and driven on the rising edge of ``cfg_clk``.
+
+Data taps
+~~~~~~~~~
+
+There are three data taps with the same fields: ``dat_fil_`` (fill data from
+memory into the slice), ``dat_wbk_`` (copy-back and write data arriving at the
+slice) and ``dat_snp_`` (snoop response data). A tap carries at most one beat
+a cycle and has no back-pressure. A beat is 32 bytes, so a 64-byte line takes
+two beats.
+
+================  =====  ======================================================
+Field             Width  Meaning
+================  =====  ======================================================
+``valid``         1      A beat is present in this cycle
+``data``          256    Beat data, byte ``i`` in bits ``8i+7:8i``
+``check``         32     CHI DataCheck, odd parity of each byte
+``poison``        4      CHI Poison, one bit for each 64 bits of data
+``txnid``         12     TxnID of the data flit
+``srcid``         11     SrcID of the data flit
+``dataid``        2      CHI DataID; bit 1 selects the half of the line
+``opcode``        4      CHI DAT opcode
+``resp``          3      CHI Resp; bit 2 is PassDirty
+================  =====  ======================================================
+
+Request taps
+~~~~~~~~~~~~
+
+``req_`` carries the requests that create fill, copy-back and write
+transactions, and ``snp_`` carries snoops. Each takes at most one request a
+cycle.
+
+================  =====  ====================================================
+Field             Width  Meaning
+================  =====  ====================================================
+``req_valid``     1      A request is present in this cycle
+``req_opcode``    7      CHI REQ opcode
+``req_size``      3      CHI Size (6 is 64 bytes)
+``req_addr``      40     Physical address
+``req_txnid``     12     TxnID of the key (see `Key contract`_)
+``req_srcid``     11     SrcID of the key
+``snp_valid``     1      A snoop is present in this cycle
+``snp_opcode``    5      CHI SNP opcode
+``snp_addr``      40     Physical address (bits 2:0 are ignored)
+``snp_txnid``     12     Snoop TxnID
+``snp_srcid``     11     Node ID of the snooped node
+================  =====  ====================================================
+
+Fault flags
+~~~~~~~~~~~
+
+================== ==========================================================
+Port               Meaning
+================== ==========================================================
+``flt_data_err``   Set by a DataCheck error on any tap or by a clean signature
+                   mismatch; held until software clears it
+``flt_poison_err`` Set by dropped poison; held until software clears it
+================== ==========================================================
+
+Both flags are driven straight from registers on ``core_clk``.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+The slave has 12-bit addresses and 32-bit data: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The protection bits are ignored.
+The slave handles one write and one read at a time. AW and W may arrive in
+either order or together, and B follows once both have been taken. Responses
+are always OKAY. Address bits 1:0 are ignored. A read of an address that is
+not in the register map returns 0, and a write to it has no effect.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ==== =========================================================
+Port            Dir  Meaning
+=============== ==== =========================================================
+``core_clk``    in   Core clock, 0.709 ns (1.41 GHz)
+``cfg_clk``     in   Register clock, ``core_clk`` divided by 2; its rising
+                     edges line up with every second rising edge of
+                     ``core_clk`` at the pins
+``core_rst_n``  in   Core reset, active low
+``cfg_rst_n``   in   Register reset, active low
+``scan_clk``    in   Scan shift clock, 10 ns, used only when ``scan_mode`` = 1
+``scan_mode``   in   Test mode: ``scan_clk`` clocks every register
+``scan_en``     in   Scan shift enable
+``scan_in``     in   16 scan chain inputs
+``scan_out``    out  16 scan chain outputs
+=============== ==== =========================================================
+
+In functional operation ``scan_mode`` and ``scan_en`` must be held at 0.
+
+Key contract
+------------
+
+The block pairs data beats with requests by a key: the transaction type
+(fill, write or snoop), the TxnID and the SrcID that the data flits carry.
+The slice's tap logic must present each key on ``req_`` or ``snp_`` no later
+than the cycle in which the first data beat of that transaction appears on
+its data tap. A request presented in the same cycle as a beat is in time.
+
+===================== =========== =========================================
+Transaction           Tap         Key presented (TxnID, SrcID)
+===================== =========== =========================================
+Fill from memory      ``req_``    ReadNoSnp TxnID, memory node ID, when the
+                                  slice sends the ReadNoSnp
+Copy-back or write    ``req_``    DBID, requester's node ID, when the slice
+                                  sends CompDBIDResp or DBIDResp
+Snoop                 ``snp_``    Snoop TxnID, snooped node ID, once for
+                                  every node snooped
+===================== =========== =========================================
+
+The type is part of the key. A fill key is matched only by beats on the fill
+tap, a write key only by beats on the writeback tap, and a snoop key only by
+beats on the snoop data tap. Two live transactions of the same type must not
+share a TxnID and SrcID. A request whose key equals that of a live entry of
+the same type is taken as a retry (see `Requests`_).
+
+Opcodes and line classes
+------------------------
+
+Request opcodes
+~~~~~~~~~~~~~~~
+
+Only the requests below create a transaction. Others are ignored and
+counted nowhere.
+
+=========================== ====== ======== ================ ===============
+Opcode                      Value  Type     Halves expected  Line class
+=========================== ====== ======== ================ ===============
+ReadNoSnp, Size 6           0x04   fill     both             fill
+WriteEvictFull              0x15   write    both             copy-back
+WriteCleanFull              0x17   write    both             copy-back
+WriteBackFull               0x1B   write    both             copy-back
+WriteEvictOrEvict           0x42   write    both             copy-back
+WriteBackPtl                0x1A   write    both             partial write
+WriteUniqueFull             0x19   write    both             full-line write
+WriteNoSnpFull              0x1D   write    both             full-line write
+WriteUniqueFullStash        0x20   write    both             full-line write
+WriteUniquePtl              0x18   write    see below        partial write
+WriteNoSnpPtl               0x1C   write    see below        partial write
+WriteUniquePtlStash         0x21   write    see below        partial write
+=========================== ====== ======== ================ ===============
+
+A partial write with Size 6 expects both halves. With a smaller Size it
+expects one half, the one that ``req_addr[5]`` selects, and completes with it.
+A ReadNoSnp with a Size other than 6 is not a cache fill and is ignored.
+
+Snoops with opcodes 0x01 to 0x05, 0x07 to 0x09 and 0x11 to 0x17 create a
+snoop transaction. Other snoop opcodes (SnpMakeInvalid, SnpMakeInvalidStash,
+SnpStash*, SnpDVMOp, SnpQuery and reserved values) are ignored. A snoop may be
+answered with or without data, so a snoop transaction expects no half of its
+own.
+
+Data beats
+~~~~~~~~~~
+
+The class of each half is set when its beat arrives, from the tap, the DAT
+opcode and Resp.
+
+=========== ================================== ========================== =================
+Tap         DAT opcode                         Resp                       Half class
+=========== ================================== ========================== =================
+fill        CompData (0x4), DataSepResp (0xB)  any                        fill
+writeback   CopyBackWrData (0x2)               PassDirty = 1              dirty
+writeback   CopyBackWrData (0x2)               SC (001), UC (010)         clean
+writeback   CopyBackWrData (0x2)               I (000)                    cancelled
+writeback   NonCopyBackWrData (0x3),           any                        the request's
+            NCBWrDataCompAck (0xC)                                        class
+writeback   WriteDataCancel (0x7)              any                        cancelled
+snoop data  SnpRespData (0x1),                 PassDirty = 1              dirty
+            SnpRespDataFwded (0x6)
+snoop data  SnpRespData (0x1),                 I (000), SC (001)          clean
+            SnpRespDataFwded (0x6)
+snoop data  SnpRespData (0x1),                 UC/UD (010), SD (011)      dirty
+            SnpRespDataFwded (0x6)
+snoop data  SnpRespDataPtl (0x5)               any                        partial write
+=========== ================================== ========================== =================
+
+For a copy-back request, NonCopyBackWrData is taken as dirty. A beat with any
+other opcode on a tap matches nothing and is counted as an orphan beat. Snoop
+data that the responder keeps as UC, UD or SD is stored rather than compared,
+because the responder may already have changed the line.
+
+The byte-parity signature of a beat is the even parity of each of its 32
+bytes: bit ``i`` is the XOR of ``data[8i+7:8i]``. A line's signature is the
+64 bits of its two beats, half 0 (``dataid[1]`` = 0) in bits 31:0.
+
+Normal operation
+----------------
+
+Arrival checks
+~~~~~~~~~~~~~~
+
+Every valid beat on every data tap is checked against its DataCheck. A byte
+whose ``check`` bit equals the even parity of the byte (so that the byte and
+its check bit hold an even number of ones) is in error. A beat with one or
+more errors raises one parity event for its tap: the tap's parity counter
+increments, ``flt_data_err`` is set and a log record is written. The beat is
+then handled like any other beat, with the signature computed from its data.
+
+Requests
+~~~~~~~~
+
+A request on ``req_`` or ``snp_`` whose opcode creates a transaction is looked
+up in the tracker, which holds ``TRACKER_ENTRIES`` entries (read it from
+PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
+
+1. Key hit. If the request's key (type, TxnID, SrcID) equals a key of a live
+   entry, that entry is replaced by the new request, and RETRIED increments,
+   unless the entry completes in the same cycle.
+2. Line hit. Otherwise, if the line address equals that of a live, incomplete
+   entry whose second key is free, the new key becomes that entry's second
+   key. Among several such entries the lowest-numbered takes it. A snoop
+   attaches only to an entry whose first key is not a snoop, so each snooped
+   node of one snoop gets its own entry.
+3. Allocation. Otherwise ``req_`` takes the lowest-numbered free entry, and
+   ``snp_`` the highest-numbered free entry other than the one ``req_`` takes
+   in the same cycle. When no entry is free, a snoop entry with no half
+   present may be reclaimed (the lowest-numbered such entry for ``req_``, the
+   highest other than ``req_``'s for ``snp_``); SNOOP_NO_DATA increments and
+   the reclaimed line becomes a lost update. With nothing to take, the request
+   is refused, TRACKER_FULL increments and its line becomes a lost update.
+
+A request that replaces an entry (step 1) makes the replaced entry's line a
+lost update too.
+
+Requests on ``req_`` and ``snp_`` in the same cycle are also compared with
+each other. If both name the same line and neither hits an existing entry,
+the snoop becomes the second key of the entry that ``req_`` allocates. If both
+would attach to the same existing entry, ``req_`` attaches and ``snp_``
+allocates its own entry.
+
+If a request attaches as a second key to an entry in the cycle in which that
+entry completes, the entry stays live for the new key alone, with no half
+present, and the completed line is still retired.
+
+Line assembly
+~~~~~~~~~~~~~
+
+A request presented in cycle m can be matched by beats presented from cycle m
+onwards. Every beat is compared with both keys of every live entry in the
+same cycle. A beat that matches writes its half (selected by ``dataid[1]``),
+its signature, its poison and its half class into the entry. Two beats of one
+line on two taps in the same cycle are both written.
+
+When an entry has two keys, the second (newer) key owns each half that it
+writes: a beat of the first key never overwrites a half written by the second
+key, and when both write the same half in the same cycle the second key's
+beat is kept.
+
+An entry is complete when every half that its keys expect is present (both
+halves if its keys expect none, as for a snoop), and, when its second key is
+a write request, when that key's own expected halves have all arrived. A
+complete entry is freed at once and its line is retired. A beat that matches
+no live entry is an orphan and increments ORPHAN.
+
+A line whose present halves are all cancelled is dropped at completion and
+increments CANCELLED. Other lines go to their bank, where each half is handled
+by its class.
+
+Bank operations
+~~~~~~~~~~~~~~~
+
+The line address is ``LA = addr[39:6]``. It is hashed as
+``h = LA[11:0] ^ LA[23:12] ^ {2'b0, LA[33:24]}``. The line's index is
+``h[11:4]``, its bank is ``h[3:0] ^ h[7:4] ^ h[11:8]`` and its tag is
+``LA[33:12]``. Each of the 16 banks stores, for each of its 256 indices, a
+tag, a 64-bit signature, 8 poison bits (one per 64 bits of the line), a state
+(invalid, clean, dirty or unknown) and a 2-bit epoch stamp.
+
+The stored line hits when its state is not invalid and its tag equals the
+line's tag. Each half of an arriving line is handled by its class:
+
+============== ================================================================
+Half class     Bank operation on a hit
+============== ================================================================
+fill           Poison check, then store signature half and poison half
+clean          Poison check, then compare with the stored signature half
+dirty          Poison check, then store signature half and poison half
+full write     Store signature half and poison half, no poison check
+partial write  OR the written poison into the stored poison; signature unknown
+============== ================================================================
+
+The poison check fails when a poison bit set in the stored half is clear in
+the arriving half. A failing check raises one dropped-poison event for the
+line (POISON_DROP, ``flt_poison_err``, a log record).
+
+A clean half is compared only when the stored state is clean or dirty, clean
+compares are not suspended, and no lost update for the same bank is waiting
+(in the lost-update queue, in a retire register or in the bank queue).
+Otherwise the line increments UNKNOWN_SIG once and is
+not compared. A difference in any bit of a compared half raises one mismatch
+event for the line (MISMATCH, ``flt_data_err``, a log record).
+
+After a store the state is unknown if a half was a partial write, or if the
+state was unknown and only one half carried a full signature. Otherwise it is
+dirty if any half was dirty or a full write, and clean if all stored halves
+were fills. The epoch stamp is set to the current epoch on every store.
+
+On a miss (tag differs or state invalid):
+
+- A line with clean halves increments TAG_MISS once and is not compared.
+- A line with a fill half, when the stored line is valid, has poison and was
+  stamped less than two epochs ago, is not stored at all and increments
+  FILL_CONFLICT.
+- Otherwise a line with any fill, dirty, full-write or partial-write half
+  replaces the stored line: new tag, each half's signature and poison from the
+  line (a half that carries none gets poison 0), state as after a store, with
+  the stored state taken as unknown when only one half carries a signature.
+
+An invalidation (see `Lost updates`_) sets the state to invalid when the tag
+hits, and does nothing otherwise.
+
+LINES counts each line whose bank operation ran, invalidations aside, and
+FILLS counts those with a fill half. Both wrap.
+
+The epoch advances every 2^EPOCH_EXP cycles of ``core_clk``.
+
+Timeouts
+~~~~~~~~
+
+A tick occurs once every 2^TIMEOUT_EXP cycles of ``core_clk``. Every live
+entry counts the ticks it sees, up to three. An entry that has seen three
+ticks, or a snoop entry with no half present that has seen one tick, has
+expired. In each cycle the lowest-numbered expired entry is freed, and
+TIMEOUT (or SNOOP_NO_DATA for the snoop entry) increments, and its line
+becomes a lost update.
+
+Lost updates
+~~~~~~~~~~~~
+
+A transaction that is refused, replaced, reclaimed or expires, and a line
+that finds its bank queue full, may have changed the line without the bank
+seeing it. Its line address goes into an eight-entry lost-update queue. The
+head of that queue is sent to its bank as an invalidation on any retire port
+that is idle. An invalidation that finds its bank queue full goes back into
+the lost-update queue. When a line address arrives and the lost-update queue
+has no room, LOST_OVERFLOW increments, clean compares are suspended and
+STATUS.SUSPENDED is set, until software writes CONTROL.REARM.
+
+Bank queues
+~~~~~~~~~~~
+
+Each bank queue holds four lines and takes up to three in a cycle, in retire
+port order. A line that finds the queue full increments QUEUE_FULL and, unless
+all of its halves are clean, becomes a lost update. Lines of one bank are
+handled in queue order. A line is held in the queue while a line with the same
+index is between its read and its write, so that it sees the stored result of
+the line before it.
+
+Faults
+~~~~~~
+
+The fault flags are set by events and held until cleared through CONTROL.
+A set and a clear of the same flag in the same cycle leave it set.
+
+=========== =================== ============================================
+Event       Flag                Log class
+=========== =================== ============================================
+DataCheck   ``flt_data_err``    0, parity error
+Mismatch    ``flt_data_err``    1, clean signature mismatch
+Poison      ``flt_poison_err``  2, dropped poison
+=========== =================== ============================================
+
+With no bank contention (empty queue, no same-index hold and no write of an
+earlier line in the read cycle), a flag rises 9 cycles after the cycle in
+which the line's last beat was on its tap, within the specification's limit
+of 10. A DataCheck error sets ``flt_data_err`` 3 cycles after its beat.
+
+Every event also writes a record into the 16-record fault log. At most one
+record is written each cycle, in this order: parity on the fill, writeback and
+snoop data taps, then bank 0 to bank 15, mismatch before poison. An event that
+finds no room, or that loses to another event in the same cycle, sets
+STATUS.LOG_LOST. Counters count every event.
+
+Registers
+---------
+
+Offsets are in bytes. RO registers ignore writes. Every counter is 32 bits.
+Traffic counters wrap. Fault and unchecked counters saturate at 0xFFFFFFFF.
+A write to any counter clears it, or, when CONFIG.COUNTER_LOAD is 1, loads
+the written value. A write and an increment of the same counter in the same
+``core_clk`` cycle leave the written value.
+
+======== =============== ==== ===============================================
+Offset   Name            Type Content
+======== =============== ==== ===============================================
+0x000    ID              RO   0x52445043
+0x004    PARAMS          RO   [7:0] TRACKER_ENTRIES, [15:8] banks (16),
+                              [23:16] log records (16)
+0x008    CONFIG          RW   [4:0] TIMEOUT_EXP (reset 7),
+                              [12:8] EPOCH_EXP (reset 20),
+                              [31] COUNTER_LOAD (reset 0)
+0x00C    CONTROL         WO   [0] CLEAR_DATA_FLAG, [1] CLEAR_POISON_FLAG,
+                              [2] REARM, [3] CLEAR_LOG_LOST; reads 0
+0x010    STATUS          RO   [0] READY, [1] SUSPENDED, [2] DATA_FLAG,
+                              [3] POISON_FLAG, [4] LOG_LOST,
+                              [12:8] LOG_COUNT
+0x020    LOG0            RO   Head record: [0] VALID, [2:1] CLASS,
+                              [4:3] TAP, [8:5] BANK, [10:9] LA[33:32],
+                              [22:11] TXNID
+0x024    LOG1            RO   Head record: LA[31:0]; the read pops the
+                              record when LOG0.VALID is 1
+0x040    LINES           RW   Lines processed by the banks (wraps)
+0x044    FILLS           RW   Fill lines processed (wraps)
+0x048    MISMATCH        RW   Clean signature mismatches
+0x04C    POISON_DROP     RW   Lines that dropped poison
+0x050    PARITY_FIL      RW   Beats with DataCheck errors, fill tap
+0x054    PARITY_WBK      RW   Beats with DataCheck errors, writeback tap
+0x058    PARITY_SNP      RW   Beats with DataCheck errors, snoop data tap
+0x05C    TRACKER_FULL    RW   Requests refused for want of an entry
+0x060    ORPHAN          RW   Beats that matched no entry
+0x064    TIMEOUT         RW   Entries freed by the timeout
+0x068    RETRIED         RW   Entries replaced by a request with their key
+0x06C    SNOOP_NO_DATA   RW   Snoop entries freed with no half present
+0x070    QUEUE_FULL      RW   Lines refused by a full bank queue
+0x074    TAG_MISS        RW   Clean lines with no stored line
+0x078    UNKNOWN_SIG     RW   Clean lines not compared (signature unknown,
+                              compares suspended or a lost update pending
+                              for the bank)
+0x07C    FILL_CONFLICT   RW   Fills not stored over a young poisoned line
+0x080    LOST_OVERFLOW   RW   Lost updates that found the queue full
+0x084    CANCELLED       RW   Lines dropped with every half cancelled
+======== =============== ==== ===============================================
+
+CONTROL bits act when written as 1 with ``axi_wstrb[0]`` set. CONFIG bytes are
+written where their strobe is set. A counter write acts when any strobe is
+set.
+
+In the log, TAP is the data tap of a parity event, or the retire port (0 to 2)
+that carried the line of a bank event. BANK and LA are 0 for a parity event.
+TXNID is the beat's TxnID for a parity event and the first key's TxnID for a
+bank event. A record stays at the head until a read of LOG1 pops it. A pop and
+a new record in the same cycle are both taken, also when the log is full.
+
+READY is 0 from reset, and after REARM, until every bank has written the
+invalid state to all 256 indices (256 cycles). Until then every tap is
+ignored and nothing is counted.
+
+REARM clears the tracker, the lost-update queue, the bank queues and
+SUSPENDED, and starts the bank sweep. Counters, flags and the log are kept.
+
+Clock domains
+-------------
+
+``cfg_clk`` is synchronous to ``core_clk``. The counters, the log and the
+flags live on ``core_clk`` and are read across the boundary without
+synchronizers. A write to CONTROL or to a counter reaches the ``core_clk``
+side as a request that acts in exactly one ``core_clk`` cycle. A pop of the
+log acts once for each R handshake of a LOG1 read. A read that follows a pop
+returns the next record.
+
+Resets
+------
+
+Each reset is synchronized in its own domain by two flip-flops and then acts
+synchronously. Hold ``core_rst_n`` low for at least 4 cycles of ``core_clk``
+and ``cfg_rst_n`` low for at least 4 cycles of ``cfg_clk``, with the clocks
+running. The two resets may be asserted and released in any order.
+
+================ ============================================================
+Reset            Effect
+================ ============================================================
+``core_rst_n``   Clears the tracker, the queues, the flags, the counters,
+                 the log and SUSPENDED, and starts the bank sweep (READY
+                 goes to 0). CONFIG keeps its value. Requests from the
+                 ``cfg_clk`` side that arrive during the reset are dropped.
+``cfg_rst_n``    Sets CONFIG to its reset value and clears the AXI4-Lite
+                 slave. A read or write in progress is abandoned without a
+                 response. A log read abandoned before its R handshake does
+                 not pop. The ``core_clk`` side keeps running and sees no
+                 request from the reset.
+================ ============================================================
+
+No port accepts a transfer while the logic behind it is in reset. The taps
+ignore beats and requests while the core side is in reset or sweeping. The
+AXI4-Lite slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low,
+and ``axi_bvalid`` and ``axi_rvalid`` low, while either side is in reset, and
+takes transfers again within 4 cycles of ``cfg_clk`` after both resets have
+ended. A read taken before a ``core_rst_n`` reset completes normally and
+returns either the value from before the reset or its reset value.
+
+Where requests meet
+-------------------
+
+================================================= ====================================================
+Case                                              Outcome
+================================================= ====================================================
+``req_`` and ``snp_`` in one cycle, same line     Snoop joins the entry of ``req_``
+``req_`` and ``snp_`` attach to one entry         ``req_`` attaches, ``snp_`` allocates
+Last free entry wanted by ``req_`` and ``snp_``   ``req_`` takes it, ``snp_`` reclaims or is refused
+Attachment in the completion cycle                Entry kept for the new key
+Two halves of a line in one cycle                 Both written, line completes
+First and second key write one half               Second key's half is kept
+Two lines of one bank in one cycle                Queued in retire port order
+Same index as a line between read and write       Held until the write is done
+Log pop and new record in one cycle               Both taken
+Flag clear and set in one cycle                   Flag stays set
+Counter write and increment in one cycle          Written value kept
+Several events in one cycle                       All counted, one logged
+================================================= ====================================================
