@@ -1,0 +1,535 @@
+Redstart-DPC specification
+==========================
+
+Redstart-DPC (``redstart_dpc``) checks the line data that one system-cache
+slice moves over its CHI interconnect. It taps the slice's fill, writeback and
+snoop data channels and its request and snoop channels, reduces every data beat
+to a byte-parity signature, assembles the two beats of each 64-byte line in a
+transaction tracker, and keeps one signature for each line in 16 SRAM banks.
+When clean data leaves a cache with a signature other than the one it was
+filled with, when a beat arrives with a DataCheck error, or when poison has
+been dropped, the block raises a fault flag to the safety island. It never
+drives the interconnect.
+
+The block is one flat level on ASAP7 with metal M1 to M7, clocked at 1.41 GHz,
+with about 85,000 cells and 32 SRAM macros. What you see at the ports and
+registers is specified in :doc:`interface`, and this document does not repeat
+its tables.
+
+Data flow
+---------
+
+Every data beat is reduced to its signature at the tap, so the three 256-bit
+buses end in the west strip beside their pins. From there on the tracker works
+on 32-bit signature halves, and a bank stores one 64-bit signature (one parity
+bit a byte) for each line.
+
+===== ==================== ============================================ ================================== =====
+Stage Unit                 Work in the cycle                            Registered result                  Edge
+===== ==================== ============================================ ================================== =====
+T0    ``dpc_tap`` (x3)     none                                         all tap fields, raw                n+1
+T1    ``dpc_tap``          32 byte parities, DataCheck compare, beat    signature half, parity error,      n+2
+                           class from opcode and Resp                   poison, key, half, class
+T2    ``dpc_tracker``      key match against both keys of every         entry state, one-hot of the        n+3
+                           entry, half write, completion                completing entry for each tap
+T3    ``dpc_tracker``      AND-OR read of the completed entry           one retire register a port (3)     n+4
+T4    ``dpc_crossbar``     broadcast of the retire registers to 16      bank queue entry                   n+5
+                           banks
+B0    ``dpc_bank`` (x16)   queue head drives the SRAM address           SRAM samples the address           n+6
+B1    ``dpc_bank``         SRAM read (218 ps with the 10% derate)       read register (signature, meta)    n+7
+B2    ``dpc_bank``         tag, signature and poison compare, next      fault event, write request         n+8
+                           state
+F0    ``dpc_fault_log``    OR of 16 bank events and 3 tap events        ``flt_*``                          n+9
+===== ==================== ============================================ ================================== =====
+
+The last beat of a line on the pins in cycle n is registered at T0 by edge n+1
+and at B2 by edge n+8, and the flag register loads at edge n+9. The flag is
+therefore high in cycle n+9, one cycle inside the specification's limit of
+ten. The spare cycle is kept for a repeater stage on the crossbar in case
+placement needs one. A full bank queue, the write of an earlier line or a
+same-index hold add cycles, which the limit excuses. A DataCheck error goes
+from T1 straight to F0 and sets the flag in cycle n+3.
+
+A request takes two stages in ``dpc_request_tap`` and the tracker. R0
+registers the request and R1 decodes the opcode, hashes the address and looks
+up the tracker. A request in cycle m is written into the tracker at edge m+2,
+which is the edge at which a beat of cycle m reaches T2. A beat can therefore
+arrive in the same cycle as its request.
+
+Each data tap takes one beat a cycle without back-pressure, so at full rate the
+three taps bring 1.5 lines a cycle. The tracker completes up to three lines a
+cycle, one on each retire port, and the hash spreads them so that a bank
+receives 0.094 lines a cycle on average. The testbench's workload run measures
+the sustained rate (see ``runs/README.rst``).
+
+Tracker
+-------
+
+The tracker holds ``TRACKER_ENTRIES`` entries (see `Sizing`_) in flip-flops.
+Each field group sits behind its own clock gate, so an entry's storage is
+clocked only in the cycle in which that group is written.
+
+=================================== ========= ==================================================
+Field                               Bits      Written
+=================================== ========= ==================================================
+valid                               1         R1, cleared at completion, expiry or reclaim
+key type, first and second key      2 x 3     R1, one-hot by data tap, zero for no key
+TxnID, first and second key         2 x 12    R1
+SrcID, first and second key         2 x 11    R1
+expected halves, first and second   2 x 2     R1, from opcode, Size and ``addr[5]``
+write class, first and second key   2 x 2     R1, copy-back, full-line or partial write
+halves present                      2         T2
+halves owned by the second key      2         T2
+age                                 2         on each timeout tick, up to 3
+line (bank 4, index 8, tag 22)      34        one cycle after R1
+first key's TxnID, for the log      12        one cycle after R1
+half class                          2 x 3     T2
+signature half                      2 x 32    T2
+poison                              2 x 4     T2
+=================================== ========= ==================================================
+
+An entry holds 191 bits and a few control flops.
+
+Lookup and allocation
+~~~~~~~~~~~~~~~~~~~~~
+
+In R1 the new key is compared with both keys of every live entry of the same
+type, and the new line address with the line of every live, incomplete entry
+whose second key is free. A key hit replaces the entry, a line hit attaches the
+new key as the entry's second key, and otherwise the request allocates. The
+order of these steps, the reclaim of data-less snoop entries and the outcome
+of every collision are given in :doc:`interface`. ``req_`` takes the lowest
+free entry and ``snp_`` the highest free entry other than the one ``req_``
+takes, both from the same free vector in the same cycle.
+
+The transaction type is part of the key. A fill key is matched only by beats
+on the fill tap, a write key only by beats on the writeback tap and a snoop
+key only by beats on the snoop data tap. Because a key hit replaces its entry,
+no two live keys of one type are ever equal, and T2 needs no priority between
+entries.
+
+R1 sees every entry written up to the previous edge. It also compares
+``req_`` and ``snp_`` of the same cycle with each other. The line address of
+a new entry is written one cycle after its keys, and R1 compares a new line
+with that pending address as well, so a request in the next cycle still finds
+it.
+
+Match and merge
+~~~~~~~~~~~~~~~
+
+In T2 each of the three T1 beats compares its key with both keys of every
+live entry whose key type names its tap. A matching beat writes its half
+(``dataid[1]``), signature, poison and half class in the same cycle. Two
+halves of one line on two taps in the same cycle are both written.
+
+When an entry has two keys, each key has its own expected halves, and the
+halves that each key has written are known from the present and owner bits.
+The second, newer key owns every half that it writes. A beat of the first key
+never overwrites such a half, and when both keys write one half in the same
+cycle the second key's beat is kept.
+
+The T2 path is estimated at about 520 ps, against the 688 ps that the period
+leaves after setup uncertainty.
+
+Completion and retire
+~~~~~~~~~~~~~~~~~~~~~
+
+An entry completes in the cycle in which its last awaited half is written.
+It awaits every half that its keys expect (both halves when they expect none,
+as for a snoop), and every half that a write key expects must have been
+written by that key. The entry is freed at the edge that completes it. If a
+request attaches to the entry in that same cycle, the entry stays live for the
+new key alone, with no half present, and the completed line is still retired.
+
+The retire port of the lowest-numbered tap whose beat completed the entry
+takes the line. In T3 each retire port reads its entry through the registered
+one-hot vector, with an AND-OR over all entries. A new allocation into the
+freed entry is written at the end of T3, after the read.
+
+Write data that is cancelled (CopyBackWrData with Resp I, or WriteDataCancel)
+frees the entry without a bank operation when every present half is
+cancelled.
+
+Timeouts
+~~~~~~~~
+
+A tick comes every 2^TIMEOUT_EXP cycles of ``core_clk``, and every live entry
+counts the ticks it sees, up to three. An entry expires after three ticks, and
+a snoop entry with no half present expires after one, because a snoop answered
+without data never sends a beat. One expired entry is freed in each cycle,
+the lowest-numbered first.
+
+Lost updates
+~~~~~~~~~~~~
+
+A transaction that is refused, replaced, reclaimed or expires, snoops
+included, may have changed its line without the bank seeing it, and a stale
+signature would later raise a false flag on a clean compare. Its line address
+therefore goes into the eight-entry lost-update queue, and so does a line that
+finds its bank queue full unless all of its halves are clean. The head of the
+queue goes out as an invalidation on any retire port that is idle in that
+cycle. While an invalidation for a bank is waiting, that bank compares no clean
+half. When the queue overflows, clean compares are suspended until software
+re-arms the checker.
+
+Line classes and bank operations
+--------------------------------
+
+Each half takes its class when its beat arrives, from the tap, the DAT opcode
+and the full Resp, by the table in :doc:`interface`. PassDirty alone does not
+decide it, because a snoop responder that keeps a modified line sends it with
+PassDirty = 0. NonCopyBackWrData takes the class of its write request, held in
+the key's write class. At B2 the bank handles each half by its class, with the
+operations and the poison rule tabled in :doc:`interface`. A line whose halves
+came from two transactions is handled half by half.
+
+Banks
+-----
+
+The line address is hashed into a bank, an index and a tag by the formula in
+:doc:`interface`. The hash is one-to-one, and it spreads power-of-two strides
+over all 16 banks. Each bank holds one ``fakeram_256x64`` for the signatures
+(wrapper ``dpc_sram_signature``) and one ``fakeram7_256x34`` for the meta word
+(``dpc_sram_meta``). Both are single-port. The meta word holds the tag (22),
+the poison (8), the state (2) and the epoch stamp (2).
+
+Queue and issue
+~~~~~~~~~~~~~~~
+
+A bank queue holds four lines and accepts up to three in one cycle, in retire
+port order. The head issues its read (B0) in any cycle in which the port
+carries no write and no same-index hold applies. Every line needs a read. A
+line that changes the stored word registers its write request at the end of
+B2 and drives the write in the next cycle, which the write takes ahead of the
+head. A line read in cycle c is therefore written in cycle c+3.
+
+Same-index hold
+~~~~~~~~~~~~~~~
+
+The head is held while a line with the same index that may write is in B1 or
+B2. It issues after that line's write, in cycle c+4 at the earliest, and reads
+the stored result.
+
+Sweep
+~~~~~
+
+After a core reset and after a re-arm, each bank writes the invalid state to
+all 256 indices, one index a cycle. The taps are ignored until every bank has
+finished and STATUS.READY is set.
+
+Faults and registers
+--------------------
+
+DataCheck events come from T1 of each tap, and mismatch and dropped-poison
+events from B2 of each bank. F0 sets the two flag registers, writes at most one
+record a cycle into the 16-record fault log and increments the counters. The
+flags, the counters and the log live on ``core_clk``. The register file is an
+AXI4-Lite slave on ``cfg_clk``, and it reads the ``core_clk`` values directly
+across the synchronous boundary, within one ``core_clk`` period.
+
+A request from the ``cfg_clk`` side (a CONTROL write, a counter write or a log
+pop) crosses as a toggle of a ``cfg_clk`` register. The ``core_clk`` side
+turns each change of the toggle into a pulse of exactly one cycle, so no
+request acts twice. The log pops on the R handshake of a LOG1 read, and a flag
+that is set and cleared in the same cycle stays set. The register map, the
+counter rules and the logging order are in :doc:`interface`.
+
+Clocking
+--------
+
+========== ================================================= ======== =======
+Clock      Source                                            Period   Mode
+========== ================================================= ======== =======
+core_clk   port                                              0.709 ns func
+cfg_clk    port, divided by 2 from core_clk outside the      1.418 ns func
+           block, rising edges aligned with every second
+           core_clk rising edge at the pins
+scan_clk   port                                              10.0 ns  shift
+========== ================================================= ======== =======
+
+``cfg_clk`` is declared in the constraints as a generated clock of
+``core_clk`` on its own port (``create_generated_clock -divide_by 2 -source``
+on the ``core_clk`` port). Every path between the two domains is therefore
+timed as a synchronous path, within one ``core_clk`` period, and no
+synchronizer sits between them. The two trees are built to the same insertion
+delay at the registers, so these paths see only the skew between the trees.
+The SRAM clock pins are placed on the ``core_clk`` tree deliberately, because
+their inputs need 50 ps of hold and their read takes 218 ps.
+
+In test mode ``scan_mode`` selects ``scan_clk`` onto both roots. Each root
+has its own instance of the wrapper ``dpc_clock_mux`` (``u_core_clock_mux``
+and ``u_cfg_clock_mux``), built from an AO22 cell with an inverter on the
+select. Clock gates are ICG cells behind the wrapper ``dpc_clock_gate``, with
+their test enable on ``scan_en``.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. Each is synchronized in its
+own domain by ``dpc_reset_sync`` (two flip-flops) and then acts synchronously,
+because the ASAP7 scan flip-flops have no asynchronous reset.
+
+Hold each reset low for at least 4 cycles of its own clock, with the clock
+running. An assertion that arrives close to an edge may be missed by that
+edge, two more edges pass it through the synchronizer, and one further edge
+applies it to every register that has a reset. Each of those registers clears
+in that one edge, and nothing in either domain needs the reset for longer.
+
+A core reset alone clears the tracker, the queues, the flags, the counters,
+the log and the suspended state, and starts the bank sweep. CONFIG keeps its
+value, and a request from the ``cfg_clk`` side that arrives during the reset
+is dropped. A cfg reset alone returns CONFIG to its reset value and clears the
+AXI4-Lite slave, and the ``core_clk`` side keeps checking. The full effects
+are tabled in :doc:`interface`.
+
+No port accepts a transfer while the logic behind it is in reset. The taps
+ignore beats and requests while the core side is in reset or sweeping. The
+AXI4-Lite slave holds its ready and valid outputs low while either side is in
+reset.
+
+Test modes
+----------
+
+====== ============== ============ ================================================
+Mode   ``scan_mode``  ``scan_en``  Use
+====== ============== ============ ================================================
+func   0              0            normal operation and sign-off at SS and FF
+shift  1              1            scan shift on ``scan_clk``, every port at 3.0 ns
+====== ============== ============ ================================================
+
+The flow's own constraints set case analysis on ``scan_mode`` = 0 only and
+leave ``scan_en`` free. The timer passes no clock edge through a clock gate
+whose test enable is held at 1, so with ``scan_en`` held the gated registers
+would get no timing or hold repair on their shift paths. The sign-off
+constraints of each mode hold both.
+
+The design has full scan in 16 chains of about equal length, from
+``scan_in[i]`` to ``scan_out[i]``. The flip-flops are swapped to SDFH cells
+after the floorplan, and the chains are stitched by location after the first
+global placement. ``scan_out`` is tied low in the RTL and driven by the chains
+once they are stitched. No chain ends on, or starts from a port into, the
+first stage of a reset synchronizer, and the stitching script finds those
+stages by query. The SRAMs are not scanned. ``scan_en`` reaches every scan
+flip-flop and clock gate, so it gets a buffer tree of its own.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core is a rectangle with height to width 1.25:1, the long side on the
+west, sized for 66% utilization. Utilization counts the standard cells of the
+synthesized netlist, before the scan swap, plus the macros, over the core
+area, and the floorplan check in CI measures it the same way. The macros take
+
+  16 x (16.72 x 42.0 + 8.93 x 42.0) = 16 x 1,077.3 = 17,236.8 um2.
+
+With A the synthesized cell area, the core area is (A + 17,236.8) / 0.66,
+its width is the square root of that area over 1.25, and its height is 1.25
+times the width. The planned 85,000 cells are estimated at 12,000 um2 (about
+0.14 um2 a cell), which gives a core of 44,298 um2, about 188.3 um wide and
+235.3 um tall, with the macros at 39%. The scan swap then adds about
+1,600 um2, so placement starts near 70%. The measured cell area and outline
+are recorded in ``runs/README.rst``.
+
+Bank array
+~~~~~~~~~~
+
+Every signal pin of both SRAMs lies on the macro's west edge on M4, and the
+macros block M1 to M4. ASAP7 is a FinFET process, so an SRAM may only be
+placed in R0, R180, MX or MY. A bank is therefore a mirrored pair across a
+vertical channel, with the signature SRAM on the west in MY and the meta SRAM
+on the east in R0, so that both pin edges face the channel. The channel holds the
+bank's queue, pipeline registers, compare logic and SRAM hold buffers. Pairs
+never abut pin edge to back, and neighbouring banks meet back to back.
+
+With a 12 um channel a bank is 16.72 + 12 + 8.93 = 37.65 um wide and 42 um
+tall. Four rows of four banks give an array of 150.6 x 168.0 um, which is
+placed in the south-east corner of the core. The macros' M4 supply pins then
+run east-west, so the M5 straps cross them.
+
+The channel width is the bank's cell area over 42 um times the channel's
+target density of 60%. The plan's 27,000 cells for the 16 banks give about
+240 um2 a bank and a 12 um channel (47% before hold buffers). The bank's
+registers alone, about 1,000 flip-flops (a four-line queue, the B1 and B2
+lines, the read, write and event registers), take about 290 um2, so that
+estimate is low and the channel is the first region to be resized from the
+synthesized bank area. At the estimated core width each channel can grow by
+4.9 um before the array reaches the west strip, and beyond that the core must
+grow.
+
+Regions
+~~~~~~~
+
+================= ============================ ============================================ ========== ======
+Region            Size (um)                    Holds                                        Cells      Fill
+                                                                                            (um2)
+================= ============================ ============================================ ========== ======
+West strip        18 x 235, full height        T0 registers, parity trees, R0 registers     350        8%
+Bank channels     16 x (12 x 42)               bank queue and pipeline, hold buffers        16 x 240   47%
+Tracker           170 x 67 north band, plus    tracker with the T1 registers and request    7,000      55%
+                  20 x 168 west of the array   lookup along its west end, crossbar drivers
+North-east corner 55 x 37                      fault merge, counters, log, register file    850        42%
+================= ============================ ============================================ ========== ======
+
+The cell areas are estimates from the plan's unit sizes at 0.14 um2 a cell.
+The tracker's share is what remains of 85,000 cells, about 49,500. The north
+band is 235.3 - 168.0 = 67.3 um tall and 188.3 - 18 = 170.3 um wide. The
+column west of the array, 188.3 - 18 - 150.6 = 19.7 um wide, belongs to the
+tracker until the channels grow into it. If the first placement shows a region
+above about 70%, the regions are resized from the measured cell areas before
+any flow setting is changed. Soft blockages keep logic out of the channel
+mouths.
+
+The strip's width is set by routing, not by its cells. The writeback, snoop
+data and both request taps send about 270 signals north along the strip to the
+tracker band (about 65 for each tap). In 18 um, M5 and M7 offer about 600
+tracks between the straps, which puts these buses at 45%.
+
+The crossbar runs north to south over the macros on M5 and M7, which the
+macros leave free. Each column of banks receives all three retire ports
+(3 x 126 signals) and sends its four banks' events back north, about 600
+signals against about 1,250 free M5 and M7 tracks over its 37.65 um. Its
+routed reach from the retire registers to the farthest bank is about 210 um in
+one cycle.
+
+Pins
+~~~~
+
+======= ====== ======= ========================== ==========================================================
+Edge    Pins   Layers  Pitch                      Content
+======= ====== ======= ========================== ==========================================================
+west    1,118  M4, M6  0.21 um average            five tap bands, north to south: fill 325 pins (68.4 um),
+                       (0.42 um on each layer)    REQ 74 (15.6 um), writeback 325 (68.4 um),
+                                                  SNP 69 (14.5 um), snoop data 325 (68.4 um)
+north   114    M5      0.48 um                    AXI4-Lite (112) and the two flags, above the north-east
+                                                  corner, 55 um of the edge
+south   39     M5      0.48 um, clocks apart      clocks and resets at the centre, scan ports on either side
+======= ====== ======= ========================== ==========================================================
+
+The west pins fill the 235.3 um edge at 235.3 / 1,118 = 0.21 um a pin. They
+alternate between M4 and M6, so pins on one layer are 0.42 um apart, which
+leaves room for the M6 straps that reach the edge. The fill band lies beside
+the tracker band, and the other bands send their signals north through the
+strip.
+
+Power grid and metal stack
+--------------------------
+
+Metal stack
+~~~~~~~~~~~
+
+The product has no M8 or M9. A build-time script (``scripts/make_stack.tcl``)
+derives the reduced kit from the installed one. It removes M8, M9, V7, V8 and
+V9 from the technology LEF and from the router and RC set-up, and writes a
+layer map for the remaining layers into ``build/``. The kit's DRC and LVS
+decks apply unchanged. Signals route on M2 to M7, the grid shares M6 and M7
+with them, and the chip feeds the block on M7. No shape on M8, M9 or their
+vias may appear anywhere in the GDS.
+
+Grid
+~~~~
+
+====== ============ ============================================ ========= ====================
+Layer  Direction    Use                                          Width     Pitch of one net
+====== ============ ============================================ ========= ====================
+M1, M2 east-west    rails on the cell rows                       0.018 um  0.54 um
+M5     north-south  straps, also across the SRAMs' M4 pins        0.120 um  5.4 um
+M6     east-west    straps                                       0.288 um  10.8 um
+M7     north-south  straps, the block's supply pins              0.544 um  21.6 um
+====== ============ ============================================ ========= ====================
+
+VDD and VSS straps alternate, so each table pitch holds one of each. The vias
+between M6 and M7 use a cut pitch that the DRC deck accepts, because the
+default via array breaks its V6 spacing rule.
+
+IR budget
+~~~~~~~~~
+
+The specification allows a static drop of 3% of 0.63 V, 18.9 mV, on each rail
+at the SS corner.
+
+======================================= ============ ===================
+Load                                    Power        Current at 0.63 V
+======================================= ============ ===================
+16 x ``fakeram_256x64`` at 2.0 mW       32.0 mW      50.8 mA
+16 x ``fakeram7_256x34`` at 1.2 mW      19.2 mW      30.5 mA
+logic, estimate                         40 mW        63.5 mA
+total                                   91.2 mW      144.8 mA
+======================================= ============ ===================
+
+The logic estimate takes about 20,000 flip-flops at about 1 fJ a cycle for
+their clock pins and their share of the tree, half of them stopped by clock
+gates (14 mW), and about 65,000 other cells at 2 fJ a transition switching in
+10% of cycles (18 mW), with a few milliwatts of leakage at 100 C. The measured
+power of the workload run is recorded in ``runs/README.rst``.
+
+The kit's technology LEF states no sheet resistance, so the values below are
+taken from the platform's extraction rules, as the resistance of a
+minimum-width wire per micron times its width. The router's RC set-up gives
+M1 and M2 more (1.27 and 0.83 ohm a square), and the rail estimate uses those.
+
+====== ======= ======= ======= ======= ======= ======= =======
+Layer  M1      M2      M3      M4      M5      M6      M7
+====== ======= ======= ======= ======= ======= ======= =======
+ohm/sq 0.56    0.53    0.56    0.43    0.46    0.38    0.40
+====== ======= ======= ======= ======= ======= ======= =======
+
+A wire of resistance R' a micron, fed at both ends by the layer above at a
+spacing L and carrying the current of a strip of width p at a current density
+J, drops J x p x R' x L^2 / 8 at its middle. The densities are the tracker at
+60% fill for the rails (3.2 uA/um2), a meta SRAM for M5 (5.1 uA/um2) and the
+bank array's average for M6 (4.0 uA/um2). The block's sign-off feeds every
+M7 strap along its length, so M7 itself adds no drop inside the block.
+
+========================================= =======================================  ========
+Part                                      Basis                                    Drop
+========================================= =======================================  ========
+M1 and M2 rails between M5 straps         28 ohm/um, L = 5.4 um                    0.18 mV
+vias M2 to M5, one cut each               46 ohm, 9.3 uA a crossing                0.43 mV
+M5 straps between M6 straps               3.8 ohm/um, p = 5.4 um, L = 10.8 um      1.53 mV
+vias M5 to M6, 3 cuts                     3.9 ohm, 0.30 mA a crossing              1.17 mV
+M6 straps between M7 straps               1.32 ohm/um, p = 10.8 um, L = 21.6 um    3.33 mV
+vias M6 to M7, 8 cuts                     1.0 ohm, 0.93 mA a crossing              0.96 mV
+total, worst cases added                                                           7.6 mV
+========================================= =======================================  ========
+
+The estimate is 1.2% of the supply, 40% of the budget. The measured drop is
+recorded in ``runs/README.rst``.
+
+Tracks left for signals
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The straps take tracks that the buses need on M5, M6 and M7. A 0.12 um M5
+strap blocks about 6 tracks, a 0.288 um M6 strap about 7 and a 0.544 um M7
+strap about 11, with the wide-wire spacing on either side.
+
+====== ============= ===========================================================================
+Layer  Strap share   Signals that need the layer
+====== ============= ===========================================================================
+M5     10.7%         crossbar and bank events over the array, northbound tap buses in the strip
+M6     8.6%          west pins, and about 330 signals along the tracker band (the three T1
+                     beats and both requests) against about 960 free tracks in its 67 um
+M7     6.7%          crossbar over the array, northbound tap buses in the strip
+====== ============= ===========================================================================
+
+The M7 pitch is the one that the IR budget leaves free. At 43.2 um the straps
+would return 3.4% of the M7 tracks, but the drop estimate would rise to
+18.5 mV, at the limit. At 10.8 um the drop would fall to about 4.6 mV for
+another 6.7% of the M7 tracks, which the crossbar needs more.
+
+Sizing
+------
+
+``TRACKER_ENTRIES`` in ``dpc_pkg`` may be 40 to 112. It is set at the first
+synthesis to the value whose synthesized cell count (the standard cells of the
+synthesized netlist, buffers and ties aside) comes nearest 85,000. If 40
+entries still give more than 85,000 cells, the planned size is corrected, not
+the function. The plan's estimate of about 1,000 cells an entry and 35,500
+cells for the rest of the block puts the count near 50. The chosen value and
+its cell count are recorded in ``runs/README.rst``, and the outline is fixed
+from that synthesis.
+
+SLVT cells are held to 32% of the cells through the synthesis and repair
+settings, and a script of the project counts them on the final netlist.
