@@ -1,0 +1,175 @@
+Redstart-DPC integration
+========================
+
+Redstart-DPC is a hard block of about 85,000 cells and 32 SRAM macros on ASAP7
+with metal M1 to M7. It sits beside one system-cache slice, taps that slice's
+CHI channels on its west edge and reports to the safety island from its north
+edge. The SoC holds four copies, one beside each slice. The block only
+listens: every tap port is an input, and its outputs are the two fault flags,
+the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
+:doc:`interface`, and the design in :doc:`specification`.
+
+Clocks
+------
+
+========== ========= ===================================================== ======
+Port       Period    What you must provide                                 Mode
+========== ========= ===================================================== ======
+core_clk   0.709 ns  the slice's clock, 1.41 GHz                           func
+cfg_clk    1.418 ns  core_clk divided by 2 outside the block, with its     func
+                     rising edges aligned with every second rising edge
+                     of core_clk at the block's pins
+scan_clk   10.0 ns   shift clock, used only when ``scan_mode`` = 1          shift
+========== ========= ===================================================== ======
+
+The block's constraints declare ``cfg_clk`` as a generated clock of
+``core_clk`` on its own port, divided by 2. Every path between the two domains
+is timed as synchronous, within one ``core_clk`` period, and no synchronizer
+sits between them. Inside the block both trees are built to the same
+insertion delay. Any skew between the two clock pins adds directly to those
+paths, so you must drive both from the same divider, match their latency to
+the pins and include the remaining skew in the chip's timing.
+
+Taps
+----
+
+Every tap takes at most one beat or request a cycle and has no back-pressure.
+Present the key of each transaction on ``req_`` or ``snp_`` no later than the
+cycle of its first data beat, as the key contract in :doc:`interface` sets out
+for fills, copy-backs and writes, and snoops. A key presented late turns the
+transaction's beats into orphans, which are counted and not checked. Hold
+``scan_mode`` and ``scan_en`` at 0 in functional operation.
+
+After a core reset the banks sweep their 256 indices, and the taps are ignored
+until STATUS.READY is set. Traffic in that time is neither checked nor
+counted.
+
+Resets
+------
+
+Hold ``core_rst_n`` low for at least 4 ``core_clk`` cycles and ``cfg_rst_n``
+for at least 4 ``cfg_clk`` cycles, with the clocks running. Both may be
+asserted asynchronously, and each is synchronized inside the block in its own
+domain. The two resets may be asserted and released in any order.
+
+A core reset alone restarts the checking and clears the flags, counters and
+log. A cfg reset alone resets CONFIG and the AXI4-Lite slave and leaves the
+checking running. The AXI4-Lite slave holds its ready and valid outputs low
+while either reset is active, and takes transfers again within 4 ``cfg_clk``
+cycles after both have ended. :doc:`interface` gives the full effect of each
+reset.
+
+Pins
+----
+
+======= ====== ======= ========================================================
+Edge    Pins   Layers  Content
+======= ====== ======= ========================================================
+west    1,118  M4, M6  tap bands from north to south: ``dat_fil_``, ``req_``,
+                       ``dat_wbk_``, ``snp_``, ``dat_snp_``
+north   114    M5      ``flt_data_err``, ``flt_poison_err`` and the AXI4-Lite
+                       slave, at the north-east end of the edge
+south   39     M5      clocks and resets at the centre, ``scan_*`` either side
+======= ====== ======= ========================================================
+
+The west bands follow the order of the cache slice's channels, so each tap
+bus can run straight across from the slice. The band lengths and pin pitches
+are derived in :doc:`specification`. The final pin positions are in the
+block's LEF abstract.
+
+Timing budgets
+--------------
+
+These are the specification's budgets. Each delay is the part of the period
+that the chip may use outside the block, counted from the mean clock arrival
+at the block's registers.
+
+==================================== ====== ========= ========= ==============
+Ports                                Dir    Clock     func      shift
+==================================== ====== ========= ========= ==============
+``dat_fil_*``, ``dat_wbk_*``,        in     core_clk  320 ps    3.0 ns
+``dat_snp_*``
+``req_*``, ``snp_*``                 in     core_clk  285 ps    3.0 ns
+``flt_*``                            out    core_clk  390 ps    3.0 ns
+``axi_*``                            in     cfg_clk   700 ps    3.0 ns
+``axi_*``                            out    cfg_clk   700 ps    3.0 ns
+==================================== ====== ========= ========= ==============
+
+In shift mode every port is timed against ``scan_clk``. Every input is timed
+with a BUFx4_ASAP7_75t_R driver and every output with a 4 fF load. The
+setup uncertainty is 21 ps and the hold uncertainty 8 ps, and 5% of OCV derate
+applies to cells and nets (10% on the SRAMs, which have a typical view only).
+
+Power
+-----
+
+The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one
+pair every 21.6 um across the full height of the block. Connect every strap.
+The block's power at SS is estimated at about 91 mW, 51.2 mW of it in the
+SRAMs at the specification's figures, which is about 145 mA on each rail at
+0.63 V. The measured figure is recorded in ``runs/README.rst``.
+
+The specification's limit of 3% static drop on each rail (18.9 mV) is the
+block's own share. It is measured from the block's M7 pins to its cells, with
+every M7 strap fed along its whole length. The drop of the chip's grid up to
+those pins adds to it, so the chip must deliver the supply to the block's M7
+pins within what the SoC's budget leaves after the block's 3%.
+
+The chip has no M8 or M9 either. Fed only at their north and south ends, the
+block's M7 straps would drop an estimated 0.36 V, so the chip must feed each
+strap at points along it. At the bank array's estimated current density
+(4.0 uA/um2), the drop along a strap between feed points counts in the chip's
+share as follows.
+
+================================ ================
+Feed points on every M7 strap    Added drop
+================================ ================
+20 um apart                      3.2 mV (0.5%)
+30 um apart                      7.2 mV (1.1%)
+40 um apart                      12.7 mV (2.0%)
+================================ ================
+
+Scan
+----
+
+The block has full scan in 16 chains of about equal length, from
+``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not scanned.
+
+====== ============== ============ ============================================
+Mode   ``scan_mode``  ``scan_en``  Clock on every register
+====== ============== ============ ============================================
+func   0              0            ``core_clk`` and ``cfg_clk``
+shift  1              1            ``scan_clk``
+====== ============== ============ ============================================
+
+With ``scan_mode`` = 1 both clock roots carry ``scan_clk``, and the clock
+gates are open while ``scan_en`` = 1. Capture runs with ``scan_en`` = 0 on
+``scan_clk`` through the functional paths, at a far longer period than in
+func, so it is not signed off as a mode of its own. The reset synchronizers'
+first stages are kept off the chain ends.
+
+Views
+-----
+
+The Makefile builds every view from a clean checkout of the repository.
+
+============ ==================================================================
+View         Content
+============ ==================================================================
+GDS          the routed block, with no shape on M8, M9 or their vias
+LEF          abstract with pins and obstructions on M1 to M7, supply pins on M7
+Liberty      timing models at the SS and FF corners
+netlist      final Verilog, with the scan chains stitched
+SPEF         parasitics extracted from the routed block
+SDC          one file for each mode, func and shift
+============ ==================================================================
+
+Metal stack
+-----------
+
+The product drops M8 and M9 for mask cost. The block is built with a reduced
+kit that a build-time script (``scripts/make_stack.tcl``) derives from the
+installed ASAP7 kit. It removes M8, M9, V7, V8 and V9 from the technology
+LEF and from the router and RC set-up. Read the block's LEF with the same
+reduced technology LEF, and route the chip on M7 and below. The kit's DRC
+and LVS decks apply unchanged.
