@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, with
+each finding shown by a failing case, and the architecture was reviewed again
+after it changed (rows SR-1 to SR-6). Every fix below is part of
+:doc:`specification` and :doc:`interface`. Testbench runs are named by their
+``+test`` argument, and directed cases of the ``cases`` run by their name.
+A cover marked pending is named but not yet written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Copy-back data carries the DBID from CompDBIDResp, so a key taken from
+       the WriteBackFull request matched neither beat and the entry timed out.
+     - serious
+     - The key is the TxnID and SrcID that the data flits carry, presented by
+       the slice when it knows them.
+     - message model (``formal/dpc_messages.m``), ``cases`` (pending)
+   * - DR-2
+     - A snoop answered without data held its entry until the timeout, so at
+       0.1 such snoops a cycle about half the entries were held.
+     - serious
+     - A snoop entry with no half present expires after one tick, counts as
+       SNOOP_NO_DATA and can be reclaimed.
+     - ``retry`` (pending), case ``snoop_without_data_expires_after_one_tick``
+   * - DR-3
+     - The request's beat 0 and the forwarding snoop's beat 1 went to two
+       entries, and neither completed.
+     - serious
+     - A request for a line that an incomplete entry holds becomes that
+       entry's second key.
+     - ``merge``
+   * - DR-4
+     - A one-beat WriteUniquePtl never completed, and a later clean copy-back
+       was compared with the old signature and flagged.
+     - serious
+     - Expected halves come from opcode and Size, and a partial write marks
+       the signature unknown.
+     - ``partial`` (pending)
+   * - DR-5
+     - A dirty copy-back lost to a full tracker left the old signature, and a
+       clean copy-back of the new data was flagged.
+     - serious
+     - Every lost transaction sends its line to the lost-update queue, which
+       invalidates it in its bank.
+     - ``loss`` (pending)
+   * - DR-6
+     - A retried request's entry caught the beats of another line that reused
+       its key, and they were compared at the wrong index.
+     - serious
+     - A key hit replaces the entry and counts RETRIED, so live keys are
+       unique.
+     - ``retry`` (pending), case ``retry_key_reused_on_another_line``
+   * - DR-7
+     - A refill from memory without the stored line's poison replaced it
+       unchecked.
+     - serious
+     - A fill that hits the stored tag runs the poison check before it
+       stores.
+     - ``fault``, ``poison`` (pending)
+   * - DR-8
+     - With one entry free, REQ and SNP both took it in the same cycle.
+     - serious
+     - SNP takes the highest free entry other than REQ's pick.
+     - ``loss`` (pending), case
+       ``tracker_full_req_and_snp_on_last_free_entry``
+   * - DR-9
+     - T2 with a priority between matching entries needed about 720 ps of the
+       688 ps left at SS.
+     - serious
+     - Keys are unique, so no priority is needed (about 520 ps).
+     - flow, setup of T2 at SS after placement
+   * - DR-10
+     - Side by side and unturned, each bank's second SRAM had its pin edge
+       against the back of its neighbour, out of reach.
+     - serious
+     - Each bank is a mirrored pair facing one channel.
+     - ``scripts/check_floorplan`` (pending), flow detailed routing with no
+       unrouted net
+   * - DR-11
+     - A 31 um tracker band held 98% of its cells while the tap strip was near
+       10%.
+     - serious
+     - Regions sized from the data flow, and resized from measured areas at
+       the first placement.
+     - density by region in the first placement's run record (pending)
+   * - DR-12
+     - A ``cfg_clk`` request seen on two ``core_clk`` edges popped two log
+       records, or cleared a flag that an event had just set.
+     - serious
+     - Each request acts in exactly one ``core_clk`` cycle, the log pops on
+       the R handshake, and a set wins over a clear.
+     - ``regs`` (pending), ``reset`` (pending)
+   * - DR-13
+     - A 4 KB stride kept the old bank function constant for 64 lines and
+       filled one bank queue.
+     - minor
+     - The bank is ``h[3:0] ^ h[7:4] ^ h[11:8]``.
+     - ``workload`` (pending)
+   * - DR-14
+     - At 1.5 lines a cycle a 32-bit line counter saturated in 2 s.
+     - minor
+     - Traffic counters wrap, fault and unchecked counters saturate.
+     - ``regs`` (pending), case
+       ``counters_clear_load_wrap_and_saturate``
+   * - DR-15
+     - With ``scan_en`` held at 1 no edge passed the clock gates in the
+       timer, so about 13,000 gated flops got no shift hold repair.
+     - minor
+     - The flow's constraints hold ``scan_mode`` only, and the sign-off
+       constraints of each mode hold both.
+     - sign-off, shift-mode hold at FF
+   * - DR-16
+     - A chain stitched by location could end on a reset synchronizer's first
+       stage.
+     - minor
+     - The stitching finds first stages by query and keeps them off chain
+       ends.
+     - sign-off crossings after layout
+   * - DR-17
+     - The issue logic reserved the cycle after B1 for a write that comes in
+       the cycle after B2, so the write met the next read.
+     - minor
+     - The write is driven in the cycle after B2 and has the port in that
+       cycle.
+     - bank pipeline model (pending), case
+       ``bank_write_slot_back_to_back_lines``
+   * - DR-18
+     - The 66% utilization did not say which netlist it counts, and the scan
+       swap adds about 1,600 um2.
+     - minor
+     - It counts the synthesized cells before the scan swap plus the macros,
+       and the floorplan check measures the same.
+     - ``scripts/check_floorplan`` (pending)
+   * - SR-1
+     - A snoop responder that keeps a modified line sends it with
+       PassDirty = 0, and comparing it as clean raised a false flag.
+     - serious
+     - Each half's class comes from its tap, DAT opcode and full Resp, and
+       cancelled write data frees the entry without a bank operation.
+     - ``cases`` (pending), case
+       ``snoop_passdirty_zero_uc_sd_stored_not_compared``
+   * - SR-2
+     - A snoop entry lost before its dirty data arrived left the old
+       signature, and a later clean copy-back of the new data was flagged.
+     - serious
+     - Every refused, replaced, reclaimed or expired transaction, snoops
+       included, invalidates its line.
+     - ``loss`` (pending), case
+       ``lost_snoop_expired_then_dirty_data_then_clean_copy``
+   * - SR-3
+     - A fill and a full-line write merged into it shared one pair of half
+       slots, and the line completed with one half of each version.
+     - serious
+     - Each key has its own expected and received halves, the second key
+       owns the halves it writes, and a write key's halves are all awaited.
+     - ``merge``
+   * - SR-4
+     - A key attached in the cycle in which its entry completed was freed
+       with the entry, and its beats became orphans.
+     - serious
+     - The entry stays live for the new key alone.
+     - ``merge``
+   * - SR-5
+     - A copy-back whose DBID and requester equalled a live snoop's TxnID and
+       snooped node matched the snoop's entry.
+     - serious
+     - The transaction type is part of the key, and each data tap matches
+       only keys of its type.
+     - ``cases`` (pending), case
+       ``copy_back_and_snoop_same_key_told_apart``
+   * - SR-6
+     - The array turned each SRAM by 90 degrees, which the FinFET kit does
+       not allow, so it could not be built.
+     - serious
+     - SRAMs in R0 and MY only, as mirrored pairs across vertical channels,
+       in an array of about 151 x 168 um.
+     - ``scripts/check_floorplan`` (pending)
