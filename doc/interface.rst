@@ -8,7 +8,7 @@ data was corrupted in flight or when poison was dropped. Software reads the
 counters and the fault log through an AXI4-Lite slave. This document gives
 what you see at the ports and registers, with enough detail to verify the
 block from it. The pipeline and the physical design are in
-the specification (``doc/specification.rst``).
+:doc:`specification`.
 
 Ports
 -----
@@ -197,7 +197,8 @@ snoop data  SnpRespData (0x1),                 UC/UD (010), SD (011)      dirty
 snoop data  SnpRespDataPtl (0x5)               any                        partial write
 =========== ================================== ========================== =================
 
-For a copy-back request, NonCopyBackWrData is taken as dirty. A beat with any
+For a copy-back request, NonCopyBackWrData is taken as dirty, and so is
+CopyBackWrData with any other Resp. A beat with any
 other opcode on a tap matches nothing and is counted as an orphan beat. Snoop
 data that the responder keeps as UC, UD or SD is stored rather than compared,
 because the responder may already have changed the line.
@@ -264,20 +265,23 @@ same cycle. A beat that matches writes its half (selected by ``dataid[1]``),
 its signature, its poison and its half class into the entry. Two beats of one
 line on two taps in the same cycle are both written.
 
-When an entry has two keys, the second (newer) key owns each half that it
-writes: a beat of the first key never overwrites a half written by the second
-key, and when both write the same half in the same cycle the second key's
-beat is kept.
+When an entry has two keys, a half written by one key may be overwritten by
+the other key's beat only if that beat has at least the same rank. A fill
+beat ranks below write and snoop data, and between two beats of the same rank
+the second (newer) key ranks higher. So the newer key's half is kept in either
+arrival order, and fill data from memory never replaces write or snoop data.
+When both keys write the same half in the same cycle, the higher-ranked beat
+is kept.
 
 An entry is complete when every half that its keys expect is present (both
-halves if its keys expect none, as for a snoop), and, when its second key is
-a write request, when that key's own expected halves have all arrived. A
-complete entry is freed at once and its line is retired. A beat that matches
-no live entry is an orphan and increments ORPHAN.
+halves if its keys expect none, as for a snoop), and every write key of the
+entry has received all of its own expected halves. A complete entry is freed
+at once and its line is retired. A beat that matches no live entry is an
+orphan and increments ORPHAN.
 
 A line whose present halves are all cancelled is dropped at completion and
 increments CANCELLED. Other lines go to their bank, where each half is handled
-by its class.
+by its class and a cancelled half has no operation.
 
 Bank operations
 ~~~~~~~~~~~~~~~
@@ -512,7 +516,7 @@ Case                                              Outcome
 Last free entry wanted by ``req_`` and ``snp_``   ``req_`` takes it, ``snp_`` reclaims or is refused
 Attachment in the completion cycle                Entry kept for the new key
 Two halves of a line in one cycle                 Both written, line completes
-First and second key write one half               Second key's half is kept
+First and second key write one half               Higher-ranked half is kept
 Two lines of one bank in one cycle                Queued in retire port order
 Same index as a line between read and write       Held until the write is done
 Log pop and new record in one cycle               Both taken
