@@ -1,0 +1,28 @@
+# Tool set-up for the Makefile
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+TOOL_THREADS = 8
+
+# Synthesis settings
+SYNTH_VT = LVT RVT SLVT
+SYNTH_MACROS = fakeram_256x64 fakeram7_256x34
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+SYNTH_TIE_HIGH = TIEHIx1_ASAP7_75t_L H
+SYNTH_TIE_LOW = TIELOx1_ASAP7_75t_L L
+SYNTH_LEFS = $(foreach vt,L R SL,$(STACK_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(foreach macro,$(SYNTH_MACROS),$(STACK_DIR)/lef/$(macro).lef)
+
+# Synthesize the RTL of design.json
+$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) tools/synth.tcl $(STACK_DONE)
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(abspath $(SYNTH_DIR)) PLATFORM_DIR=$(abspath $(STACK_DIR)) \
+	NUM_CORES=$(TOOL_THREADS) SYNTH_VT="$(SYNTH_VT)" SYNTH_MACROS="$(SYNTH_MACROS)" \
+	TECH_LEF=$(abspath $(STACK_DIR))/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(abspath $(SYNTH_LEFS))" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TIE_HIGH="$(SYNTH_TIE_HIGH)" SYNTH_TIE_LOW="$(SYNTH_TIE_LOW)" \
+	SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+	$(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	grep -h "^synth:" $(SYNTH_DIR)/synth.log
+
+# Place and route through the stock flow
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
