@@ -1,0 +1,327 @@
+# Reference model checks
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import dpc_model as dpc  # noqa: E402
+import gen_cases  # noqa: E402
+
+
+def half(cls, signature=0, poison=0):
+    return dpc.Half(cls, signature, poison, 0)
+
+
+def line(tag, halves, invalidate=False):
+    la = dpc.unhash_line(3, 0x21, tag)
+    return dpc.Line(la, list(halves), 0x12, 1, invalidate)
+
+
+def stored(tag, state, signature=(0x11111111, 0x22222222), poison=(0, 0), stamp=0):
+    return dpc.Stored(tag, list(signature), list(poison), state, stamp)
+
+
+class HashTest(unittest.TestCase):
+    def test_worked_example(self):
+        # h = 0x789 ^ 0x456 ^ 0x123 = 0x2FC, bank = 0xC ^ 0xF ^ 0x2
+        self.assertEqual(dpc.hash_line(0x123456789), (0x1, 0x2F, 0x123456))
+        self.assertEqual(dpc.unhash_line(0x1, 0x2F, 0x123456), 0x123456789)
+
+    def test_line_address_drops_offset(self):
+        self.assertEqual(dpc.line_address(0xFF_FFFF_FFC0), dpc.LINE_MASK)
+        self.assertEqual(dpc.line_address(0x12_3456_78FF), 0x12345678FF >> 6)
+
+    def test_round_trip(self):
+        for la in (0, 1, 0xFFF, 0x1000, 0x2AAAAAAAA, dpc.LINE_MASK, 0x0F0F0F0F0):
+            bank, index, tag = dpc.hash_line(la)
+            self.assertEqual(dpc.unhash_line(bank, index, tag), la)
+
+    def test_page_stride_spreads_banks(self):
+        banks = {dpc.hash_line(step << 12)[0] for step in range(16)}
+        self.assertEqual(banks, set(range(16)))
+
+
+class ParityTest(unittest.TestCase):
+    def test_signature_bits(self):
+        self.assertEqual(dpc.signature(0), 0)
+        self.assertEqual(dpc.signature(0x01), 0x1)
+        self.assertEqual(dpc.signature(0x03), 0x0)
+        self.assertEqual(dpc.signature(0x07 << 248), 0x80000000)
+
+    def test_datacheck_is_odd_parity(self):
+        self.assertEqual(dpc.datacheck(0), 0xFFFFFFFF)
+        self.assertEqual(dpc.datacheck(0x0100), 0xFFFFFFFD)
+
+    def test_error_per_byte(self):
+        data = 0x0123_4567_89AB_CDEF
+        check = dpc.datacheck(data)
+        self.assertFalse(dpc.parity_error(data, check))
+        self.assertTrue(dpc.parity_error(data, check ^ (1 << 31)))
+        self.assertTrue(dpc.parity_error(data ^ (1 << 200), check))
+
+
+class DecodeTest(unittest.TestCase):
+    def test_request_rows(self):
+        fill = dpc.decode_request(dpc.READ_NO_SNP, 6, 0x1000, 1, 2)
+        self.assertEqual((fill.kind, fill.request_class, fill.expect), (dpc.FILL, dpc.FILL, {0, 1}))
+        self.assertIsNone(dpc.decode_request(dpc.READ_NO_SNP, 5, 0x1000, 1, 2))
+        self.assertIsNone(dpc.decode_request(0x01, 6, 0x1000, 1, 2))
+        for opcode in (0x15, 0x17, 0x1B, 0x42):
+            self.assertEqual(dpc.decode_request(opcode, 6, 0, 1, 2).request_class, dpc.COPY_BACK)
+        for opcode in (0x19, 0x1D, 0x20):
+            self.assertEqual(dpc.decode_request(opcode, 6, 0, 1, 2).request_class, dpc.FULL_WRITE)
+        self.assertEqual(dpc.decode_request(0x1A, 3, 0x20, 1, 2).expect, {0, 1})
+        self.assertEqual(dpc.decode_request(0x18, 6, 0x20, 1, 2).expect, {0, 1})
+        self.assertEqual(dpc.decode_request(0x1C, 4, 0x20, 1, 2).expect, {1})
+        self.assertEqual(dpc.decode_request(0x21, 5, 0x1F, 1, 2).expect, {0})
+
+    def test_snoop_opcodes(self):
+        created = {op for op in range(32) if dpc.decode_snoop(op, 0, 1, 2) is not None}
+        self.assertEqual(created, {1, 2, 3, 4, 5, 7, 8, 9} | set(range(0x11, 0x18)))
+
+    def test_beat_rows(self):
+        rows = [
+            (dpc.TAP_FIL, 0x4, 0b010, dpc.FILL),
+            (dpc.TAP_FIL, 0xB, 0b000, dpc.FILL),
+            (dpc.TAP_FIL, 0x2, 0b000, None),
+            (dpc.TAP_WBK, 0x2, 0b110, dpc.DIRTY),
+            (dpc.TAP_WBK, 0x2, 0b001, dpc.CLEAN),
+            (dpc.TAP_WBK, 0x2, 0b010, dpc.CLEAN),
+            (dpc.TAP_WBK, 0x2, 0b000, dpc.CANCELLED),
+            (dpc.TAP_WBK, 0x3, 0b000, dpc.REQUEST_CLASS),
+            (dpc.TAP_WBK, 0xC, 0b000, dpc.REQUEST_CLASS),
+            (dpc.TAP_WBK, 0x7, 0b000, dpc.CANCELLED),
+            (dpc.TAP_WBK, 0x4, 0b000, None),
+            (dpc.TAP_SNP, 0x1, 0b100, dpc.DIRTY),
+            (dpc.TAP_SNP, 0x6, 0b000, dpc.CLEAN),
+            (dpc.TAP_SNP, 0x1, 0b001, dpc.CLEAN),
+            (dpc.TAP_SNP, 0x1, 0b010, dpc.DIRTY),
+            (dpc.TAP_SNP, 0x6, 0b011, dpc.DIRTY),
+            (dpc.TAP_SNP, 0x5, 0b000, dpc.PARTIAL),
+            (dpc.TAP_SNP, 0x2, 0b000, None),
+        ]
+        for tap, opcode, resp, expected in rows:
+            with self.subTest(tap=tap, opcode=opcode, resp=resp):
+                self.assertEqual(dpc.beat_class(tap, opcode, resp), expected)
+
+    def test_request_class_of_write_data(self):
+        self.assertEqual(dpc.half_class(dpc.REQUEST_CLASS, dpc.COPY_BACK), dpc.DIRTY)
+        self.assertEqual(dpc.half_class(dpc.REQUEST_CLASS, dpc.FULL_WRITE), dpc.FULL_WRITE)
+        self.assertEqual(dpc.half_class(dpc.REQUEST_CLASS, dpc.PARTIAL), dpc.PARTIAL)
+        self.assertEqual(dpc.half_class(dpc.DIRTY, dpc.PARTIAL), dpc.PARTIAL)
+
+
+class BankOperationTest(unittest.TestCase):
+    def test_fill_hit_checks_poison_then_stores(self):
+        entry = stored(0x100, dpc.STATE_DIRTY, poison=(0x8, 0))
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.FILL, 0xA, 0), half(dpc.FILL, 0xB, 0)]), 1, True)
+        self.assertEqual(events, [dpc.LOG_POISON])
+        self.assertEqual((entry.signature, entry.poison, entry.state, entry.stamp), ([0xA, 0xB], [0, 0], dpc.STATE_CLEAN, 1))
+        self.assertEqual((counts["LINES"], counts["FILLS"]), (1, 1))
+
+    def test_clean_hit_compares(self):
+        entry = stored(0x100, dpc.STATE_CLEAN)
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0x11111111), half(dpc.CLEAN, 0x22222222)]), 0, True)
+        self.assertEqual(events, [])
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0x11111111), half(dpc.CLEAN, 0x22222223)]), 0, True)
+        self.assertEqual(events, [dpc.LOG_MISMATCH])
+        self.assertEqual(entry.signature, [0x11111111, 0x22222222])
+
+    def test_clean_hit_with_poison_and_mismatch_gives_two_events(self):
+        entry = stored(0x100, dpc.STATE_DIRTY, poison=(0x1, 0))
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0), half(dpc.CLEAN, 0x22222222)]), 0, True)
+        self.assertEqual(events, [dpc.LOG_MISMATCH, dpc.LOG_POISON])
+
+    def test_clean_not_compared_when_unknown_or_blocked(self):
+        entry = stored(0x100, dpc.UNKNOWN)
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0), half(dpc.CLEAN, 0)]), 0, True)
+        self.assertEqual((counts["UNKNOWN_SIG"], events), (1, []))
+        entry = stored(0x100, dpc.STATE_CLEAN)
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0), half(dpc.CLEAN, 0)]), 0, False)
+        self.assertEqual((counts["UNKNOWN_SIG"], events), (1, []))
+
+    def test_dirty_hit_checks_poison_and_stores(self):
+        entry = stored(0x100, dpc.STATE_CLEAN, poison=(0, 0x4))
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.DIRTY, 1, 0), half(dpc.DIRTY, 2, 0x4)]), 2, True)
+        self.assertEqual(events, [])
+        self.assertEqual((entry.signature, entry.poison, entry.state), ([1, 2], [0, 0x4], dpc.STATE_DIRTY))
+
+    def test_full_write_skips_poison_check(self):
+        entry = stored(0x100, dpc.STATE_CLEAN, poison=(0xF, 0xF))
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.FULL_WRITE, 5), half(dpc.FULL_WRITE, 6)]), 0, True)
+        self.assertEqual(events, [])
+        self.assertEqual((entry.poison, entry.state), ([0, 0], dpc.STATE_DIRTY))
+
+    def test_partial_ors_poison_and_makes_unknown(self):
+        entry = stored(0x100, dpc.STATE_CLEAN, poison=(0x1, 0))
+        counts, events, written = dpc.bank_operation(entry, line(0x100, [half(dpc.PARTIAL, 9, 0x2), None]), 0, True)
+        self.assertEqual(events, [])
+        self.assertEqual((entry.signature, entry.poison, entry.state), ([0x11111111, 0x22222222], [0x3, 0], dpc.UNKNOWN))
+
+    def test_unknown_stays_with_one_signed_half(self):
+        entry = stored(0x100, dpc.UNKNOWN)
+        dpc.bank_operation(entry, line(0x100, [half(dpc.FILL, 1), half(dpc.CLEAN, 0x22222222)]), 0, True)
+        self.assertEqual(entry.state, dpc.UNKNOWN)
+        dpc.bank_operation(entry, line(0x100, [half(dpc.FILL, 1), half(dpc.FILL, 2)]), 0, True)
+        self.assertEqual(entry.state, dpc.STATE_CLEAN)
+
+    def test_miss_rows(self):
+        entry = stored(0x100, dpc.STATE_CLEAN)
+        counts, events, written = dpc.bank_operation(entry, line(0x101, [half(dpc.CLEAN), half(dpc.CLEAN)]), 0, True)
+        self.assertEqual((counts["TAG_MISS"], entry.tag), (1, 0x100))
+        counts, events, written = dpc.bank_operation(entry, line(0x102, [half(dpc.DIRTY, 7, 0x1), half(dpc.CLEAN, 8, 0x2)]), 3, True)
+        self.assertEqual(counts["TAG_MISS"], 1)
+        self.assertEqual((entry.tag, entry.signature[0], entry.poison, entry.state, entry.stamp),
+                         (0x102, 7, [0x1, 0], dpc.UNKNOWN, 3))
+
+    def test_fill_conflict_two_epochs(self):
+        for age, conflict in ((0, True), (1, True), (2, False), (3, False)):
+            with self.subTest(age=age):
+                entry = stored(0x100, dpc.STATE_DIRTY, poison=(0, 0x1), stamp=3)
+                counts, events, written = dpc.bank_operation(entry, line(0x101, [half(dpc.FILL, 1), half(dpc.FILL, 2)]),
+                                                    (3 + age) % 4, True)
+                self.assertEqual(counts["FILL_CONFLICT"], int(conflict))
+                self.assertEqual(entry.tag, 0x100 if conflict else 0x101)
+        entry = stored(0x100, dpc.STATE_DIRTY, stamp=0)
+        counts, events, written = dpc.bank_operation(entry, line(0x101, [half(dpc.FILL, 1), half(dpc.FILL, 2)]), 0, True)
+        self.assertEqual((counts["FILL_CONFLICT"], entry.tag, entry.state), (0, 0x101, dpc.STATE_CLEAN))
+
+    def test_written_only_when_the_word_changes(self):
+        entry = stored(0x100, dpc.STATE_CLEAN)
+        self.assertFalse(dpc.bank_operation(entry, line(0x100, [half(dpc.CLEAN, 0x11111111), None]), 0, True)[2])
+        self.assertTrue(dpc.bank_operation(entry, line(0x100, [half(dpc.DIRTY, 1), half(dpc.DIRTY, 2)]), 0, True)[2])
+        entry = stored(0x100, dpc.STATE_DIRTY, poison=(1, 0))
+        self.assertFalse(dpc.bank_operation(entry, line(0x101, [half(dpc.FILL, 1), half(dpc.FILL, 2)]), 0, True)[2])
+        self.assertFalse(dpc.bank_operation(entry, line(0x101, [None, None], invalidate=True), 0, True)[2])
+        self.assertTrue(dpc.bank_operation(entry, line(0x100, [None, None], invalidate=True), 0, True)[2])
+
+    def test_invalidation(self):
+        entry = stored(0x100, dpc.STATE_CLEAN)
+        counts, events, written = dpc.bank_operation(entry, line(0x101, [None, None], invalidate=True), 0, True)
+        self.assertEqual((entry.state, counts["LINES"]), (dpc.STATE_CLEAN, 0))
+        dpc.bank_operation(entry, line(0x100, [None, None], invalidate=True), 0, True)
+        self.assertEqual(entry.state, dpc.INVALID)
+
+
+class PipelineTest(unittest.TestCase):
+    def setUp(self):
+        self.model = dpc.Model(8)
+        self.driver = dpc.Driver(self.model)
+        self.target = dpc.address_of(4, 0x10, 0x77)
+
+    def beat(self, tap, data, txnid, srcid, part, opcode, resp=0, check=None):
+        if check is None:
+            check = dpc.datacheck(data)
+        self.driver.tap_beat(tap, data, check, 0, txnid, srcid, part << 1, opcode, resp)
+
+    def store_line(self, data):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.target, 1, 0x40)
+        self.beat(dpc.TAP_FIL, data[0], 1, 0x40, 0, dpc.COMP_DATA)
+        self.driver.next_cycle()
+        self.beat(dpc.TAP_FIL, data[1], 1, 0x40, 1, dpc.COMP_DATA)
+        self.driver.next_cycle()
+        self.driver.idle(20)
+
+    def test_mismatch_flag_nine_cycles_after_last_beat(self):
+        self.store_line((0x10, 0x20))
+        self.driver.tap_req(dpc.WRITE_EVICT_FULL, 6, self.target, 2, 5)
+        self.beat(dpc.TAP_WBK, 0x10, 2, 5, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+        self.driver.next_cycle()
+        last = self.model.now
+        self.beat(dpc.TAP_WBK, 0x21, 2, 5, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+        self.driver.next_cycle()
+        while not self.model.data_flag:
+            self.driver.next_cycle()
+        self.assertEqual(self.model.now - last, 9)
+
+    def test_parity_flag_three_cycles_after_beat(self):
+        beat_cycle = self.model.now
+        self.beat(dpc.TAP_SNP, 0x55, 9, 9, 0, dpc.SNP_RESP_DATA, dpc.RESP_SC, check=0)
+        self.driver.next_cycle()
+        while not self.model.data_flag:
+            self.driver.next_cycle()
+        self.assertEqual(self.model.now - beat_cycle, 3)
+        self.assertEqual(self.model.counters["PARITY_SNP"], 1)
+
+    def test_key_hit_replaces_and_counts_retry(self):
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.target, 3, 5)
+        self.driver.next_cycle()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, dpc.address_of(5, 0x10, 0x77), 3, 5)
+        self.driver.next_cycle()
+        self.driver.idle(20)
+        self.assertEqual(self.model.counters["RETRIED"], 1)
+        self.assertEqual(sum(1 for entry in self.model.tracker if entry), 1)
+
+    def test_last_free_entry_goes_to_req(self):
+        for number in range(7):
+            self.driver.tap_req(dpc.READ_NO_SNP, 6, dpc.address_of(number, 1, 1), 0x10 + number, 0x40)
+            self.driver.next_cycle()
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, dpc.address_of(9, 1, 1), 0x20, 0x40)
+        self.driver.tap_snp(0x01, dpc.address_of(10, 1, 1), 0x21, 5)
+        self.driver.next_cycle()
+        self.driver.idle(4)
+        self.assertEqual(self.model.counters["TRACKER_FULL"], 1)
+        self.assertEqual(self.model.tracker[7].keys[0].kind, dpc.FILL)
+
+    def test_write_slot_and_same_index_hold(self):
+        self.model.trace = []
+        bank = self.model.banks[6]
+        lines = [dpc.Line(dpc.unhash_line(6, index, 5), [half(dpc.FILL, 1), half(dpc.FILL, 2)], 1)
+                 for index in (0x10, 0x11, 0x10)]
+        start = self.model.now
+        self.model.t4_at[start] = [(0, lines[0]), (1, lines[1]), (2, lines[2])]
+        self.driver.idle(12)
+        issues = [int(text.split()[0]) - start for text in self.model.trace if "issue" in text]
+        # Reads in cycles 1 and 2 write in cycles 4 and 5, so the held line reads in cycle 6
+        self.assertEqual(issues, [1, 2, 6])
+
+    def test_set_wins_over_clear_and_write_over_increment(self):
+        self.model.parity_at[self.model.now].append(dpc.Event(dpc.LOG_PARITY, 0, 0, 0, 1))
+        self.model.counts_at[self.model.now]["ORPHAN"] += 1
+        self.model.write_register(dpc.REGISTERS["CONTROL"], dpc.CONTROL_CLEAR_DATA_FLAG)
+        self.model.write_register(dpc.REGISTERS["ORPHAN"], 0)
+        self.driver.next_cycle()
+        self.assertTrue(self.model.data_flag)
+        self.assertEqual(self.model.counters["ORPHAN"], 0)
+
+    def test_log_keeps_sixteen_records(self):
+        for number in range(18):
+            self.beat(dpc.TAP_FIL, number, number, 0x40, 0, dpc.COMP_DATA, check=0)
+            self.driver.next_cycle()
+        self.driver.idle(5)
+        status = self.model.read_register(dpc.REGISTERS["STATUS"])
+        self.assertEqual((status >> 8) & 0x1F, 16)
+        self.assertTrue(status & 0x10)
+        first = self.driver.reg_read(dpc.REGISTERS["LOG0"])
+        self.driver.reg_read(dpc.REGISTERS["LOG1"])
+        self.assertEqual((first >> 11) & 0xFFF, 0)
+        self.assertEqual((self.driver.reg_read(dpc.REGISTERS["LOG0"]) >> 11) & 0xFFF, 1)
+
+
+class GeneratorTest(unittest.TestCase):
+    def test_case_depending_on_tick_phase_is_refused(self):
+        case = gen_cases.Case("snoop_waits_for_data", 8)
+        target = gen_cases.Target(2, 0x10, 0x99)
+        data = gen_cases.line_data("late")
+        case.tap_snp(0x01, target, (1, 5))
+        case.next_cycle()
+        case.idle(100)
+        for part in (0, 1):
+            case.tap_beat(dpc.TAP_SNP, data[part], (1, 5), part, dpc.SNP_RESP_DATA, dpc.RESP_SC)
+            case.next_cycle()
+        case.finish(counters=dict(LINES=1, TAG_MISS=1))
+        with self.assertRaises(gen_cases.CaseError):
+            gen_cases.evaluate(case, gen_cases.variants())
+
+    def test_wrong_expectation_is_refused(self):
+        case = gen_cases.Case("orphan_count", 8)
+        case.tap_beat(dpc.TAP_FIL, 0, (1, 0x40), 0, dpc.COMP_DATA)
+        case.next_cycle()
+        case.finish(counters=dict(ORPHAN=2))
+        with self.assertRaises(gen_cases.CaseError):
+            gen_cases.evaluate(case, gen_cases.variants()[:1])
+
+
+if __name__ == "__main__":
+    unittest.main()
