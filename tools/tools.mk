@@ -26,3 +26,6 @@ $(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) tools/synth.tc
 
 # Place and route through the stock flow
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+
+# Floorplan check, with CHECK_DEF, CHECK_CONFIG and CHECK_COUNTS in the environment
+RUN_CHECK_FLOORPLAN = STACK_DIR=$(abspath $(STACK_DIR)) $(PNR_EXE) -exit scripts/check_floorplan.tcl
