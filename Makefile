@@ -1,0 +1,95 @@
+# Redstart-DPC build
+
+DESIGN = redstart_dpc
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= build
+STACK_DIR = $(BUILD_DIR)/stack/asap7
+STACK_DONE = $(STACK_DIR)/lef/asap7_tech_1x_201209.lef
+SYNTH_DIR ?= $(BUILD_DIR)/synth
+FLOW_DIR ?= $(BUILD_DIR)/flow
+FLOW_CONFIG = $(CURDIR)/flow/config.mk
+FLOW_SDC = constraints/$(DESIGN).flow.sdc
+RESULTS = $(abspath $(FLOW_DIR))/results/asap7/$(DESIGN)/base
+
+# RTL from design.json
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))'))
+RTL_INCLUDES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))'))
+
+include tools/tools.mk
+
+# A value of the layout settings
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+
+# Stock flow with the project's settings
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+       WORK_HOME=$(abspath $(FLOW_DIR)) BUILD_DIR=$(abspath $(BUILD_DIR)) $(FLOW_TOOLS) \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl flow/pins.tcl \
+                    flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+
+.PHONY: all stack synth floorplan place report-place picture check-floorplan check-floorplan-bad clean-flow
+all: place
+
+# Reduced metal stack
+stack: $(STACK_DONE)
+$(STACK_DONE): scripts/make_stack.tcl
+	tclsh scripts/make_stack.tcl $(FLOW_HOME)/platforms/asap7 $(STACK_DIR)
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(FLOW_CONFIG) $(STACK_DONE)
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# Floorplan, macros, pins, taps, scan swap and power grid
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(ORFS) do-floorplan
+
+# Placement
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+	$(ORFS) do-place
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	$(ORFS) $*.odb.def
+	mv $(RESULTS)/$*.odb.def $@
+
+# Slack at the slow corner and cell density by region
+report-place: $(FLOW_DIR)/report_place.txt
+$(FLOW_DIR)/report_place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
+	REPORT_DB=$< REPORT_SDC=constraints/$(DESIGN).func.sdc STACK_DIR=$(abspath $(STACK_DIR)) \
+	$(foreach name,BANK_CHANNEL TAP_STRIP CORNER_WIDTH CORNER_HEIGHT,$(name)=$(call flow_setting,$(name))) \
+	$(PNR_EXE) -exit flow/report_place.tcl > $@ 2>&1 || (tail $@; exit 1)
+	grep -A40 "^report_place" $@
+
+# Layout picture of the placed design
+picture: $(FLOW_DIR)/$(DESIGN)_place.png
+$(FLOW_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ STACK_DIR=$(abspath $(STACK_DIR)) QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/picture.tcl
+
+# Floorplan rules on the placed design
+check-floorplan: $(RESULTS)/3_place.def $(STACK_DONE)
+	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_COUNTS=$(SYNTH_DIR)/counts.txt $(RUN_CHECK_FLOORPLAN)
+
+# The same rules must reject a broken floorplan with each of the expected failures
+FLOORPLAN_BAD = tests/cases/floorplan_bad
+check-floorplan-bad: $(STACK_DONE)
+	mkdir -p $(BUILD_DIR)/tests
+	@if CHECK_DEF=$(FLOORPLAN_BAD)/layout.def CHECK_CONFIG=$(FLOORPLAN_BAD)/config.mk \
+	    CHECK_COUNTS=$(FLOORPLAN_BAD)/counts.txt $(RUN_CHECK_FLOORPLAN) > $(BUILD_DIR)/tests/floorplan_bad.log 2>&1; then \
+	    echo "check-floorplan-bad: the check passed $(FLOORPLAN_BAD)"; exit 1; fi
+	@while IFS= read -r expected; do \
+	    grep "^FAIL" $(BUILD_DIR)/tests/floorplan_bad.log | grep -qF "$$expected" || \
+	    { echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; \
+	    echo "check-floorplan-bad: failed as expected: $$expected"; \
+	done < $(FLOORPLAN_BAD)/expected.txt
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

@@ -1,0 +1,73 @@
+# Redstart-DPC layout settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+# Design and platform
+export DESIGN_NAME = redstart_dpc
+export DESIGN_NICKNAME = redstart_dpc
+export PLATFORM = asap7
+export PLATFORM_DIR = $(BUILD_DIR)/stack/asap7
+export SDC_FILE = $(PROJECT_DIR)/constraints/redstart_dpc.flow.sdc
+export VERILOG_FILES = $(BUILD_DIR)/synth/redstart_dpc.v
+export NUM_CORES = 8
+
+# Cells
+# LVT comes first, so taps, ties and fill are LVT. SLVT is left to synthesis, which keeps it under its
+# share of the cells, and repair may only size SLVT cells down to LVT or RVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICG*
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOOR_UTILIZATION = 0.66
+export FLOOR_ASPECT = 1.25
+export FLOOR_MARGIN = 2.16
+export TAP_STRIP = 18
+export CORNER_WIDTH = 55
+export CORNER_HEIGHT = 37
+export BANK_CHANNEL = 12
+export MACRO_HALO_PIN = 1.0
+export MACRO_HALO_OUTER = 2.0
+export CHANNEL_MOUTH = 4.0
+# The macros are placed by script, and the channels are narrower than the macro placer's default halo.
+export MACRO_PLACE_HALO = 0 0
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+
+# Pins
+export PIN_LAYERS_WEST = M4 M6
+export PIN_LAYERS_NS = M5
+export PIN_NORTH_PITCH = 0.48
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+
+# Power grid
+# At the planned power these straps keep the static drop near 1.2% of the supply and leave 89% of the
+# M5, 91% of the M6 and 93% of the M7 tracks to the signals.
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_PITCH = 5.4
+export PDN_SRAM_M5_PITCH = 5.4
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 10.8
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 21.6
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
