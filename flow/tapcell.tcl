@@ -5,9 +5,11 @@ set dbu [$block getDbUnitsPerMicron]
 set tap $::env(TAP_CELL_NAME)
 
 # Cut rows around the macros and place taps
-# The macro halo of the pin edge is left to the rows, so that the channels keep their full width.
-cut_rows -endcap_master $tap -halo_width_x 0 -halo_width_y 0
-tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x 0 -halo_width_y 0
+# The rows stop short of every macro edge by the halo, which keeps cells clear of the SRAM pins and leaves
+# the router a margin along the array.
+set halo $::env(MACRO_HALO)
+cut_rows -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
+tapcell -distance 25 -tapcell_master $tap -endcap_master $tap -halo_width_x $halo -halo_width_y $halo
 
 # Count rows without a tap
 set tapped {}
