@@ -39,7 +39,7 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-foreach name {FLOOR_UTILIZATION FLOOR_ASPECT MAX_ROUTING_LAYER BANK_CHANNEL} {
+foreach name {FLOOR_UTILIZATION FLOOR_ASPECT MAX_ROUTING_LAYER BANK_CHANNEL MACRO_HALO} {
     if {![dict exists $settings $name]} {
         fail "$config_file sets no $name"
     }
@@ -178,24 +178,27 @@ if {$pairs} {
     pass "$pairs bank pairs face each other across $channel_width um channels"
 }
 
-# Keep-outs: a halo on every macro's pin edge and a soft blockage over every channel mouth
-set bare {}
-foreach inst $macros {
-    set halo [$inst getHalo]
-    if {$halo eq "NULL"} {
-        lappend bare [$inst getName]
-        continue
-    }
-    set side [expr {[dict exists $pin_edge [$inst getOrient]] ? [dict get $pin_edge [$inst getOrient]] : "west"}]
-    set margin [expr {$side eq "west" ? [$halo xMin] : [$halo xMax]}]
-    if {$margin <= 0} {
-        lappend bare [$inst getName]
+# Keep-outs: no row within the halo of a macro, and a soft blockage over every channel mouth
+set halo [expr {round([dict get $settings MACRO_HALO] * $dbu) - 1}]
+set close 0
+set example ""
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set dx [expr {max([$box xMin] - [$row_box xMax], [$row_box xMin] - [$box xMax])}]
+        set dy [expr {max([$box yMin] - [$row_box yMax], [$row_box yMin] - [$box yMax])}]
+        if {max($dx, $dy) < $halo} {
+            incr close
+            set example "[$row getName] at [plain_name $inst]"
+            break
+        }
     }
 }
-if {[llength $bare]} {
-    fail "[llength $bare] macros have no halo on their pin edge, such as [lindex $bare 0]"
+if {$close} {
+    fail "$close rows lie inside the halo of a macro, such as $example"
 } else {
-    pass "every macro has a halo on its pin edge"
+    pass "no row within [dict get $settings MACRO_HALO] um of a macro"
 }
 set soft {}
 foreach blockage [$block getBlockages] {

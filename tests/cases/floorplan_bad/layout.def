@@ -6,6 +6,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 100000 100000 ) ;
 ROW ROW_0 asap7sc7p5t 2160 2160 FS DO 1778 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 2160 97740 N DO 1778 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 2160 52160 N DO 500 BY 1 STEP 54 0 ;
 COMPONENTS 5 ;
     - g_bank\[0\].u_bank.u_signature.u_ram fakeram_256x64 + FIXED ( 10000 10000 ) N ;
     - g_bank\[0\].u_bank.u_meta.u_ram fakeram7_256x34 + FIXED ( 38720 10000 ) N ;
