@@ -40,7 +40,7 @@ $(STACK_DONE): scripts/make_stack.tcl
 # Synthesis
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
-$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(FLOW_CONFIG) $(STACK_DONE)
+$(RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(STACK_DONE)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
@@ -48,12 +48,12 @@ $(RESULTS)/1_synth.odb: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) $(FLOW_CONFIG) $(ST
 
 # Floorplan, macros, pins, taps, scan swap and power grid
 floorplan: $(RESULTS)/2_floorplan.odb
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOORPLAN_SCRIPTS)
 	$(ORFS) do-floorplan
 
 # Placement
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk
 	$(ORFS) do-place
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb

@@ -66,7 +66,5 @@ export PDN_M7_PITCH = 21.6
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Placement
-export PLACE_DENSITY = 0.62
-export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# Placement settings
+include $(PROJECT_DIR)/flow/place.mk
