@@ -275,6 +275,7 @@ class Variant:
     queue_room_sees_issue: bool = False
     lost_push_delay: int = 0
     lost_room_sees_send: bool = False
+    lost_sends_per_cycle: int = 1
     refused_invalidation_counts: bool = False
     clean_lines_hold: bool = False
     reserve_every_write_slot: bool = False
@@ -546,7 +547,7 @@ class Model:
         self.retired_copies = {}
         self.lost = collections.deque()
         self.lost_limbo = collections.defaultdict(list)
-        self.lost_sent = False
+        self.lost_sent = 0
         self.r1_at = collections.defaultdict(list)
         self.t2_at = collections.defaultdict(list)
         self.t3_at = collections.defaultdict(dict)
@@ -1005,20 +1006,21 @@ class Model:
                 self.t4_at[now + 1].append((port, lines[port]))
         # One lost-update head a cycle, on the lowest idle port
         idle = [port for port in range(3) if port not in lines]
-        if idle and self.lost:
+        for port in idle[:self.variant.lost_sends_per_cycle]:
+            if not self.lost:
+                break
             la = self.lost.popleft()
-            self.lost_sent = True
-            invalidation = Line(la, [None, None], 0, idle[0], invalidate=True)
-            self.t4_at[now + 1].append((idle[0], invalidation))
+            self.lost_sent += 1
+            self.t4_at[now + 1].append((port, Line(la, [None, None], 0, port, invalidate=True)))
 
     # Lost-update queue pushes at the end of the cycle
 
     def lost_stage(self, now):
         arriving = self.lost_limbo.pop(now, [])
         sent = self.lost_sent
-        self.lost_sent = False
+        self.lost_sent = 0
         for la in arriving:
-            occupancy = len(self.lost) + (1 if sent and not self.variant.lost_room_sees_send else 0)
+            occupancy = len(self.lost) + (0 if self.variant.lost_room_sees_send else sent)
             if occupancy < LOST_ENTRIES:
                 self.lost.append(la)
             else:

@@ -183,7 +183,7 @@ def variants():
         result.append(dpc.Variant("tick%d" % offset, tick_offset=offset, epoch_offset=offset * 7))
     for offset in (5, 17, 31, 63, 64, 100, 127):
         result.append(dpc.Variant("epoch%d" % offset, epoch_offset=offset))
-    knobs = dict(queue_room_sees_issue=True, lost_push_delay=1, lost_room_sees_send=True,
+    knobs = dict(queue_room_sees_issue=True, lost_push_delay=1, lost_room_sees_send=True, lost_sends_per_cycle=3,
                  refused_invalidation_counts=True, clean_lines_hold=True, reserve_every_write_slot=True,
                  pending_at_issue=True,
                  pending_includes_limbo=False)
@@ -1120,17 +1120,23 @@ def lost_cases(entries):
     c = Case("lost_overflow_suspends_compares_until_rearm", entries)
     x = Target(4, 0x34, 0x04800)
     d0 = line_data("overflow old")
+    bank = 13
+
+    # Whether a refused invalidation counts in QUEUE_FULL is open, so QUEUE_FULL starts saturated.
+    # LOST_OVERFLOW starts one below saturation, so that any overflow shows.
     c.set_config(timeout_exp=12, counter_load=1)
     c.reg_write("LOST_OVERFLOW", 0xFFFFFFFE)
+    c.reg_write("QUEUE_FULL", 0xFFFFFFFF)
     c.set_config(timeout_exp=12)
     c.fill(x, (0x107, MEMORY), d0)
     c.idle(12)
     fill_tracker(c, entries)
-    c.comment("Requests and snoops refused in every cycle outrun the lost-update queue")
+    c.comment("Refused requests and snoops of one bank outrun its queue and the lost-update queue")
     for number in range(20):
-        c.tap_req(dpc.WRITE_BACK_FULL, spread(2 * number, 0x4C000), (0x700 + number, RN_A))
-        c.tap_snp(0x01, spread(2 * number + 1, 0x4C000), (0x700 + number, RN_B))
+        c.tap_req(dpc.WRITE_BACK_FULL, Target(bank, 0x40 + number, 0x4C000), (0x700 + number, RN_A))
+        c.tap_snp(0x01, Target(bank, 0x40 + number, 0x4C100), (0x700 + number, RN_B))
         c.next_cycle()
+    c.idle(60)
     complete_fills(c, entries)
     c.idle(20)
     c.comment("A changed clean copy is not compared while suspended")
@@ -1146,7 +1152,7 @@ def lost_cases(entries):
     c.idle(12)
     c.clean_copy(x, (0x4C1, RN_C), flip(d0, 1, 9))
     c.finish(counters=dict(LINES=entries + 4, FILLS=entries + 2, TRACKER_FULL=40, UNKNOWN_SIG=1,
-                           MISMATCH=1, LOST_OVERFLOW=0xFFFFFFFF), flags=(1, 0),
+                           MISMATCH=1, LOST_OVERFLOW=0xFFFFFFFF, QUEUE_FULL=0xFFFFFFFF), flags=(1, 0),
              logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, x, 0x4C1)])
     cases.append(c)
 
