@@ -24,8 +24,9 @@ set_load 4 [all_outputs]
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAMs have a typical view only, so they take twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram*]
+# The SRAMs have a typical view only, so they take twice the derate of the cells. Their setup and hold
+# checks are derated late only, since an early derate would shorten the hold they need.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
@@ -84,6 +85,7 @@ set_max_delay 1418 -ignore_clock_latency -from [get_ports cfg_rst_n]
 set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Scan clock
-# scan_clk reaches no register while scan_mode is low. The delay only keeps the port from counting as an
-# unconstrained input.
-set_input_delay {*}$core_outside 0 [get_ports scan_clk]
+# scan_clk reaches no register while scan_mode is low. It takes the delay of the scan ports only so that it
+# does not count as an unconstrained input.
+set_input_delay {*}$core_outside -max 213 [get_ports scan_clk]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]

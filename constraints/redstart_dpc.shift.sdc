@@ -20,8 +20,9 @@ set_load 4 [all_outputs]
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
-# The SRAMs have a typical view only, so they take twice the derate of the cells.
-set_timing_derate -early 0.90 -cell_delay -cell_check [get_lib_cells */fakeram*]
+# The SRAMs have a typical view only, so they take twice the derate of the cells. Their setup and hold
+# checks are derated late only, since an early derate would shorten the hold they need.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay -cell_check [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl

@@ -32,6 +32,14 @@ sdc = ["constraints/redstart_dpc.func.sdc"]
 name = "shift"
 sdc = ["constraints/redstart_dpc.shift.sdc"]
 
+# Scan ports in the functional mode, which the specification leaves free: they keep the share of the
+# period that shift mode gives them
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_clk"]
+modes = ["func"]
+input_ns = [0.0, 0.213]
+output_ns = [0.0, 0.213]
+
 # Scan flops are swapped in after synthesis and stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
