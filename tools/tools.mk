@@ -28,4 +28,7 @@ $(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) tools/synth.tc
 FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
 
 # Floorplan check, with CHECK_DEF, CHECK_CONFIG and CHECK_COUNTS in the environment
-RUN_CHECK_FLOORPLAN = STACK_DIR=$(abspath $(STACK_DIR)) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+RUN_CHECK_FLOORPLAN = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $(PNR_EXE) -exit scripts/check_floorplan.tcl
+
+# Placement report
+RUN_REPORT_PLACE = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $(PNR_EXE) -exit flow/report_place.tcl
