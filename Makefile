@@ -62,10 +62,10 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 
 # Slack at the slow corner and cell density by region
 report-place: $(FLOW_DIR)/report_place.txt
-$(FLOW_DIR)/report_place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl
-	REPORT_DB=$< REPORT_SDC=constraints/$(DESIGN).func.sdc STACK_DIR=$(abspath $(STACK_DIR)) \
+$(FLOW_DIR)/report_place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraints/$(DESIGN).func.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$(DESIGN).func.sdc \
 	$(foreach name,BANK_CHANNEL TAP_STRIP CORNER_WIDTH CORNER_HEIGHT,$(name)=$(call flow_setting,$(name))) \
-	$(PNR_EXE) -exit flow/report_place.tcl > $@ 2>&1 || (tail $@; exit 1)
+	$(RUN_REPORT_PLACE) > $@ 2>&1 || (tail $@; exit 1)
 	grep -A40 "^report_place" $@
 
 # Layout picture of the placed design

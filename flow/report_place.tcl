@@ -1,6 +1,7 @@
 # Placement report
 
 set stack $::env(STACK_DIR)
+set_thread_count $::env(NUM_CORES)
 set lib_dir $stack/lib/NLDM
 
 # Read the slow corner and the placed design

@@ -58,6 +58,7 @@ if {$cell_area eq ""} {
 }
 
 # Read the layout
+set_thread_count $::env(NUM_CORES)
 read_lef $stack/lef/asap7_tech_1x_201209.lef
 foreach lef [glob $stack/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
     read_lef $lef
