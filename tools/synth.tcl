@@ -95,3 +95,10 @@ puts $report [format "cell_area_um2 %.3f" $cell_area]
 puts $report [format "macro_area_um2 %.3f" $macro_area]
 close $report
 puts "synth: $all cells, $logic without buffers and ties, $macros macros, [format %.1f [expr {100.0 * $slvt / max($all, 1)}]]% SLVT"
+
+# Stop if SLVT takes more than its share
+if {100.0 * $slvt / max($all, 1) > $::env(SYNTH_SLVT_MAX)} {
+    puts "synth: SLVT cells exceed $::env(SYNTH_SLVT_MAX)% of the cells"
+    file delete $out_dir/$top.v
+    exit 1
+}
