@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl flow/pins.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: all stack synth floorplan place report-place picture check-floorplan check-floorplan-bad clean-flow
+.PHONY: all stack synth floorplan place report-place report-ir picture check-floorplan check-floorplan-bad clean-flow
 all: place
 
 # Reduced metal stack
@@ -67,6 +67,13 @@ $(FLOW_DIR)/report_place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl const
 	$(foreach name,BANK_CHANNEL TAP_STRIP CORNER_WIDTH CORNER_HEIGHT,$(name)=$(call flow_setting,$(name))) \
 	$(RUN_REPORT_PLACE) > $@ 2>&1 || (tail $@; exit 1)
 	grep -A40 "^report_place" $@
+
+# Static drop of the placed design at the specified SRAM power
+report-ir: $(FLOW_DIR)/report_ir.txt
+$(FLOW_DIR)/report_ir.txt: $(RESULTS)/3_place.odb flow/report_ir.tcl
+	REPORT_DB=$< REPORT_SDC=constraints/$(DESIGN).func.sdc REPORT_DIR=$(abspath $(FLOW_DIR)) \
+	$(RUN_REPORT_IR) > $@ 2>&1 || (tail $@; exit 1)
+	grep -E "^Total  |^Net|Worstcase IR|Average IR|Percentage" $@
 
 # Layout picture of the placed design
 picture: $(FLOW_DIR)/$(DESIGN)_place.png
