@@ -84,16 +84,17 @@ Static drop, estimate
 
 ``make report-ir`` fed both rails along the M7 straps, toggled every net in
 one cycle of ten and gave each SRAM the specified 2.0 or 1.2 mW, 129 mW in
-all. 99% of the supply pins lie within 6.5 mV of their rail (1.0% of 0.63 V)
-and the median within 3 mV, in line with the 7.6 mV of the grid's
-derivation. The worst pin reads 191 mV on VDD and 204 mV on VSS, at the core
+all. 99% of the VDD pins lie within 5.8 mV of the supply and 99% of the VSS
+pins within 9.5 mV of ground (0.9% and 1.5% of 0.63 V), and the medians
+within 2.8 and 3.0 mV, in line with the 7.6 mV of the grid's derivation. The worst pin reads 191 mV on VDD and 204 mV on VSS, at the core
 clock mux, which drives every clock pin alone until the clock tree is built.
 The figure is not a sign-off figure.
 
 What follows
 ------------
 
-- The cell count is 57% above the planned 85,000, so the core is 32% larger
+- The count without buffers and ties is 57% above the planned 85,000, so the
+  core is 32% larger
   than the plan's 44,300 um2. ``TRACKER_ENTRIES`` is still to be set from
   this count, and the outline moves with it.
 - The channel width must then be set from the measured bank area. At 60% the
