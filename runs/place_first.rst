@@ -94,9 +94,8 @@ What follows
 ------------
 
 - The count without buffers and ties is 57% above the planned 85,000, so the
-  core is 32% larger
-  than the plan's 44,300 um2. ``TRACKER_ENTRIES`` is still to be set from
-  this count, and the outline moves with it.
+  core is 32% larger than the plan's 44,300 um2. ``TRACKER_ENTRIES`` is still
+  to be set from this count, and the outline moves with it.
 - The channel width must then be set from the measured bank area. At 60% the
   bank registers alone need 13 um of channel, and the whole bank more.
 - The tracker's free-entry pick, orphan and retire trees need a shorter form
