@@ -36,3 +36,6 @@ RUN_REPORT_PLACE = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $
 
 # Static drop estimate
 RUN_REPORT_IR = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $(PNR_EXE) -exit flow/report_ir.tcl
+
+# Layout picture, which laypnr does not draw
+RUN_PICTURE = STACK_DIR=$(abspath $(STACK_DIR)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
