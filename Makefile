@@ -78,8 +78,7 @@ $(FLOW_DIR)/report_ir.txt: $(RESULTS)/3_place.odb flow/report_ir.tcl
 # Layout picture of the placed design
 picture: $(FLOW_DIR)/$(DESIGN)_place.png
 $(FLOW_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_FILE=$@ STACK_DIR=$(abspath $(STACK_DIR)) QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_FILE=$@ $(RUN_PICTURE)
 
 # Floorplan rules on the placed design
 check-floorplan: $(RESULTS)/3_place.def $(STACK_DONE)
