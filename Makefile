@@ -99,3 +99,20 @@ check-floorplan-bad: $(STACK_DONE)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+
+# Reference model, generated cases and protocol models
+.PHONY: ci cases model-check model
+cases:
+	python3 model/gen_cases.py
+
+model-check:
+	python3 -m unittest discover -s model -p 'test_*.py'
+	scripts/check_generated.sh
+
+# Murphi models, outside CI
+model:
+	formal/run_models.sh
+
+# Checks of every landing, as .ci/run calls them
+ci:
+	scripts/ci.sh

@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# Continuous-integration steps, each a pass or a fail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Run one named step and keep its log
+step() {
+    local name=$1
+    shift
+    echo "ci: $name: $*"
+    local start=$SECONDS
+    if "$@" > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAILED in $((SECONDS - start)) s, last lines:"
+        tail -25 "build/ci/$name.log"
+    fi
+}
+
+PLACED=build/flow/results/asap7/redstart_dpc/base/3_place.def
+
+step model-unit python3 -m unittest discover -s model -p 'test_*.py'
+step generated-cases scripts/check_generated.sh
+step signoff-function signoff run signoff/redstart_dpc.toml --only lock,design,bench
+step flow-place make place report-place
+step floorplan make check-floorplan
+step floorplan-bad make check-floorplan-bad
+step signoff-early signoff run signoff/redstart_dpc.toml --early "$PLACED"
+
+for name in "${failures[@]}"; do
+    echo "ci: failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
