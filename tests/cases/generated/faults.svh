@@ -504,7 +504,7 @@ endtask
 task automatic case_registers_identity_and_reset_values();
   start_case("registers_identity_and_reset_values");
   expect_reg(REG_ID, 32'h52445043, "ID");
-  expect_reg(REG_PARAMS, 32'h00101038, "PARAMS");
+  expect_reg(REG_PARAMS, 32'h00101014, "PARAMS");
   expect_reg(REG_CONFIG, 32'h00001407, "CONFIG reset value");
   expect_reg(REG_CONTROL, 32'h00000000, "CONTROL reads 0");
   reg_write(REG_CONFIG, 32'h00000A05);
