@@ -10,11 +10,14 @@ of ``rtl/`` with only the package parameter changed.
 Entries RTL commit  Cells without buffers, ties  Note
 ======= =========== ============================ ==========================
 56      799a18a     133,439                      first placement run
-32      fdd1909    100,965
-20      fdd1909    85,832
+32      (a)        100,965
+20      (a)        85,832
 19      a2e52a5     84,022
 20      a2e52a5     85,106                       chosen
 ======= =========== ============================ ==========================
+
+(a) The working tree between commits 03a4252 and a2e52a5, whose tracker and
+banks equal those of a2e52a5 in size.
 
 The fit over the first three runs gives about 1,260 cells an entry and about
 60,600 cells for the rest of the block (banks 45,000, fault log 6,500, taps
