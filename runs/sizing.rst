@@ -10,8 +10,8 @@ of ``rtl/`` with only the package parameter changed.
 Entries RTL commit  Cells without buffers, ties  Note
 ======= =========== ============================ ==========================
 56      799a18a     133,439                      first placement run
-32      (a)        100,965
-20      (a)        85,832
+32      (a)         100,965
+20      (a)         85,832
 19      a2e52a5     84,022
 20      a2e52a5     85,106                       chosen
 ======= =========== ============================ ==========================
