@@ -745,6 +745,9 @@ class Model:
         for bank in self.banks:
             if any(line.invalidate for line in bank.queue):
                 banks.add(bank.number)
+            # an invalidation issued behind a clean line still counts until its own B2
+            if any(issued.line.invalidate and issued.cycle + 2 > now for issued in bank.issued):
+                banks.add(bank.number)
         return banks
 
     # Banks: queues, issue, B2
