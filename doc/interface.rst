@@ -227,14 +227,16 @@ A request on ``req_`` or ``snp_`` whose opcode creates a transaction is looked
 up in the tracker, which holds ``TRACKER_ENTRIES`` entries (read it from
 PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
 
-1. Key hit. If the request's key (type, TxnID, SrcID) equals a key of a live
-   entry, that entry is replaced by the new request, and RETRIED increments,
-   unless the entry completes in the same cycle.
+1. Key hit. If the request's key (type, TxnID, SrcID) equals either key of a
+   live entry, the whole entry is replaced by the new request and RETRIED
+   increments. If the entry completes in the same cycle, its line retires
+   normally and nothing is counted.
 2. Line hit. Otherwise, if the line address equals that of a live, incomplete
    entry whose second key is free, the new key becomes that entry's second
    key. Among several such entries the lowest-numbered takes it. A snoop
    attaches only to an entry whose first key is not a snoop, so each snooped
-   node of one snoop gets its own entry.
+   node of one snoop gets its own entry. A snoop entry, below, is one whose
+   first key is a snoop and whose second key is free.
 3. Allocation. Otherwise ``req_`` takes the lowest-numbered free entry, and
    ``snp_`` the highest-numbered free entry other than the one ``req_`` takes
    in the same cycle. When no entry is free, a snoop entry with no half
@@ -249,12 +251,13 @@ lost update too.
 Requests on ``req_`` and ``snp_`` in the same cycle are also compared with
 each other. If both name the same line and neither hits an existing entry,
 the snoop becomes the second key of the entry that ``req_`` allocates. If both
-would attach to the same existing entry, ``req_`` attaches and ``snp_``
-allocates its own entry.
+would attach to, replace or reclaim the same existing entry, ``req_`` takes it
+and ``snp_`` allocates its own entry.
 
 If a request attaches as a second key to an entry in the cycle in which that
 entry completes, the entry stays live for the new key alone, with no half
-present, and the completed line is still retired.
+present and an age of zero, and the completed line is still retired. Such an
+entry takes no further key.
 
 Line assembly
 ~~~~~~~~~~~~~
@@ -336,8 +339,10 @@ On a miss (tag differs or state invalid):
 An invalidation (see `Lost updates`_) sets the state to invalid when the tag
 hits, and does nothing otherwise.
 
-LINES counts each line whose bank operation ran, invalidations aside, and
-FILLS counts those with a fill half. Both wrap.
+LINES counts each line whose bank operation ran, invalidations aside and
+fill conflicts included, and FILLS counts those with a fill half. Both wrap.
+The epoch stamp is compared modulo 4, so a poisoned line stamped four epochs
+ago counts as young again.
 
 The epoch advances every 2^EPOCH_EXP cycles of ``core_clk``.
 
@@ -349,7 +354,17 @@ entry counts the ticks it sees, up to three. An entry that has seen three
 ticks, or a snoop entry with no half present that has seen one tick, has
 expired. In each cycle the lowest-numbered expired entry is freed, and
 TIMEOUT (or SNOOP_NO_DATA for the snoop entry) increments, and its line
-becomes a lost update.
+becomes a lost update. An entry that completes, is replaced or takes a key in
+a cycle is not freed by expiry in that cycle. The phase of the tick and of
+the epoch follows a free-running cycle count, so write CONFIG before traffic
+when a test depends on them.
+
+A snoop that attached as a second key before the cycle in which its entry
+completes leaves with the completed line when it has delivered no half. Data
+that it returns later matches no entry and is counted as orphan beats. If
+that data is dirty, the bank keeps the older signature, and a later clean
+compare of the line can raise a false mismatch. This is a known limitation
+of the present design.
 
 Lost updates
 ~~~~~~~~~~~~
@@ -368,7 +383,9 @@ Bank queues
 
 Each bank queue holds four lines and takes up to three in a cycle, in retire
 port order. A line that finds the queue full increments QUEUE_FULL and, unless
-all of its halves are clean, becomes a lost update. Lines of one bank are
+all of its halves are clean, becomes a lost update. A refused invalidation
+goes back to the lost-update queue and is not counted. A line that arrives
+while its bank sweeps is dropped and not counted. Lines of one bank are
 handled in queue order. A line is held in the queue while a line with the same
 index is between its read and its write, so that it sees the stored result of
 the line before it.
