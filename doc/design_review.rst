@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet written.
@@ -184,3 +184,22 @@ A cover marked pending is named but not yet written.
      - SRAMs in R0 and MY only, as mirrored pairs across vertical channels,
        in an array of about 151 x 168 um.
      - ``scripts/check_floorplan`` (pending)
+   * - IR-1
+     - A snoop attached as a second key to a copy-back in flight delivers no
+       half before the copy-back completes. Its dirty data then matches no
+       entry, the bank keeps the older signature, and a later clean compare
+       of the line raises a false mismatch. Found by reasoning over the
+       reference model's rules.
+     - serious
+     - None yet. The intended fix keeps the entry live for the snoop key
+       alone when the entry completes before that key delivered a half, as
+       for an attachment in the completion cycle. Listed as open.
+     - none yet (open)
+   * - IR-2
+     - An invalidation issued in the cycle after a clean line of the same
+       bank was no longer in the queue when the clean line reached B2, so the
+       line was compared against a stale signature.
+     - serious
+     - An invalidation in B1 counts as pending, in the bank and in the
+       reference model.
+     - none yet (open: no directed case builds the one-cycle alignment)
