@@ -351,20 +351,20 @@ Timeouts
 
 A tick occurs once every 2^TIMEOUT_EXP cycles of ``core_clk``. Every live
 entry counts the ticks it sees, up to three. An entry that has seen three
-ticks, or a snoop entry with no half present that has seen one tick, has
-expired. In each cycle the lowest-numbered expired entry is freed, and
+ticks, or a snoop entry with no half present that has seen two ticks, has
+expired. A snoop entry therefore lives at least one full tick period, and
+any other entry at least two. In each cycle the lowest-numbered expired entry is freed, and
 TIMEOUT (or SNOOP_NO_DATA for the snoop entry) increments, and its line
 becomes a lost update. An entry that completes, is replaced or takes a key in
 a cycle is not freed by expiry in that cycle. The phase of the tick and of
 the epoch follows a free-running cycle count, so write CONFIG before traffic
 when a test depends on them.
 
-A snoop that attached as a second key before the cycle in which its entry
-completes leaves with the completed line when it has delivered no half. Data
-that it returns later matches no entry and is counted as orphan beats. If
-that data is dirty, the bank keeps the older signature, and a later clean
-compare of the line can raise a false mismatch. This is a known limitation
-of the present design.
+When an entry completes while its second key is a snoop that has delivered
+no half, the completed line is retired and the entry stays live for the snoop
+key alone, with no half present and an age of zero, as after an attachment in
+the completion cycle. Dirty data that the snooped node returns later is then
+assembled and stored.
 
 Lost updates
 ~~~~~~~~~~~~
