@@ -39,3 +39,6 @@ RUN_REPORT_IR = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $(PN
 
 # Layout picture, which laypnr does not draw
 RUN_PICTURE = STACK_DIR=$(abspath $(STACK_DIR)) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# SLVT share of a placed or routed database, with COUNT_DB and SLVT_LIMIT_PCT in the environment
+RUN_COUNT_VT = $(PNR_EXE) -exit flow/count_vt.tcl
