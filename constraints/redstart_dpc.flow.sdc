@@ -67,11 +67,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # scan_en is left free here, although both sign-off modes hold it, because the timer passes no clock edge
 # through a clock gate whose test enable is held high: with scan_en at 1 the gated registers would get no
 # hold repair on their scan paths. It only changes at the pace of scan_clk, so its paths get the 14 core_clk
-# cycles that one scan_clk period spans.
+# cycles, or 7 cfg_clk cycles, that one scan_clk period spans. The hold checks stay at the launching edge.
 set_input_delay {*}$core_outside -max 213 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
-set_multicycle_path -setup 14 -from [get_ports scan_en]
-set_multicycle_path -hold 13 -from [get_ports scan_en]
+set_multicycle_path -setup 14 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -hold 13 -from [get_ports scan_en] -to [get_clocks core_clk]
+set_multicycle_path -setup 7 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+set_multicycle_path -hold -end 6 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 
 # Resets
 # Both resets are asynchronous to the clocks and enter through two-flop synchronizers. Each is launched by
