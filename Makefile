@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl flow/pins.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: all stack synth floorplan place report-place report-ir picture check-floorplan check-floorplan-bad clean-flow
+.PHONY: all stack synth floorplan place cts route-global route report-place report-ir picture check-floorplan \
+        check-floorplan-bad check-vt clean-flow
 all: place
 
 # Reduced metal stack
@@ -53,8 +54,23 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOORPLAN_SC
 
 # Placement
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/place_repair.tcl
 	$(ORFS) do-place
+
+# Clock tree, then timing repair at both corners
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl $(FLOW_SDC)
+	$(ORFS) do-cts
+
+# Global routing and its repair
+route-global: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
+	$(ORFS) do-5_1_grt
+
+# Detailed routing and fill
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
@@ -79,6 +95,12 @@ $(FLOW_DIR)/report_ir.txt: $(RESULTS)/3_place.odb flow/report_ir.tcl
 picture: $(FLOW_DIR)/$(DESIGN)_place.png
 $(FLOW_DIR)/$(DESIGN)_place.png: $(RESULTS)/3_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ $(RUN_PICTURE)
+
+# SLVT share of the latest layout database
+SLVT_LIMIT_PCT = 32
+LAYOUT_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb))
+check-vt:
+	COUNT_DB=$(LAYOUT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(RUN_COUNT_VT)
 
 # Floorplan rules on the placed design
 check-floorplan: $(RESULTS)/3_place.def $(STACK_DONE)

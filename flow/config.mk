@@ -13,10 +13,10 @@ export VERILOG_FILES = $(BUILD_DIR)/synth/redstart_dpc.v
 export NUM_CORES = 8
 
 # Cells
-# LVT comes first, so taps, ties and fill are LVT. SLVT is left to synthesis, which keeps it under its
-# share of the cells, and repair may only size SLVT cells down to LVT or RVT.
+# LVT comes first, so taps, ties and fill are LVT. Repair may use SLVT, and flow/count_vt.tcl holds the
+# placed and routed cells to the specification's 32% SLVT.
 export ASAP7_USE_VT = LVT RVT SLVT
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_SL DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICG*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* ICG*
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x34.lib
 
@@ -68,3 +68,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement settings
 include $(PROJECT_DIR)/flow/place.mk
+
+# Clock tree and routing settings
+include $(PROJECT_DIR)/flow/cts.mk
+include $(PROJECT_DIR)/flow/route.mk

@@ -5,3 +5,6 @@
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair setup once the cells are legal, since the stock flow waits for the tree
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
