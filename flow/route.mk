@@ -1,0 +1,4 @@
+# Routing settings
+
+# Layers of signals and clock trunks
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
