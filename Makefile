@@ -54,7 +54,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW_CONFIG) $(FLOORPLAN_SC
 
 # Placement
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/place_repair.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb flow/place.mk flow/place_repair.tcl flow/scan_stitch.tcl
 	$(ORFS) do-place
 
 # Clock tree, then timing repair at both corners

@@ -8,3 +8,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # Repair setup once the cells are legal, since the stock flow waits for the tree
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+
+# Stitch the scan chains by the places of the first global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export SCAN_CHAINS = 16

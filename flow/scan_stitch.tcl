@@ -1,0 +1,136 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+
+# Collect the scan flops with their places
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend flops [list $inst $x $y]
+    }
+}
+if {[llength $flops] < 2 * $chains} {
+    utl::error FLW 50 "only [llength $flops] scan flops for $chains chains"
+}
+
+# Find the first stages of the reset synchronizers: flops whose D comes from a reset port, directly or
+# through the buffers and inverter pairs that placement put on the port
+proc source_port {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach port [$net getBTerms] {
+            return [$port getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} break
+        set input ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                set input [$pin getNet]
+            }
+        }
+        set net $input
+    }
+    return ""
+}
+set first_stages {}
+foreach entry $flops {
+    set inst [lindex $entry 0]
+    if {[string match *rst_n [source_port [[$inst findITerm D] getNet]]]} {
+        lappend first_stages $inst
+    }
+}
+if {![llength $first_stages]} {
+    utl::error FLW 53 "no synchronizer first stage found behind the reset ports"
+}
+puts "scan_stitch: [llength $flops] flops, [llength $first_stages] synchronizer first stages"
+
+# Cut the flops into equal slices from west to east, one a chain
+# Each chain runs north up the west half of its slice and back south down the east half, so that both
+# ends lie near the scan pins on the south edge.
+set flops [lsort -integer -index 1 $flops]
+set count [llength $flops]
+set orders {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set middle [expr {($first + $last + 1) / 2}]
+    set up [lsort -integer -index 2 [lrange $flops $first [expr {$middle - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $flops $middle $last]]
+    set order [lmap entry [concat $up $down] {lindex $entry 0}]
+
+    # Keep synchronizer first stages off both ends
+    foreach end {0 end} inner {1 end-1} {
+        if {[lindex $order $end] in $first_stages} {
+            set held [lindex $order $end]
+            lset order $end [lindex $order $inner]
+            lset order $inner $held
+        }
+    }
+    if {[lindex $order 0] in $first_stages || [lindex $order end] in $first_stages} {
+        utl::error FLW 51 "chain $chain cannot keep a synchronizer first stage off its ends"
+    }
+    lappend orders $order
+}
+
+# Net on a flop's QN, made if the output is unused
+proc output_net {block inst} {
+    set pin [$inst findITerm QN]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_[$inst getId]"]
+        $pin connect $net
+    }
+    return $net
+}
+
+# Remove a cell that drove a scan port, and the tie cell behind it once that drives nothing else
+proc remove_driver {block inst} {
+    set inputs {}
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            lappend inputs [$pin getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $inputs {
+        set pins [$net getITerms]
+        if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal] && ![llength [$net getBTerms]]} {
+            odb::dbInst_destroy [[lindex $pins 0] getInst]
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Stitch each chain from scan_in through SI and QN to scan_out
+# The RTL ties scan_out low through a buffer, which goes once the port is on its chain.
+set chain 0
+foreach order $orders {
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+        utl::error FLW 52 "no scan ports for chain $chain"
+    }
+    set previous [$in_port getNet]
+    foreach inst $order {
+        set pin [$inst findITerm SI]
+        $pin disconnect
+        $pin connect $previous
+        set previous [output_net $block $inst]
+    }
+    set tie_net [$out_port getNet]
+    $out_port connect $previous
+    if {$tie_net ne "NULL"} {
+        foreach pin [$tie_net getITerms] {
+            if {[$pin isOutputSignal]} {
+                remove_driver $block [$pin getInst]
+            }
+        }
+        odb::dbNet_destroy $tie_net
+    }
+    puts "scan_stitch: chain $chain has [llength $order] flops"
+    incr chain
+}
