@@ -80,7 +80,7 @@ $(RESULTS)/%.def: $(RESULTS)/%.odb
 report-place: $(FLOW_DIR)/report_place.txt
 $(FLOW_DIR)/report_place.txt: $(RESULTS)/3_place.odb flow/report_place.tcl constraints/$(DESIGN).func.sdc
 	REPORT_DB=$< REPORT_SDC=constraints/$(DESIGN).func.sdc \
-	$(foreach name,BANK_CHANNEL TAP_STRIP CORNER_WIDTH CORNER_HEIGHT,$(name)=$(call flow_setting,$(name))) \
+	$(foreach name,BANK_CHANNEL BANK_ROW_GAP TAP_STRIP CORNER_WIDTH CORNER_HEIGHT,$(name)=$(call flow_setting,$(name))) \
 	$(RUN_REPORT_PLACE) > $@ 2>&1 || (tail $@; exit 1)
 	grep -A40 "^report_place" $@
 

@@ -33,6 +33,7 @@ export TAP_STRIP = 18
 export CORNER_WIDTH = 55
 export CORNER_HEIGHT = 37
 export BANK_CHANNEL = 12
+export BANK_ROW_GAP = 0.54
 export MACRO_HALO = 1.0
 export CHANNEL_MOUTH = 4.0
 # The macros are placed by script, and the channels are narrower than the macro placer's default halo.

@@ -42,7 +42,7 @@ if {$signature eq "NULL" || $meta eq "NULL"} {
 }
 set bank_width [expr {double([[$signature getMaster] getWidth] + [[$meta getMaster] getWidth]) / $dbu + $::env(BANK_CHANNEL)}]
 set array_width [expr {4 * $bank_width}]
-set array_height [expr {4.0 * [[$signature getMaster] getHeight] / $dbu}]
+set array_height [expr {4.0 * [[$signature getMaster] getHeight] / $dbu + 3 * $::env(BANK_ROW_GAP)}]
 if {$width < $array_width + $::env(TAP_STRIP)} {
     utl::error FLW 1 [format "core width %.2f um leaves no tap strip beside the %.2f um bank array" $width $array_width]
 }

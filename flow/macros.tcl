@@ -14,9 +14,11 @@ dict for {bank places} [dict get $array banks] {
 puts "macros: [llength [dict keys [dict get $array banks]]] banks placed"
 
 # Keep the channel mouths open for the wires into each channel
-set mouth $::env(CHANNEL_MOUTH)
-foreach column {0 1 2 3} {
-    lassign [dict get $array banks [expr {12 + $column}] channel] channel_lx - channel_ux channel_uy
+# The mouths between rows of banks open into the gap, which holds no rows, and those of the top row open
+# into the tracker band.
+dict for {bank places} [dict get $array banks] {
+    lassign [dict get $places channel] channel_lx - channel_ux channel_uy
+    set mouth [expr {$bank < 12 ? $::env(BANK_ROW_GAP) : $::env(CHANNEL_MOUTH)}]
     create_blockage -soft -region [list [expr {$channel_lx - 2}] $channel_uy [expr {$channel_ux + 2}] [expr {$channel_uy + $mouth}]]
 }
-puts "macros: soft blockages over 4 channel mouths"
+puts "macros: soft blockages over [dict size [dict get $array banks]] channel mouths"
