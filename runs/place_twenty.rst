@@ -27,8 +27,11 @@ failing endpoints        616                     0
 SLVT share               1.4%                    11.8%
 floorplan check          0 failures              0 failures
 early sign-off           SIGNOFF PARTIAL, 5 of 5 passed (5 min 24 s each)
-time, synthesis to place 52 s                    63 s (place only)
+run time                 52 s (a)                63 s (b)
 ======================== ======================= =======================
+
+(a) ``make place`` from synthesis. (b) ``make place report-place picture
+check-floorplan`` from the floorplan.
 
 The SLVT share is counted on the placed database by ``flow/count_vt.tcl``
 (taps and SRAMs aside), which failed as it should with a limit of 10%.
@@ -91,7 +94,17 @@ a street of about 9 um above each row of banks, joined to the channel mouths,
 with each bank's cells fenced into its channel and street. That takes 37 um
 of height from the tracker band, which then holds the tracker and fault log
 near 80%, so it needs the tracker band to reach into the area west of the
-array. It was not tried in these runs.
+array.
+
+One run tried that plan on the RTL of commit 36561de: 10.26 um streets and
+an inclusive region for each bank holding its channel and street, filled
+with the 44,835 cells (9,204 um2) that the connectivity count gives the
+banks. Each bank region came out 76% to 81% full after repair, the repair
+added 11,066 buffers, and the worst setup slack at placement fell to
+-240.8 ps, on the bank sweep index and the crossbar into the bank queues.
+The fences were therefore left out of the flow. A second try needs more
+street height than the 33 um left above the array allows, so it waits for
+a larger share of the core for the banks.
 
 Not run
 -------
