@@ -7,17 +7,17 @@ at the slow corner for setup and the fast corner for hold, from the flow's
 own timing, in the functional mode. Area is the instance area with the
 SRAMs. The commit is that of the flow, and of the RTL where it differs.
 
-=== ================= ================ ========== ========== ======== ======== ===== ========== =================
-Run Record            Stage reached    WNS        TNS        Hold     Overflow DRC   Area um2   Commit
-=== ================= ================ ========== ========== ======== ======== ===== ========== =================
-1   place_first.rst   placement        -277.4 ps  -1,073.6 ns                        43,525     799a18a
-2   place_twenty.rst  placement        -165.7 ps  -15.9 ns                           34,834     47cc030
-3   place_twenty.rst  placement        +6.3 ps    0                                  34,672     10be535, RTL 47cc030
-4   place_twenty.rst  placement        -240.8 ps  -35.2 ns                           34,880     trial, RTL 36561de
-5   tree_and_route    global route     +12.8 ps   0          +10.0 ps 1                35,837     d34c428, RTL 36561de
-6   tree_and_route    detailed route   -24.4 ps   -40.8 ps   +10.0 ps 0        24    36,692     bb1beaf, RTL 36561de
-7   tree_and_route    detailed route   +11.6 ps   0          +6.9 ps  0        0     37,099     2e32858, RTL 36561de
-=== ================= ================ ========== ========== ======== ======== ===== ========== =================
+=== ================== ============== ========= =========== ======== ======== === ======== ====================
+Run Record             Stage reached  WNS       TNS         Hold     Overflow DRC Area um2 Commit
+=== ================== ============== ========= =========== ======== ======== === ======== ====================
+1   place_first.rst    placement      -277.4 ps -1,073.6 ns                       43,525   799a18a
+2   place_twenty.rst   placement      -165.7 ps -15.9 ns                          34,834   47cc030
+3   place_twenty.rst   placement      +6.3 ps   0                                 34,672   10be535, RTL 47cc030
+4   place_twenty.rst   placement      -240.8 ps -35.2 ns                          34,880   trial, RTL 36561de
+5   tree_and_route.rst global route   +12.8 ps  0           +10.0 ps 1            35,837   d34c428, RTL 36561de
+6   tree_and_route.rst detailed route -24.4 ps  -40.8 ps    +10.0 ps 0        24  36,692   bb1beaf, RTL 36561de
+7   tree_and_route.rst detailed route +11.6 ps  0           +6.9 ps  0        0   37,099   2e32858, RTL 36561de
+=== ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
 is that of its global route, since its routed design was not timed. The

@@ -15,23 +15,28 @@ repair to the clock tree stage. The second run added
 ``flow/place_repair.tcl``, a setup repair after detailed placement with SLVT
 allowed, followed by legalization.
 
-======================== ======================= =======================
-Figure                   Without setup repair    With setup repair
-======================== ======================= =======================
-synthesized cells        85,421 (85,106 without buffers and ties)
-core                     195.318 x 244.080 um, 66.00% utilization
-placed cells             101,611                 97,890
-worst setup slack        -165.7 ps               +6.3 ps
-total negative slack     -15,946.8 ps            0
-failing endpoints        616                     0
-SLVT share               1.4%                    11.8%
-floorplan check          0 failures              0 failures
-early sign-off           SIGNOFF PARTIAL, 5 of 5 passed (5 min 24 s each)
-run time                 52 s (a)                63 s (b)
-======================== ======================= =======================
+==================== ==================== ====================
+Figure               Without setup repair With setup repair
+==================== ==================== ====================
+synthesized cells    85,421               85,421
+logic cells (a)      85,106               85,106
+core                 195.318 x 244.080 um 195.318 x 244.080 um
+utilization (b)      66.00%               66.00%
+placed cells         101,611              97,890
+worst setup slack    -165.7 ps            +6.3 ps
+total negative slack -15,946.8 ps         0
+failing endpoints    616                  0
+SLVT share           1.4%                 11.8%
+floorplan check      0 failures           0 failures
+early sign-off       5 of 5 passed        5 of 5 passed
+early sign-off time  5 min 24 s           5 min 25 s
+run time             52 s (c)             63 s (d)
+==================== ==================== ====================
 
-(a) ``make place`` from synthesis. (b) ``make place report-place picture
-check-floorplan`` from the floorplan.
+(a) Without buffers and ties. (b) Synthesized cells and SRAMs over the core.
+(c) ``make place`` from synthesis. (d) ``make place report-place picture
+check-floorplan`` from the floorplan. The early sign-off ends in SIGNOFF
+PARTIAL, as it must before routing.
 
 The SLVT share is counted on the placed database by ``flow/count_vt.tcl``
 (taps and SRAMs aside), which failed as it should with a limit of 10%.
