@@ -23,3 +23,5 @@ Run 4 tried bank fences and streets, which were not kept. The slack of run 6
 is that of its global route, since its routed design was not timed. The
 slack of run 7 comes from an extraction of the routed design and is an
 estimate, not a sign-off figure.
+
+The picture ``redstart_dpc_place.png`` shows the placement of run 7.
