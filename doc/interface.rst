@@ -277,8 +277,11 @@ When both keys write the same half in the same cycle, the higher-ranked beat
 is kept.
 
 An entry is complete when every half that its keys expect is present (both
-halves if its keys expect none, as for a snoop), and every write key of the
-entry has received all of its own expected halves. A complete entry is freed
+halves if its keys expect none, as for a snoop), and every half that a write
+key expects holds a beat of at least that key's rank, either its own or one
+that outranks it. So a write key waits for its own halves when only fill data
+stands in them, while a newer write or a snoop that supplies one of its halves
+completes the line with it. A complete entry is freed
 at once and its line is retired. A beat that matches no live entry is an
 orphan and increments ORPHAN.
 

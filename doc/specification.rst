@@ -122,11 +122,12 @@ live entry whose key type names its tap. A matching beat writes its half
 (``dataid[1]``), signature, poison and half class in the same cycle. Two
 halves of one line on two taps in the same cycle are both written.
 
-When an entry has two keys, each key has its own expected halves, and the
-halves that each key has written are known from the present and owner bits.
-The second, newer key owns every half that it writes. A beat of the first key
-never overwrites such a half, and when both keys write one half in the same
-cycle the second key's beat is kept.
+When an entry has two keys, each key has its own expected halves, and each
+half records the rank of the beat that wrote it. A fill beat ranks below write
+and snoop data, and between equal ranks the second, newer key ranks higher. A
+beat overwrites a half only if it ranks at least as high as the beat already
+there, and when both keys write one half in the same cycle the higher-ranked
+beat is kept. Fill data from memory therefore never replaces newer data.
 
 The T2 path is estimated at about 520 ps, against the 688 ps that the period
 leaves after setup uncertainty.
@@ -136,10 +137,11 @@ Completion and retire
 
 An entry completes in the cycle in which its last awaited half is written.
 It awaits every half that its keys expect (both halves when they expect none,
-as for a snoop), and every half that a write key expects must have been
-written by that key. The entry is freed at the edge that completes it. If a
-request attaches to the entry in that same cycle, the entry stays live for the
-new key alone, with no half present, and the completed line is still retired.
+as for a snoop), and every half that a write key expects must hold a beat of
+at least that key's rank. The entry is freed at the edge that completes it. If
+a request attaches to the entry in that same cycle, or if the entry's second
+key is a snoop that has delivered no half, the entry stays live for that key
+alone, with no half present, and the completed line is still retired.
 
 The retire port of the lowest-numbered tap whose beat completed the entry
 takes the line. In T3 each retire port reads its entry through the registered
