@@ -276,7 +276,7 @@ class Variant:
     lost_push_delay: int = 0
     lost_room_sees_send: bool = False
     lost_sends_per_cycle: int = 1
-    refused_invalidation_counts: bool = False
+    invalidation_delay: int = 0
     clean_lines_hold: bool = False
     reserve_every_write_slot: bool = False
     pending_at_issue: bool = False
@@ -316,11 +316,18 @@ class Entry:
     la: int
     halves: list
     age: int = 0
+    closed: bool = False
 
     @classmethod
     def start(cls, request):
         key = Key(request.kind, request.txnid, request.srcid, request.request_class, request.expect)
         return cls([key, None], request.la, [None, None])
+
+    # Kept for one key after its line retired: that key alone, with no half and no further key
+    @classmethod
+    def kept_for(cls, key, la):
+        fresh = Key(key.kind, key.txnid, key.srcid, key.request_class, key.expect)
+        return cls([fresh, None], la, [None, None], 0, True)
 
     # A snoop entry keeps that role only while no request has attached to it
     def pure_snoop(self):
@@ -338,10 +345,21 @@ class Entry:
             expect = {0, 1}
         if any(self.halves[h] is None for h in expect):
             return False
-        second = self.keys[1]
-        if second is not None and second.kind == WRITE and not second.expect <= second.arrived:
-            return False
+        for key in self.keys:
+            if key is not None and key.kind == WRITE and not key.expect <= key.arrived:
+                return False
         return True
+
+    # Fill data ranks below write and snoop data, and between equals the second key ranks higher
+    def rank(self, k):
+        return (0 if self.keys[k].kind == FILL else 1, k)
+
+    def takes(self, k, current):
+        return current is None or current.owner == k or self.rank(k) > self.rank(current.owner)
+
+    def snoop_waiting(self):
+        second = self.keys[1]
+        return second is not None and second.kind == SNOOP and not second.arrived
 
 
 @dataclasses.dataclass
@@ -739,9 +757,10 @@ class Model:
             for cycle, items in self.lost_limbo.items():
                 for la in items:
                     banks.add(hash_line(la)[0])
-        for _, line in self.t4_at.get(now, []):
-            if line.invalidate:
-                banks.add(line.bank)
+        for cycle, items in self.t4_at.items():
+            for _, line in items:
+                if cycle >= now and line.invalidate:
+                    banks.add(line.bank)
         for bank in self.banks:
             if any(line.invalidate for line in bank.queue):
                 banks.add(bank.number)
@@ -782,7 +801,7 @@ class Model:
                     continue
                 self.note("bank %d refuses la %09X from port %d" % (bank.number, line.la, port))
                 # QUEUE_FULL counts lines, so a refused invalidation only goes back to the lost-update queue
-                if not line.invalidate or self.variant.refused_invalidation_counts:
+                if not line.invalidate:
                     self.counts_at[now + 1]["QUEUE_FULL"] += 1
                 if line.invalidate or not line.all_clean():
                     self.lost_limbo[now + 1 + self.variant.lost_push_delay].append(line.la)
@@ -859,8 +878,7 @@ class Model:
             key = entry.keys[k]
             key.arrived.add(half)
             written.setdefault(number, []).append(tap)
-            current = entry.halves[half]
-            if k == 0 and current is not None and current.owner == 1:
+            if not entry.takes(k, entry.halves[half]):
                 continue
             entry.halves[half] = Half(half_class(cls, key.request_class), signature(beat["data"]),
                                       beat["poison"] & 0xF, k)
@@ -898,11 +916,16 @@ class Model:
                 self.place(snp, snp_action, req_entry, completing, counts, lost, touched, attached)
 
         # Retire completed entries
+        # An entry whose second key is a snoop that has sent nothing stays live for that snoop
         for number, port in sorted(completing.items()):
             entry = self.retired_copy(number)
             self.note("entry %d completes on port %d la %09X" % (number, port, entry.la))
             if number not in touched:
-                self.tracker[number] = None
+                if entry.snoop_waiting():
+                    self.tracker[number] = Entry.kept_for(entry.keys[1], entry.la)
+                    touched.add(number)
+                else:
+                    self.tracker[number] = None
             self.retire(entry, port, now, counts)
 
         # Timeout of the lowest expired entry
@@ -910,7 +933,7 @@ class Model:
         for number, entry in enumerate(self.tracker):
             if entry is None or number in touched or number in completing or number in attached:
                 continue
-            snoop_expired = entry.pure_snoop() and entry.no_half() and entry.age >= 1
+            snoop_expired = entry.pure_snoop() and entry.no_half() and entry.age >= 2
             if entry.age >= 3 or snoop_expired:
                 counts["SNOOP_NO_DATA" if snoop_expired else "TIMEOUT"] += 1
                 lost.append(entry.la)
@@ -934,7 +957,7 @@ class Model:
                 if key is not None and key.same(request.kind, request.txnid, request.srcid):
                     return ("replace", number)
         for number, entry in enumerate(self.tracker):
-            if entry is None or entry.la != request.la or entry.keys[1] is not None:
+            if entry is None or entry.closed or entry.la != request.la or entry.keys[1] is not None:
                 continue
             if request.kind == SNOOP and entry.keys[0].kind == SNOOP:
                 continue
@@ -963,8 +986,7 @@ class Model:
             # The entry kept for the new key starts with no age, like a new allocation
             if number in completing:
                 self.retired_copies[number] = entry
-                fresh = Entry.start(request)
-                self.tracker[number] = fresh
+                self.tracker[number] = Entry.kept_for(key, request.la)
                 touched.add(number)
             else:
                 entry.keys[1] = key
@@ -1014,7 +1036,8 @@ class Model:
                 break
             la = self.lost.popleft()
             self.lost_sent += 1
-            self.t4_at[now + 1].append((port, Line(la, [None, None], 0, port, invalidate=True)))
+            self.t4_at[now + 1 + self.variant.invalidation_delay].append(
+                (port, Line(la, [None, None], 0, port, invalidate=True)))
 
     # Lost-update queue pushes at the end of the cycle
 

@@ -69,29 +69,37 @@ class Case:
         self.entries = entries
         self.ops = []
         self.pending_taps = False
+        self.staged = set()
+
+    # Each tap, REQ and SNP take one item a cycle
+    def stage(self, port):
+        assert port not in self.staged, "two items on %s in one cycle in %s" % (port, self.name)
+        self.staged.add(port)
+        self.pending_taps = True
 
     def comment(self, text):
         self.ops.append(("comment", text))
 
     def tap_req(self, opcode, target, key, size=dpc.LINE_SIZE, offset=0):
+        self.stage("req")
         self.ops.append(("req", opcode, size, target.addr | offset, key[0], key[1]))
-        self.pending_taps = True
 
     def tap_snp(self, opcode, target, key):
+        self.stage("snp")
         self.ops.append(("snp", opcode, target.addr, key[0], key[1]))
-        self.pending_taps = True
 
     def tap_beat(self, tap, data, key, half, opcode, resp=0, poison=0, bad_bytes=()):
         check = dpc.datacheck(data)
         for byte in bad_bytes:
             check ^= 1 << byte
+        self.stage(tap)
         self.ops.append(("beat", tap, data, check, poison, key[0], key[1], half << 1, opcode, resp))
-        self.pending_taps = True
 
     def next_cycle(self, count=1):
         for _ in range(count):
             self.ops.append(("next",))
         self.pending_taps = False
+        self.staged = set()
 
     def idle(self, cycles):
         assert not self.pending_taps, "taps set before idle in " + self.name
@@ -184,8 +192,7 @@ def variants():
     for offset in (5, 17, 31, 63, 64, 100, 127):
         result.append(dpc.Variant("epoch%d" % offset, epoch_offset=offset))
     knobs = dict(queue_room_sees_issue=True, lost_push_delay=1, lost_room_sees_send=True, lost_sends_per_cycle=3,
-                 refused_invalidation_counts=True, clean_lines_hold=True, reserve_every_write_slot=True,
-                 pending_at_issue=True,
+                 invalidation_delay=1, clean_lines_hold=True, reserve_every_write_slot=True, pending_at_issue=True,
                  pending_includes_limbo=False)
     for name, value in knobs.items():
         result.append(dpc.Variant(name, **{name: value}))
@@ -812,6 +819,104 @@ def merges_cases(entries):
         c.finish(counters=counters)
         cases.append(c)
 
+    c = Case("attach_in_completion_cycle_entry_takes_no_further_key", entries)
+    x = Target(15, 0xE4, 0x02580)
+    d0 = line_data("no further key fill")
+    d1 = line_data("no further key write")
+    d2 = line_data("no further key snoop")
+    fill_key = (0x0D4, MEMORY)
+    write_key = (0x444, RN_A)
+    snoop_key = (0x445, RN_B)
+    c.comment("A copy-back attaches in the cycle the fill entry completes")
+    c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+    c.tap_beat(dpc.TAP_FIL, d0[0], fill_key, 0, dpc.COMP_DATA)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_FIL, d0[1], fill_key, 1, dpc.COMP_DATA)
+    c.next_cycle()
+    c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+    c.next_cycle()
+    c.comment("A snoop of the line then allocates its own entry")
+    c.tap_snp(0x07, x, snoop_key)
+    c.next_cycle()
+    c.idle(1)
+    c.tap_beat(dpc.TAP_SNP, d2[0], snoop_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, d1[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, d1[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_SNP, d2[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.idle(12)
+    c.comment("Three lines were stored, the snoop's last")
+    c.clean_copy(x, (0x446, RN_C), d2)
+    c.finish(counters=dict(LINES=4, FILLS=1))
+    cases.append(c)
+
+    c = Case("snoop_attached_to_copy_back_dirty_data_after_completion_stored", entries)
+    x = Target(5, 0xE8, 0x02600)
+    d0 = line_data("late snoop fill")
+    d1 = line_data("late snoop copy-back")
+    d2 = line_data("late snoop dirty")
+    write_key = (0x450, RN_A)
+    snoop_key = (0x451, RN_B)
+    c.fill(x, (0x0D8, MEMORY), d0)
+    c.idle(12)
+    c.comment("A snoop of X attaches to a copy-back of X before any data")
+    c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+    c.next_cycle()
+    c.tap_snp(0x07, x, snoop_key)
+    c.next_cycle()
+    c.idle(2)
+    c.comment("The copy-back completes, and the entry stays live for the snoop")
+    c.tap_beat(dpc.TAP_WBK, d1[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, d1[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.idle(6)
+    c.comment("The snooped node's dirty data is assembled and stored")
+    c.tap_beat(dpc.TAP_SNP, d2[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_SNP, d2[0], snoop_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.idle(12)
+    c.comment("A clean copy of the snooped data matches")
+    c.clean_copy(x, (0x452, RN_C), d2)
+    c.finish(counters=dict(LINES=4, FILLS=1))
+    cases.append(c)
+
+    owner_write_arrangements = [
+        ("fill_first", [[("fill", 0)], [("fill", 1)], [("write", 0)], [("write", 1)]], 0),
+        ("write_first", [[("write", 0)], [("write", 1)], [("fill", 0)], [("fill", 1)]], 2),
+        ("same_cycle", [[("fill", 0), ("write", 0)], [("fill", 1), ("write", 1)]], 0),
+        ("interleaved", [[("fill", 1)], [("write", 1)], [("write", 0)], [("fill", 0)]], 1),
+    ]
+    for number, (name, schedule, orphans) in enumerate(owner_write_arrangements):
+        c = Case("owner_full_write_with_fill_attached_%s" % name, entries)
+        x = Target(number, 0xEC + number, 0x02700 + number)
+        df = line_data("fill below write %s fill" % name)
+        dw = line_data("fill below write %s write" % name)
+        write_key = (0x458 + number, RN_A)
+        fill_key = (0x0DC + number, MEMORY)
+        c.comment("A full-line write in flight with a fill attached as second key")
+        c.tap_req(dpc.WRITE_NO_SNP_FULL, x, write_key)
+        c.next_cycle()
+        c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+        c.next_cycle()
+        c.idle(1)
+        for beats in schedule:
+            for source, half in beats:
+                if source == "fill":
+                    c.tap_beat(dpc.TAP_FIL, df[half], fill_key, half, dpc.COMP_DATA)
+                else:
+                    c.tap_beat(dpc.TAP_WBK, dw[half], write_key, half, dpc.NON_COPY_BACK_WR_DATA)
+            c.next_cycle()
+        c.idle(12)
+        c.comment("The entry waited for the write's halves and kept them")
+        c.clean_copy(x, (0x460 + number, RN_B), dw)
+        c.finish(counters=dict(LINES=2, ORPHAN=orphans))
+        cases.append(c)
+
     return cases
 
 
@@ -925,14 +1030,41 @@ def tracker_cases(entries):
     c.finish(counters=dict(LINES=entries + 2, FILLS=entries + 1, SNOOP_NO_DATA=1, ORPHAN=2, TAG_MISS=1))
     cases.append(c)
 
-    c = Case("snoop_without_data_expires_after_one_tick", entries)
+    # The check before the tick period ends catches expiry at the first tick only for most tick phases
+    c = Case("snoop_without_data_lives_one_tick_period", entries)
     w = Target(13, 0xF4, 0x03400)
-    c.set_config(timeout_exp=4)
-    c.comment("Three snoops answered without data")
+    c.comment("Three snoops answered without data, with a tick every 128 cycles")
     for number in range(3):
         c.tap_snp(0x02, w, (0x460 + number, RN_A + number))
         c.next_cycle()
-    c.finish(counters=dict(SNOOP_NO_DATA=3))
+    c.idle(88)
+    c.expect_reg("SNOOP_NO_DATA", 0, "SNOOP_NO_DATA within one tick period")
+    c.comment("Two ticks later all three have expired")
+    c.finish(counters=dict(SNOOP_NO_DATA=3), settle=300)
+    cases.append(c)
+
+    c = Case("snoop_kept_after_copy_back_expires_without_data", entries)
+    x = Target(11, 0xF8, 0x03600)
+    d0 = line_data("kept snoop fill")
+    d1 = line_data("kept snoop copy-back")
+    write_key = (0x474, RN_A)
+    c.set_config(timeout_exp=4)
+    c.fill(x, (0x0F8, MEMORY), d0)
+    c.idle(12)
+    c.comment("A copy-back of X with a snoop attached completes before the snoop answers")
+    c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+    c.next_cycle()
+    c.tap_snp(0x02, x, (0x475, RN_B))
+    c.next_cycle()
+    c.idle(2)
+    c.tap_beat(dpc.TAP_WBK, d1[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, d1[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.comment("The snoop never answers with data, so its entry expires and X is invalidated")
+    c.idle(80)
+    c.clean_copy(x, (0x476, RN_C), d1)
+    c.finish(counters=dict(LINES=3, FILLS=1, SNOOP_NO_DATA=1, TAG_MISS=1))
     cases.append(c)
 
     c = Case("timeout_after_three_ticks_lowest_first", entries)
@@ -1117,16 +1249,91 @@ def lost_cases(entries):
              logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, q, 0x4B2)])
     cases.append(c)
 
+    # The lost update is made in the cycle that lines retire on all three ports, so its invalidation leaves a
+    # cycle later and reaches bank 6 just behind the clean copy of X. Clean misses queued ahead of the copy
+    # delay its read by one or two cycles, so one of the three cases puts the invalidation in B1 at the
+    # copy's B2 even if invalidations take up to two cycles longer than lines to reach a bank.
+    for ahead in range(3):
+        c = Case("lost_invalidation_in_b1_skips_clean_compare_%d_ahead" % ahead, entries)
+        bank = 6
+        x = Target(bank, 0x38, 0x04780 + ahead)
+        a = Target(2, 0x39, 0x04790 + ahead)
+        s = Target(12, 0x3A, 0x047A0 + ahead)
+        z = Target(9, 0x3B, 0x047B0 + ahead)
+        d0 = line_data("b1 %d old" % ahead)
+        d1 = line_data("b1 %d new" % ahead)
+        da = line_data("b1 %d fill" % ahead)
+        ds = line_data("b1 %d snoop" % ahead)
+        dz = line_data("b1 %d retried" % ahead)
+        misses = line_data("b1 %d misses" % ahead)
+        key = (0x4B8, RN_A)
+        c.fill(x, (0x10A, MEMORY), d0)
+        c.idle(12)
+        c.comment("A copy-back of X waits for data, with a snoop of X as its second key")
+        c.tap_req(dpc.WRITE_BACK_FULL, x, key)
+        c.next_cycle()
+        c.tap_snp(0x07, x, (0x4B9, RN_C))
+        c.next_cycle()
+        c.idle(1)
+        c.comment("A clean copy of X with the new data takes its own entry")
+        c.tap_req(dpc.WRITE_EVICT_FULL, x, (0x4BA, RN_B))
+        c.next_cycle()
+        c.tap_req(dpc.READ_NO_SNP, a, (0x10B, MEMORY))
+        c.tap_snp(0x01, s, (0x4BB, RN_C))
+        c.next_cycle()
+        ahead_lines = []
+        for number in range(2 * ahead):
+            target = Target(bank, 0x40 + number, 0x047C0 + number)
+            write_key = (0x4C0 + number, RN_B)
+            snoop_key = (0x4C8 + number, RN_C)
+            ahead_lines.append((target, write_key, snoop_key))
+        if ahead:
+            c.comment("Clean lines of bank 6 that no bank holds, to be queued ahead of the copy of X")
+        for number in range(ahead):
+            for offset in (0, 1):
+                target, write_key, snoop_key = ahead_lines[2 * number + offset]
+                if offset == 0:
+                    c.tap_req(dpc.WRITE_EVICT_FULL, target, write_key)
+                else:
+                    c.tap_snp(0x01, target, snoop_key)
+            c.next_cycle()
+
+        # First halves in three cycles, then last halves in three cycles, the lines of X, A and S last
+        c.comment("Lines of three banks complete in one cycle, one on each retire port")
+        for half in (0, 1):
+            for slot in range(3):
+                pair = 1 - slot
+                if 0 <= pair < ahead:
+                    target, write_key, _ = ahead_lines[2 * pair]
+                    c.tap_beat(dpc.TAP_WBK, misses[half], write_key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+                    target, _, snoop_key = ahead_lines[2 * pair + 1]
+                    c.tap_beat(dpc.TAP_SNP, misses[half], snoop_key, half, dpc.SNP_RESP_DATA, dpc.RESP_SC)
+                if slot == 2:
+                    c.tap_beat(dpc.TAP_FIL, da[half], (0x10B, MEMORY), half, dpc.COMP_DATA)
+                    c.tap_beat(dpc.TAP_WBK, d1[half], (0x4BA, RN_B), half, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+                    c.tap_beat(dpc.TAP_SNP, ds[half], (0x4BB, RN_C), half, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+                c.next_cycle()
+        c.comment("The copy-back's key returns for Z in the next cycle, which makes X a lost update")
+        c.tap_req(dpc.WRITE_BACK_FULL, z, key)
+        c.next_cycle()
+        c.idle(4)
+        for half in (0, 1):
+            c.tap_beat(dpc.TAP_WBK, dz[half], key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            c.next_cycle()
+        c.idle(20)
+        c.comment("The clean copy was not compared, and X is invalid")
+        c.clean_copy(x, (0x4BC, RN_B), d1)
+        c.finish(counters=dict(LINES=6 + 2 * ahead, FILLS=2, RETRIED=1, UNKNOWN_SIG=1, TAG_MISS=1 + 2 * ahead))
+        cases.append(c)
+
     c = Case("lost_overflow_suspends_compares_until_rearm", entries)
     x = Target(4, 0x34, 0x04800)
     d0 = line_data("overflow old")
     bank = 13
 
-    # Whether a refused invalidation counts in QUEUE_FULL is open, so QUEUE_FULL starts saturated.
-    # LOST_OVERFLOW starts one below saturation, so that any overflow shows.
+    # LOST_OVERFLOW starts one below saturation, so that any overflow shows
     c.set_config(timeout_exp=12, counter_load=1)
     c.reg_write("LOST_OVERFLOW", 0xFFFFFFFE)
-    c.reg_write("QUEUE_FULL", 0xFFFFFFFF)
     c.set_config(timeout_exp=12)
     c.fill(x, (0x107, MEMORY), d0)
     c.idle(12)
@@ -1152,7 +1359,7 @@ def lost_cases(entries):
     c.idle(12)
     c.clean_copy(x, (0x4C1, RN_C), flip(d0, 1, 9))
     c.finish(counters=dict(LINES=entries + 4, FILLS=entries + 2, TRACKER_FULL=40, UNKNOWN_SIG=1,
-                           MISMATCH=1, LOST_OVERFLOW=0xFFFFFFFF, QUEUE_FULL=0xFFFFFFFF), flags=(1, 0),
+                           MISMATCH=1, LOST_OVERFLOW=0xFFFFFFFF), flags=(1, 0),
              logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, x, 0x4C1)])
     cases.append(c)
 

@@ -276,6 +276,120 @@ class PipelineTest(unittest.TestCase):
         # Reads in cycles 1 and 2 write in cycles 4 and 5, so the held line reads in cycle 6
         self.assertEqual(issues, [1, 2, 6])
 
+    def test_fill_attached_to_write_ranks_below_and_waits(self):
+        write_data = (0x0F, 0xF0)
+        self.driver.tap_req(dpc.WRITE_NO_SNP_FULL, 6, self.target, 7, 5)
+        self.driver.next_cycle()
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.target, 8, 0x40)
+        self.driver.next_cycle()
+        for part in (0, 1):
+            self.beat(dpc.TAP_FIL, 0x55, 8, 0x40, part, dpc.COMP_DATA)
+            self.driver.next_cycle()
+        self.driver.idle(3)
+        entry = self.model.tracker[0]
+        self.assertIsNotNone(entry, "the fill's halves completed the entry before the write's")
+        self.beat(dpc.TAP_WBK, write_data[0], 7, 5, 0, dpc.NON_COPY_BACK_WR_DATA)
+        self.driver.next_cycle()
+        self.beat(dpc.TAP_FIL, 0x77, 8, 0x40, 0, dpc.COMP_DATA)
+        self.beat(dpc.TAP_WBK, write_data[1], 7, 5, 1, dpc.NON_COPY_BACK_WR_DATA)
+        self.driver.next_cycle()
+        self.driver.idle(12)
+        self.assertIsNone(self.model.tracker[0])
+        stored = self.model.banks[4].array[0x10]
+        self.assertEqual(stored.signature, [dpc.signature(d) for d in write_data])
+        self.assertEqual(stored.state, dpc.STATE_DIRTY)
+
+    def test_newer_key_wins_between_equal_ranks(self):
+        entry = dpc.Entry.start(dpc.decode_request(dpc.WRITE_BACK_FULL, 6, self.target, 1, 5))
+        entry.keys[1] = dpc.Key(dpc.SNOOP, 2, 6, dpc.SNOOP, frozenset())
+        self.assertTrue(entry.takes(1, dpc.Half(dpc.DIRTY, 0, 0, 0)))
+        self.assertFalse(entry.takes(0, dpc.Half(dpc.DIRTY, 0, 0, 1)))
+        entry = dpc.Entry.start(dpc.decode_request(dpc.WRITE_BACK_FULL, 6, self.target, 1, 5))
+        entry.keys[1] = dpc.Key(dpc.FILL, 3, 0x40, dpc.FILL, frozenset((0, 1)))
+        self.assertTrue(entry.takes(0, dpc.Half(dpc.FILL, 0, 0, 1)))
+        self.assertFalse(entry.takes(1, dpc.Half(dpc.DIRTY, 0, 0, 0)))
+
+    def test_snoop_second_key_kept_when_entry_completes(self):
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.target, 3, 5)
+        self.driver.next_cycle()
+        self.driver.tap_snp(0x07, self.target, 4, 6)
+        self.driver.next_cycle()
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, 0x10 + part, 3, 5, part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            self.driver.next_cycle()
+        self.driver.idle(3)
+        entry = self.model.tracker[0]
+        self.assertIsNotNone(entry)
+        self.assertEqual((entry.keys[0].kind, entry.keys[0].txnid, entry.keys[1], entry.age, entry.closed),
+                         (dpc.SNOOP, 4, None, 0, True))
+        self.assertTrue(entry.no_half())
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, 0x30 + part, 4, 6, part, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+            self.driver.next_cycle()
+        self.driver.idle(20)
+        stored = self.model.banks[4].array[0x10]
+        self.assertEqual(stored.signature, [dpc.signature(0x30), dpc.signature(0x31)])
+        self.assertEqual((self.model.counters["LINES"], self.model.counters["ORPHAN"]), (2, 0))
+
+    def test_entry_kept_in_completion_cycle_takes_no_further_key(self):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.target, 1, 0x40)
+        self.beat(dpc.TAP_FIL, 0x10, 1, 0x40, 0, dpc.COMP_DATA)
+        self.driver.next_cycle()
+        self.beat(dpc.TAP_FIL, 0x20, 1, 0x40, 1, dpc.COMP_DATA)
+        self.driver.next_cycle()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.target, 2, 5)
+        self.driver.next_cycle()
+        self.driver.tap_snp(0x07, self.target, 3, 6)
+        self.driver.next_cycle()
+        self.driver.idle(2)
+        kept = [entry for entry in self.model.tracker if entry is not None]
+        self.assertEqual(sorted(entry.keys[0].kind for entry in kept), [dpc.SNOOP, dpc.WRITE])
+        self.assertTrue(all(entry.keys[1] is None for entry in kept))
+
+    def test_snoop_entry_lives_one_tick_period_and_expires_one_tick_before_a_fill(self):
+        period = 16
+        for offset in range(period):
+            with self.subTest(offset=offset):
+                model = dpc.Model(8, dpc.Variant(tick_offset=offset))
+                model.config = 4 | (20 << 8)
+                driver = dpc.Driver(model)
+                driver.tap_req(dpc.READ_NO_SNP, 6, self.target, 1, 0x40)
+                driver.tap_snp(0x02, dpc.address_of(5, 0x10, 0x77), 2, 6)
+                driver.next_cycle()
+                start = model.now
+                seen = {}
+                while len(seen) < 2 and model.now < start + 5 * period:
+                    driver.next_cycle()
+                    for name in ("SNOOP_NO_DATA", "TIMEOUT"):
+                        if model.counters[name] and name not in seen:
+                            seen[name] = model.now
+                self.assertGreater(seen["SNOOP_NO_DATA"] - start, period)
+                self.assertLessEqual(seen["SNOOP_NO_DATA"] - start, 2 * period + 3)
+                self.assertEqual(seen["TIMEOUT"] - seen["SNOOP_NO_DATA"], period)
+
+    def test_invalidation_in_b1_blocks_clean_compare(self):
+        la = dpc.unhash_line(6, 0x20, 0x55)
+        other = dpc.unhash_line(6, 0x21, 0x56)
+        stored = self.model.banks[6].array[0x20]
+        stored.tag, stored.signature, stored.state = 0x55, [1, 2], dpc.STATE_CLEAN
+        clean = dpc.Line(la, [half(dpc.CLEAN, 1), half(dpc.CLEAN, 2)], 9, 1)
+        start = self.model.now
+        self.model.t4_at[start] = [(1, clean)]
+        self.model.t4_at[start + 1] = [(0, dpc.Line(other, [None, None], 0, 0, invalidate=True))]
+        self.driver.idle(12)
+        self.assertEqual(self.model.counters["UNKNOWN_SIG"], 1)
+
+    def test_refused_invalidation_not_counted(self):
+        self.model.trace = []
+        for number in range(6):
+            la = dpc.unhash_line(6, 0x30 + number, 0x60)
+            self.model.t4_at[self.model.now + number // 3].append(
+                (number % 3, dpc.Line(la, [None, None], 0, number % 3, invalidate=True)))
+        self.driver.idle(20)
+        self.assertTrue(any("refuses" in text for text in self.model.trace))
+        self.assertEqual(self.model.counters["QUEUE_FULL"], 0)
+        self.assertFalse(self.model.lost)
+
     def test_set_wins_over_clear_and_write_over_increment(self):
         self.model.parity_at[self.model.now].append(dpc.Event(dpc.LOG_PARITY, 0, 0, 0, 1))
         self.model.counts_at[self.model.now]["ORPHAN"] += 1
@@ -306,7 +420,7 @@ class GeneratorTest(unittest.TestCase):
         data = gen_cases.line_data("late")
         case.tap_snp(0x01, target, (1, 5))
         case.next_cycle()
-        case.idle(100)
+        case.idle(190)
         for part in (0, 1):
             case.tap_beat(dpc.TAP_SNP, data[part], (1, 5), part, dpc.SNP_RESP_DATA, dpc.RESP_SC)
             case.next_cycle()
