@@ -33,6 +33,13 @@ stage time              49 s           33 s           15 s
 (a) Not reported by the stage. (b) The router repairs no timing. (c) With
 the SRAMs, 78% of the core.
 
+The early sign-off of this run's placement passed placement, exceptions,
+constrained and sdc in 5 min 2 s. The same flow on the RTL of commit 08ddc1a
+(86,595 synthesized cells without buffers and ties) also routed with no
+router violation and met +11.1 ps of setup and +5.6 ps of hold when
+extracted, with 18.2% SLVT, but its global route left one track of overflow
+on a vertical edge in the tracker band at (30.8, 196.7) um.
+
 From synthesis to the routed database the run takes about 3 minutes on
 eight threads (floorplan 7 s, placement 45 s, clock tree 49 s, global route
 33 s, detailed route and fill 15 s). The router went from 13,997 violations
