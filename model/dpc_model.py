@@ -345,9 +345,15 @@ class Entry:
             expect = {0, 1}
         if any(self.halves[h] is None for h in expect):
             return False
-        for key in self.keys:
-            if key is not None and key.kind == WRITE and not key.expect <= key.arrived:
-                return False
+
+        # A write key's half may be supplied by a beat that outranks it, never by fill data below it
+        for k, key in enumerate(self.keys):
+            if key is None or key.kind != WRITE:
+                continue
+            for h in key.expect:
+                owner = self.halves[h].owner
+                if owner != k and self.rank(owner) < self.rank(k):
+                    return False
         return True
 
     # Fill data ranks below write and snoop data, and between equals the second key ranks higher

@@ -885,6 +885,28 @@ def merges_cases(entries):
     c.finish(counters=dict(LINES=4, FILLS=1))
     cases.append(c)
 
+    c = Case("copy_back_half_supplied_by_attached_snoop_completes", entries)
+    x = Target(6, 0xEA, 0x02680)
+    d0 = line_data("snoop supplies fill")
+    write_key = (0x454, RN_A)
+    snoop_key = (0x455, RN_B)
+    c.fill(x, (0x0DA, MEMORY), d0)
+    c.idle(12)
+    c.comment("A clean copy-back of X with a forwarding snoop of X attached")
+    c.tap_req(dpc.WRITE_EVICT_FULL, x, write_key)
+    c.next_cycle()
+    c.tap_snp(0x11, x, snoop_key)
+    c.next_cycle()
+    c.comment("The snoop's half 1 outranks the copy-back's, so the line completes without it")
+    c.tap_beat(dpc.TAP_WBK, d0[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+    c.tap_beat(dpc.TAP_SNP, d0[1], snoop_key, 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_SC)
+    c.next_cycle()
+    c.idle(4)
+    c.tap_beat(dpc.TAP_WBK, flip(d0, 1, 9)[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+    c.next_cycle()
+    c.finish(counters=dict(LINES=2, FILLS=1, ORPHAN=1))
+    cases.append(c)
+
     owner_write_arrangements = [
         ("fill_first", [[("fill", 0)], [("fill", 1)], [("write", 0)], [("write", 1)]], 0),
         ("write_first", [[("write", 0)], [("write", 1)], [("fill", 0)], [("fill", 1)]], 2),

@@ -299,6 +299,18 @@ class PipelineTest(unittest.TestCase):
         self.assertEqual(stored.signature, [dpc.signature(d) for d in write_data])
         self.assertEqual(stored.state, dpc.STATE_DIRTY)
 
+    def test_snoop_half_completes_the_write_it_outranks(self):
+        self.driver.tap_req(dpc.WRITE_EVICT_FULL, 6, self.target, 7, 5)
+        self.driver.next_cycle()
+        self.driver.tap_snp(0x11, self.target, 8, 6)
+        self.driver.next_cycle()
+        self.beat(dpc.TAP_WBK, 0x0F, 7, 5, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+        self.beat(dpc.TAP_SNP, 0xF0, 8, 6, 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_SC)
+        self.driver.next_cycle()
+        self.driver.idle(12)
+        self.assertFalse(any(self.model.tracker))
+        self.assertEqual((self.model.counters["LINES"], self.model.counters["TAG_MISS"]), (1, 1))
+
     def test_newer_key_wins_between_equal_ranks(self):
         entry = dpc.Entry.start(dpc.decode_request(dpc.WRITE_BACK_FULL, 6, self.target, 1, 5))
         entry.keys[1] = dpc.Key(dpc.SNOOP, 2, 6, dpc.SNOOP, frozenset())
