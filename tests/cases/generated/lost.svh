@@ -588,11 +588,266 @@ task automatic case_lost_update_pending_skips_clean_compare();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
+task automatic case_lost_invalidation_in_b1_skips_clean_compare_0_ahead();
+  start_case("lost_invalidation_in_b1_skips_clean_compare_0_ahead");
+  tap_req(7'h04, 3'd6, 40'h011E010240, 12'h10A, 11'h040);
+  tap_beat(0, 256'h4524D95F8514F55EA20274CCB4B58F51540EF0E4C1B7A7B8992BFF81915BC22A, 32'h563835F0, 4'h0, 12'h10A, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hADF8F404CEB54C01678D50ACC0FDFB0AF52494D36C2BB37A0F72721124C1D878, 32'h0079CCFB, 4'h0, 12'h10A, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of X waits for data, with a snoop of X as its second key
+  tap_req(7'h1B, 3'd6, 40'h011E010240, 12'h4B8, 11'h005);
+  next_cycle();
+  tap_snp(5'h07, 40'h011E010240, 12'h4B9, 11'h013);
+  next_cycle();
+  idle(1);
+
+  // A clean copy of X with the new data takes its own entry
+  tap_req(7'h15, 3'd6, 40'h011E010240, 12'h4BA, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h011E410300, 12'h10B, 11'h040);
+  tap_snp(5'h01, 40'h011E810040, 12'h4BB, 11'h013);
+  next_cycle();
+
+  // Lines of three banks complete in one cycle, one on each retire port
+  next_cycle();
+  next_cycle();
+  tap_beat(0, 256'h4A2B90665175513AA0254C6D077922DECD235F4DDDCB05B38F9EE8B5A3132C71, 32'h71833A29, 4'h0, 12'h10B, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'hC6470948520E200AA63EF47E3F484675FA8A511C44E0ABE1495B2DF40EB83333, 32'hF19C8927, 4'h0, 12'h4BA, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'hE55809E1086204ED2217369A7E11A64436092A7EA008928A701A07A0A17C6131, 32'h31FFD810, 4'h0, 12'h4BB, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  next_cycle();
+  next_cycle();
+  tap_beat(0, 256'h860C6DCA61DC44BCED49098548BEF8B9238F672F5B29F1E7C1BC3ECA8D899B82, 32'h52AC0119, 4'h0, 12'h10B, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'hF320D0E9AD395A55399046FC3592B0DF1212D5686DC007AEFC9E6112A522D91E, 32'h87D8C49D, 4'h0, 12'h4BA, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'h3CB5F100752D9697B72990A772EA1B3BDE0B9BB212BE3E8243467088E7BCAA43, 32'h96AA9D1A, 4'h0, 12'h4BB, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+
+  // The copy-back's key returns for Z in the next cycle, which makes X a lost update
+  tap_req(7'h1B, 3'd6, 40'h011EC10140, 12'h4B8, 11'h005);
+  next_cycle();
+  idle(4);
+  tap_beat(1, 256'h07A81B281EDA6895CDD7A5D08FFBB12DC5645ED7A2689C0EC5C2201E8412E878, 32'h3963929F, 4'h0, 12'h4B8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h7BEF9BD2FAAE113A385BF6B3983AF98F379D9E8F867C865F87B63A9AA9DDDF49, 32'h9B2601BC, 4'h0, 12'h4B8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // The clean copy was not compared, and X is invalid
+  tap_req(7'h15, 3'd6, 40'h011E010240, 12'h4BC, 11'h00A);
+  tap_beat(1, 256'hC6470948520E200AA63EF47E3F484675FA8A511C44E0ABE1495B2DF40EB83333, 32'hF19C8927, 4'h0, 12'h4BC, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hF320D0E9AD395A55399046FC3592B0DF1212D5686DC007AEFC9E6112A522D91E, 32'h87D8C49D, 4'h0, 12'h4BC, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000006, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_in_b1_skips_clean_compare_1_ahead();
+  start_case("lost_invalidation_in_b1_skips_clean_compare_1_ahead");
+  tap_req(7'h04, 3'd6, 40'h011E050200, 12'h10A, 11'h040);
+  tap_beat(0, 256'hD1F6BE77B879DF9D595641EDDDF743BC80FABA3880A0A232449D1B983E606570, 32'hF8F844A6, 4'h0, 12'h10A, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h70B78A9EFBC32BBAED68870689F328E5EFB7DF2E026009460E9959B87E837729, 32'h46B6567A, 4'h0, 12'h10A, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of X waits for data, with a snoop of X as its second key
+  tap_req(7'h1B, 3'd6, 40'h011E050200, 12'h4B8, 11'h005);
+  next_cycle();
+  tap_snp(5'h07, 40'h011E050200, 12'h4B9, 11'h013);
+  next_cycle();
+  idle(1);
+
+  // A clean copy of X with the new data takes its own entry
+  tap_req(7'h15, 3'd6, 40'h011E050200, 12'h4BA, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h011E450340, 12'h10B, 11'h040);
+  tap_snp(5'h01, 40'h011E850000, 12'h4BB, 11'h013);
+  next_cycle();
+
+  // Clean lines of bank 6 that no bank holds, to be queued ahead of the copy of X
+  tap_req(7'h15, 3'd6, 40'h011F00F180, 12'h4C0, 11'h00A);
+  tap_snp(5'h01, 40'h011F04F580, 12'h4C9, 11'h013);
+  next_cycle();
+
+  // Lines of three banks complete in one cycle, one on each retire port
+  next_cycle();
+  tap_beat(1, 256'h2FAC108CF1E80536C4A98E7CC7A7D7FDBE0196B0C65CD0C54E7AB8A6B8342356, 32'h4762ADB9, 4'h0, 12'h4C0, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'h2FAC108CF1E80536C4A98E7CC7A7D7FDBE0196B0C65CD0C54E7AB8A6B8342356, 32'h4762ADB9, 4'h0, 12'h4C9, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'hAAAFD5C29B79A7704D06844DD945B0E6FDBA8219420AEE294D3EFB2833B0FDF1, 32'hC0F02E98, 4'h0, 12'h10B, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'hD8E24A2C5964A37798D1FD1B18350853C9582F27E9647AB587D94C255955A6EE, 32'hCB5D908F, 4'h0, 12'h4BA, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'hAD851DC9F2180F829E00B606E2E7EA0F26B9453D04C290E989D54E3633C81C2C, 32'h375D0238, 4'h0, 12'h4BB, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  next_cycle();
+  tap_beat(1, 256'h960D74BB4F0302D259773519C82685B79892E462BD34F3B8F2840CEEF1FF0132, 32'hB5E12B74, 4'h0, 12'h4C0, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'h960D74BB4F0302D259773519C82685B79892E462BD34F3B8F2840CEEF1FF0132, 32'hB5E12B74, 4'h0, 12'h4C9, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h773DDE947C1E0A716D10E52C5CAF3678E3EC0089835A91AE51991E601763279C, 32'hA70F247F, 4'h0, 12'h10B, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'h494E4608486B6317BAD0E4C5DB0D05F14D1396DD55615C8B572E961F6320C331, 32'h4B3ABB6A, 4'h0, 12'h4BA, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'h4376803DF722701AB19B47E3DC8D82CF466D9CF007D6658CAD05AEB6769C1CB5, 32'h04A73244, 4'h0, 12'h4BB, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+
+  // The copy-back's key returns for Z in the next cycle, which makes X a lost update
+  tap_req(7'h1B, 3'd6, 40'h011EC50100, 12'h4B8, 11'h005);
+  next_cycle();
+  idle(4);
+  tap_beat(1, 256'h5D39E1756EF4ADA6A8E3898ED5446804FAA7A781F8E20FC4A195D1343192CCFB, 32'h61149662, 4'h0, 12'h4B8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hCE9880DA82C00A7F5208F4143EC018C7D397104ABD5A1B5B9AEEC3A6E59DE266, 32'h0E160EF3, 4'h0, 12'h4B8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // The clean copy was not compared, and X is invalid
+  tap_req(7'h15, 3'd6, 40'h011E050200, 12'h4BC, 11'h00A);
+  tap_beat(1, 256'hD8E24A2C5964A37798D1FD1B18350853C9582F27E9647AB587D94C255955A6EE, 32'hCB5D908F, 4'h0, 12'h4BC, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h494E4608486B6317BAD0E4C5DB0D05F14D1396DD55615C8B572E961F6320C331, 32'h4B3ABB6A, 4'h0, 12'h4BC, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000008, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000003, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_in_b1_skips_clean_compare_2_ahead();
+  start_case("lost_invalidation_in_b1_skips_clean_compare_2_ahead");
+  tap_req(7'h04, 3'd6, 40'h011E0902C0, 12'h10A, 11'h040);
+  tap_beat(0, 256'h438000DF665118A46BFB447C3FD3E670CD4AC00C05C5E4C841EF60B56AC8795C, 32'h2A283EA9, 4'h0, 12'h10A, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h341FAD6AB482C23D5657DB4D1D47E3CC2F7CE5EFA752DF2649821EE66A944901, 32'h1CBD0068, 4'h0, 12'h10A, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of X waits for data, with a snoop of X as its second key
+  tap_req(7'h1B, 3'd6, 40'h011E0902C0, 12'h4B8, 11'h005);
+  next_cycle();
+  tap_snp(5'h07, 40'h011E0902C0, 12'h4B9, 11'h013);
+  next_cycle();
+  idle(1);
+
+  // A clean copy of X with the new data takes its own entry
+  tap_req(7'h15, 3'd6, 40'h011E0902C0, 12'h4BA, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h011E490380, 12'h10B, 11'h040);
+  tap_snp(5'h01, 40'h011E8900C0, 12'h4BB, 11'h013);
+  next_cycle();
+
+  // Clean lines of bank 6 that no bank holds, to be queued ahead of the copy of X
+  tap_req(7'h15, 3'd6, 40'h011F00F180, 12'h4C0, 11'h00A);
+  tap_snp(5'h01, 40'h011F04F580, 12'h4C9, 11'h013);
+  next_cycle();
+  tap_req(7'h15, 3'd6, 40'h011F08F980, 12'h4C2, 11'h00A);
+  tap_snp(5'h01, 40'h011F0CFD80, 12'h4CB, 11'h013);
+  next_cycle();
+
+  // Lines of three banks complete in one cycle, one on each retire port
+  tap_beat(1, 256'hD1D54B670CCDF03E41368455338A3C54B3BDF7BEEA5316C83F30342A5F0C8759, 32'hAAFA54CF, 4'h0, 12'h4C2, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'hD1D54B670CCDF03E41368455338A3C54B3BDF7BEEA5316C83F30342A5F0C8759, 32'hAAFA54CF, 4'h0, 12'h4CB, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hD1D54B670CCDF03E41368455338A3C54B3BDF7BEEA5316C83F30342A5F0C8759, 32'hAAFA54CF, 4'h0, 12'h4C0, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'hD1D54B670CCDF03E41368455338A3C54B3BDF7BEEA5316C83F30342A5F0C8759, 32'hAAFA54CF, 4'h0, 12'h4C9, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h9350AE8EB0DC365762167C5451E8F971A8AC2B2CDDE0CE4BB0297E15CCCAAF4E, 32'hD207692F, 4'h0, 12'h10B, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'hB3012B428F81F58E61394E160DC77FD6DB81DD389B2FFB8538DD4215DF176468, 32'h3760E064, 4'h0, 12'h4BA, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'h20120B4B738E09070FCAD0F565CD87A49E3C61EF9D99A92480C873BAD3FD52ED, 32'h56DA4701, 4'h0, 12'h4BB, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hDAEC84C818DA78A6372B0DE8C64D1D755AA850337992704FD9B5154A9AAB43BB, 32'h2B5EB009, 4'h0, 12'h4C2, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'hDAEC84C818DA78A6372B0DE8C64D1D755AA850337992704FD9B5154A9AAB43BB, 32'h2B5EB009, 4'h0, 12'h4CB, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hDAEC84C818DA78A6372B0DE8C64D1D755AA850337992704FD9B5154A9AAB43BB, 32'h2B5EB009, 4'h0, 12'h4C0, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'hDAEC84C818DA78A6372B0DE8C64D1D755AA850337992704FD9B5154A9AAB43BB, 32'h2B5EB009, 4'h0, 12'h4C9, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h47E2A10D88B9E73C226150FE1E5D56135477BC48B2DA3D93BE4DEBD2E6368565, 32'hCBAA59F5, 4'h0, 12'h10B, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'h2916C652CAA78BF9AEEF3F5A66FC44D913178608D703942AEBA3442613DFEE1E, 32'h2B3E4CE3, 4'h0, 12'h4BA, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'hCE8122842745366F9AA82167B420D7B7BFB3DE2124FACAC929CA9B1BC494C079, 32'h7BAB3F52, 4'h0, 12'h4BB, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+
+  // The copy-back's key returns for Z in the next cycle, which makes X a lost update
+  tap_req(7'h1B, 3'd6, 40'h011EC901C0, 12'h4B8, 11'h005);
+  next_cycle();
+  idle(4);
+  tap_beat(1, 256'h5EDE587A87091FE25993F70118909CE71A5D53E0FA4E7851666BCF6B732B56A5, 32'h4DCF2EA7, 4'h0, 12'h4B8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h9F8A5227CFC21A7E96B342F15FB2920A3CE17A86DF78ACA60812B9A8DD47D7F1, 32'h99ADC74E, 4'h0, 12'h4B8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // The clean copy was not compared, and X is invalid
+  tap_req(7'h15, 3'd6, 40'h011E0902C0, 12'h4BC, 11'h00A);
+  tap_beat(1, 256'hB3012B428F81F58E61394E160DC77FD6DB81DD389B2FFB8538DD4215DF176468, 32'h3760E064, 4'h0, 12'h4BC, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h2916C652CAA78BF9AEEF3F5A66FC44D913178608D703942AEBA3442613DFEE1E, 32'h2B3E4CE3, 4'h0, 12'h4BC, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h0000000A, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000005, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic case_lost_overflow_suspends_compares_until_rearm();
   start_case("lost_overflow_suspends_compares_until_rearm");
   reg_write(REG_CONFIG, 32'h8000140C);
   reg_write(REG_LOST_OVERFLOW, 32'hFFFFFFFE);
-  reg_write(REG_QUEUE_FULL, 32'hFFFFFFFF);
   reg_write(REG_CONFIG, 32'h0000140C);
   tap_req(7'h04, 3'd6, 40'h012002D1C0, 12'h107, 11'h040);
   tap_beat(0, 256'hAC1B9E809B460BC94885A8B446E8025EDBEA95311C5C90ED34595FC5229BE519, 32'hC194A778, 4'h0, 12'h107, 11'h040, 2'd0, 4'h4, 3'b010);
@@ -831,7 +1086,7 @@ task automatic case_lost_overflow_suspends_compares_until_rearm();
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
-  expect_reg(REG_QUEUE_FULL, 32'hFFFFFFFF, "QUEUE_FULL");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
   expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
@@ -846,5 +1101,8 @@ task automatic run_generated_lost();
   case_lost_snoop_refused_then_dirty_data_then_clean_copy();
   case_lost_bank_queue_full_dirty_line_then_clean_copy();
   case_lost_update_pending_skips_clean_compare();
+  case_lost_invalidation_in_b1_skips_clean_compare_0_ahead();
+  case_lost_invalidation_in_b1_skips_clean_compare_1_ahead();
+  case_lost_invalidation_in_b1_skips_clean_compare_2_ahead();
   case_lost_overflow_suspends_compares_until_rearm();
 endtask

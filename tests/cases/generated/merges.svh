@@ -575,6 +575,362 @@ task automatic case_attach_in_completion_cycle_write_kept();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
+task automatic case_attach_in_completion_cycle_entry_takes_no_further_key();
+  start_case("attach_in_completion_cycle_entry_takes_no_further_key");
+
+  // A copy-back attaches in the cycle the fill entry completes
+  tap_req(7'h04, 3'd6, 40'h009602F1C0, 12'h0D4, 11'h040);
+  tap_beat(0, 256'h038D60070831C6D0AD635784249B29F7ABF43FBF6D65DC63B70761A95B22EAC9, 32'hE2582595, 4'h0, 12'h0D4, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'hA3E2C691BCD841F3AACF4B5AC6454D55F248282B40A32874BD2B53C4AE5BF338, 32'hE7FB77E2, 4'h0, 12'h0D4, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h009602F1C0, 12'h444, 11'h005);
+  next_cycle();
+
+  // A snoop of the line then allocates its own entry
+  tap_snp(5'h07, 40'h009602F1C0, 12'h445, 11'h00A);
+  next_cycle();
+  idle(1);
+  tap_beat(2, 256'hAE86B3F14777E30A0D2BB515F8654ED2E1E8F6A5C2593C9771359AD7651ABC40, 32'h0D47F6F8, 4'h0, 12'h445, 11'h00A, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h9A83D7133011BE8A8DB4317303E43D957C34358C261430BD61DA7CF15F749AB9, 32'hAECD270E, 4'h0, 12'h444, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h7C722FD03F46732A8DC8F400BD90B194427BEDB6D0851E27D6CB3C6867BF6F9E, 32'h489EE322, 4'h0, 12'h444, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(2, 256'hF1CC6258B5025B4262E1BA9E9742F10F9FA65F54D7D544E7915639525122E3E7, 32'h4145EB65, 4'h0, 12'h445, 11'h00A, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  idle(12);
+
+  // Three lines were stored, the snoop's last
+  tap_req(7'h15, 3'd6, 40'h009602F1C0, 12'h446, 11'h013);
+  tap_beat(1, 256'hAE86B3F14777E30A0D2BB515F8654ED2E1E8F6A5C2593C9771359AD7651ABC40, 32'h0D47F6F8, 4'h0, 12'h446, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hF1CC6258B5025B4262E1BA9E9742F10F9FA65F54D7D544E7915639525122E3E7, 32'h4145EB65, 4'h0, 12'h446, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000004, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_snoop_attached_to_copy_back_dirty_data_after_completion_stored();
+  start_case("snoop_attached_to_copy_back_dirty_data_after_completion_stored");
+  tap_req(7'h04, 3'd6, 40'h0098022040, 12'h0D8, 11'h040);
+  tap_beat(0, 256'h6F6B5F1B287E1003099BCE1C5A2CB57E6AFD33B4163411E09AEFDADADBAC5B33, 32'hBD89B28D, 4'h0, 12'h0D8, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h12DE2E7429D4142A83439513D59A2A334CAD8DED975593122E7485234FB9BFBF, 32'hF62537C0, 4'h0, 12'h0D8, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A snoop of X attaches to a copy-back of X before any data
+  tap_req(7'h1B, 3'd6, 40'h0098022040, 12'h450, 11'h005);
+  next_cycle();
+  tap_snp(5'h07, 40'h0098022040, 12'h451, 11'h00A);
+  next_cycle();
+  idle(2);
+
+  // The copy-back completes, and the entry stays live for the snoop
+  tap_beat(1, 256'h1928C7496C6413AAE02D0B4573B42AD5C0F29AE3C9D4B78C601C85E97ACCB8EA, 32'h4944AE86, 4'h0, 12'h450, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h6575C2A0E9E2C3FBE455DC3446D88C79A046241F1094CA2DF1006130B9CDE4DB, 32'h96C4A353, 4'h0, 12'h450, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(6);
+
+  // The snooped node's dirty data is assembled and stored
+  tap_beat(2, 256'h21EBBBB1D23CA52AF15421DD1490A20E1EB248B6FFD8719E705BF1E110377C3A, 32'hFE3CEE11, 4'h0, 12'h451, 11'h00A, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(2, 256'h78CF992466DFF4CA40E4D652B95B3094BFC8D879E998DAC3951C836E61113D6E, 32'hF9422184, 4'h0, 12'h451, 11'h00A, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  idle(12);
+
+  // A clean copy of the snooped data matches
+  tap_req(7'h15, 3'd6, 40'h0098022040, 12'h452, 11'h013);
+  tap_beat(1, 256'h78CF992466DFF4CA40E4D652B95B3094BFC8D879E998DAC3951C836E61113D6E, 32'hF9422184, 4'h0, 12'h452, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h21EBBBB1D23CA52AF15421DD1490A20E1EB248B6FFD8719E705BF1E110377C3A, 32'hFE3CEE11, 4'h0, 12'h452, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000004, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_copy_back_half_supplied_by_attached_snoop_completes();
+  start_case("copy_back_half_supplied_by_attached_snoop_completes");
+  tap_req(7'h04, 3'd6, 40'h009A020800, 12'h0DA, 11'h040);
+  tap_beat(0, 256'h64351925C326EDF489DE29A43999361AA1974197A2315FDB5E78EC999D65DCBA, 32'h4A4E2354, 4'h0, 12'h0DA, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h4DBE018380FD97F3785269BCEEBADF97367BFC5CCF4BF613969E9319779124DB, 32'hC1A8FEAB, 4'h0, 12'h0DA, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A clean copy-back of X with a forwarding snoop of X attached
+  tap_req(7'h15, 3'd6, 40'h009A020800, 12'h454, 11'h005);
+  next_cycle();
+  tap_snp(5'h11, 40'h009A020800, 12'h455, 11'h00A);
+  next_cycle();
+
+  // The snoop's half 1 outranks the copy-back's, so the line completes without it
+  tap_beat(1, 256'h64351925C326EDF489DE29A43999361AA1974197A2315FDB5E78EC999D65DCBA, 32'h4A4E2354, 4'h0, 12'h454, 11'h005, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'h4DBE018380FD97F3785269BCEEBADF97367BFC5CCF4BF613969E9319779124DB, 32'hC1A8FEAB, 4'h0, 12'h455, 11'h00A, 2'd2, 4'h6, 3'b001);
+  next_cycle();
+  idle(4);
+  tap_beat(1, 256'h4DBE018380FD97F3785269BCEEBADF97367BFC5CCF4BF613969E9319779126DB, 32'hC1A8FEA9, 4'h0, 12'h454, 11'h005, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000002, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000001, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_owner_full_write_with_fill_attached_fill_first();
+  start_case("owner_full_write_with_fill_attached_fill_first");
+
+  // A full-line write in flight with a fill attached as second key
+  tap_req(7'h1D, 3'd6, 40'h009C027000, 12'h458, 11'h005);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h009C027000, 12'h0DC, 11'h040);
+  next_cycle();
+  idle(1);
+  tap_beat(0, 256'h4892E4DF538881476C5FC0A2BE8F5AD205F4B4EEDF86A42DC5F0B7342CA75B51, 32'hAFEBB1E0, 4'h0, 12'h0DC, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'hE46C2F9E9EEA29C710B657EDAFEB38908010AFD0B1A327F79C199703B7557160, 32'hC01D2E9F, 4'h0, 12'h0DC, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(1, 256'h2C1E1FDDBF834D4F3F36ECA6476F2635FF7A5A383AC19C9C54C66715AEBB5617, 32'h52DDAB47, 4'h0, 12'h458, 11'h005, 2'd0, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(1, 256'h55290D5D257424FEC04E9976186CF3BDB73B158BB0DD48FFB028098D501E9775, 32'h86EF977C, 4'h0, 12'h458, 11'h005, 2'd2, 4'h3, 3'b000);
+  next_cycle();
+  idle(12);
+
+  // The entry waited for the write's halves and kept them
+  tap_req(7'h15, 3'd6, 40'h009C027000, 12'h460, 11'h00A);
+  tap_beat(1, 256'h2C1E1FDDBF834D4F3F36ECA6476F2635FF7A5A383AC19C9C54C66715AEBB5617, 32'h52DDAB47, 4'h0, 12'h460, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h55290D5D257424FEC04E9976186CF3BDB73B158BB0DD48FFB028098D501E9775, 32'h86EF977C, 4'h0, 12'h460, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000002, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_owner_full_write_with_fill_attached_write_first();
+  start_case("owner_full_write_with_fill_attached_write_first");
+
+  // A full-line write in flight with a fill attached as second key
+  tap_req(7'h1D, 3'd6, 40'h009C067440, 12'h459, 11'h005);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h009C067440, 12'h0DD, 11'h040);
+  next_cycle();
+  idle(1);
+  tap_beat(1, 256'hCB33F58B07144AA92A4A1E9F01BDB034BCDA486CCEE161295690E5F3483B210E, 32'h753434DA, 4'h0, 12'h459, 11'h005, 2'd0, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(1, 256'h681A7E2BFD3D52B9F1D43328ECEEB35B29B82A2B3B5D32ADD57C22A15EC17CDF, 32'h30745020, 4'h0, 12'h459, 11'h005, 2'd2, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'h8D97BF9C5E5433860C6964B6483EB3C2B29103C0486C2F712882347C57C1197C, 32'h92C8BDC0, 4'h0, 12'h0DD, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'h7F2F66650573505E0660794B9D7D28FFD07CA77B6F936F95324EBBB613AE8E3F, 32'h3AD71F63, 4'h0, 12'h0DD, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  idle(12);
+
+  // The entry waited for the write's halves and kept them
+  tap_req(7'h15, 3'd6, 40'h009C067440, 12'h461, 11'h00A);
+  tap_beat(1, 256'hCB33F58B07144AA92A4A1E9F01BDB034BCDA486CCEE161295690E5F3483B210E, 32'h753434DA, 4'h0, 12'h461, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h681A7E2BFD3D52B9F1D43328ECEEB35B29B82A2B3B5D32ADD57C22A15EC17CDF, 32'h30745020, 4'h0, 12'h461, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000002, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000002, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_owner_full_write_with_fill_attached_same_cycle();
+  start_case("owner_full_write_with_fill_attached_same_cycle");
+
+  // A full-line write in flight with a fill attached as second key
+  tap_req(7'h1D, 3'd6, 40'h009C0A7880, 12'h45A, 11'h005);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h009C0A7880, 12'h0DE, 11'h040);
+  next_cycle();
+  idle(1);
+  tap_beat(0, 256'h2DF18D4F79FA52F53B8CB4914211D557472FCAB5BEC33B17C359E9D1D13E5B33, 32'hA52CADD9, 4'h0, 12'h0DE, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'h4089120C5423ECBC2EAA3A4B84D3A09331458514D7A9EA15FE0016AA620FC28B, 32'h30FB1C55, 4'h0, 12'h45A, 11'h005, 2'd0, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'hAA04807A07A7B4052870B0E10E5E9B087E30177FF9A998B6F59DC0C34CB45DB7, 32'h8390ECB5, 4'h0, 12'h0DE, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'h51BC82294ED88EB187B0C4736CE48EE032385D83A5D3A9130A5FE6A63127AA9A, 32'h2F8E0AD7, 4'h0, 12'h45A, 11'h005, 2'd2, 4'h3, 3'b000);
+  next_cycle();
+  idle(12);
+
+  // The entry waited for the write's halves and kept them
+  tap_req(7'h15, 3'd6, 40'h009C0A7880, 12'h462, 11'h00A);
+  tap_beat(1, 256'h4089120C5423ECBC2EAA3A4B84D3A09331458514D7A9EA15FE0016AA620FC28B, 32'h30FB1C55, 4'h0, 12'h462, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h51BC82294ED88EB187B0C4736CE48EE032385D83A5D3A9130A5FE6A63127AA9A, 32'h2F8E0AD7, 4'h0, 12'h462, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000002, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_owner_full_write_with_fill_attached_interleaved();
+  start_case("owner_full_write_with_fill_attached_interleaved");
+
+  // A full-line write in flight with a fill attached as second key
+  tap_req(7'h1D, 3'd6, 40'h009C0E7CC0, 12'h45B, 11'h005);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h009C0E7CC0, 12'h0DF, 11'h040);
+  next_cycle();
+  idle(1);
+  tap_beat(0, 256'h63CF6BF75EC63DDC69088A9BBBAE1967874997B6E04FD5FCCAA91734306AE27B, 32'hC48881EF, 4'h0, 12'h0DF, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(1, 256'hEBF5D13EC180A68C14A54CB859901B17C45B8D180DFE7B586F342BA2BBE85057, 32'hE2DF32AE, 4'h0, 12'h45B, 11'h005, 2'd2, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(1, 256'h5C92B8AE0C5F3A6472484CEFE282770FFF1FE5AD7A25CA93B4BB36FC2BCC60CA, 32'hAECF83FF, 4'h0, 12'h45B, 11'h005, 2'd0, 4'h3, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'h3C0086133CCC5A155C3DCF91ACC9A076E99F82851F1AB0237F1D50884B44D6FD, 32'hCEAE607C, 4'h0, 12'h0DF, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  idle(12);
+
+  // The entry waited for the write's halves and kept them
+  tap_req(7'h15, 3'd6, 40'h009C0E7CC0, 12'h463, 11'h00A);
+  tap_beat(1, 256'h5C92B8AE0C5F3A6472484CEFE282770FFF1FE5AD7A25CA93B4BB36FC2BCC60CA, 32'hAECF83FF, 4'h0, 12'h463, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hEBF5D13EC180A68C14A54CB859901B17C45B8D180DFE7B586F342BA2BBE85057, 32'hE2DF32AE, 4'h0, 12'h463, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000002, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000001, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic run_generated_merges();
   case_merge_fill_and_forwarded_snoop_same_cycle();
   case_merge_fill_and_forwarded_snoop_fill_then_snoop();
@@ -588,4 +944,11 @@ task automatic run_generated_merges();
   case_owner_snoop_entry_with_write_attached();
   case_attach_in_completion_cycle_snoop_kept();
   case_attach_in_completion_cycle_write_kept();
+  case_attach_in_completion_cycle_entry_takes_no_further_key();
+  case_snoop_attached_to_copy_back_dirty_data_after_completion_stored();
+  case_copy_back_half_supplied_by_attached_snoop_completes();
+  case_owner_full_write_with_fill_attached_fill_first();
+  case_owner_full_write_with_fill_attached_write_first();
+  case_owner_full_write_with_fill_attached_same_cycle();
+  case_owner_full_write_with_fill_attached_interleaved();
 endtask

@@ -440,18 +440,21 @@ task automatic case_snoop_reclaimed_then_dirty_data_orphaned();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
-task automatic case_snoop_without_data_expires_after_one_tick();
-  start_case("snoop_without_data_expires_after_one_tick");
-  reg_write(REG_CONFIG, 32'h00001404);
+task automatic case_snoop_without_data_lives_one_tick_period();
+  start_case("snoop_without_data_lives_one_tick_period");
 
-  // Three snoops answered without data
+  // Three snoops answered without data, with a tick every 128 cycles
   tap_snp(5'h02, 40'h00D002D140, 12'h460, 11'h005);
   next_cycle();
   tap_snp(5'h02, 40'h00D002D140, 12'h461, 11'h006);
   next_cycle();
   tap_snp(5'h02, 40'h00D002D140, 12'h462, 11'h007);
   next_cycle();
-  idle(64);
+  idle(88);
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA within one tick period");
+
+  // Two ticks later all three have expired
+  idle(300);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
   expect_log_empty("log empty");
@@ -469,6 +472,58 @@ task automatic case_snoop_without_data_expires_after_one_tick();
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000003, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_snoop_kept_after_copy_back_expires_without_data();
+  start_case("snoop_kept_after_copy_back_expires_without_data");
+  reg_write(REG_CONFIG, 32'h00001404);
+  tap_req(7'h04, 3'd6, 40'h00D80263C0, 12'h0F8, 11'h040);
+  tap_beat(0, 256'h39DD4F2F7475873D74B6A976851EE4C711C7B0B71C28107D59F75338779D1C1C, 32'hCAA695A8, 4'h0, 12'h0F8, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hF9FBE4B17284A3DDC4148A6B2AF8B542CEB5F49F9F4871A10D461348B1BA18CE, 32'hBF411E1A, 4'h0, 12'h0F8, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of X with a snoop attached completes before the snoop answers
+  tap_req(7'h1B, 3'd6, 40'h00D80263C0, 12'h474, 11'h005);
+  next_cycle();
+  tap_snp(5'h02, 40'h00D80263C0, 12'h475, 11'h00A);
+  next_cycle();
+  idle(2);
+  tap_beat(1, 256'h680F0D924FA823F1DEF0A327B7ADA01D3D9ABEEDE3813644CCBAE41DDFB8FAF4, 32'h40FB77B6, 4'h0, 12'h474, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hF6E360C7DBD82EF3472963F4EFBB1316C8817F4474D0EE37E87433B05C0ABA7C, 32'hAFA45AEC, 4'h0, 12'h474, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+
+  // The snoop never answers with data, so its entry expires and X is invalidated
+  idle(80);
+  tap_req(7'h15, 3'd6, 40'h00D80263C0, 12'h476, 11'h013);
+  tap_beat(1, 256'h680F0D924FA823F1DEF0A327B7ADA01D3D9ABEEDE3813644CCBAE41DDFB8FAF4, 32'h40FB77B6, 4'h0, 12'h476, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hF6E360C7DBD82EF3472963F4EFBB1316C8817F4474D0EE37E87433B05C0ABA7C, 32'hAFA45AEC, 4'h0, 12'h476, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
   expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
   expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
@@ -560,7 +615,8 @@ task automatic run_generated_tracker();
   case_copy_back_and_snoop_same_key_told_apart();
   case_tracker_full_req_and_snp_on_last_free_entry();
   case_snoop_reclaimed_then_dirty_data_orphaned();
-  case_snoop_without_data_expires_after_one_tick();
+  case_snoop_without_data_lives_one_tick_period();
+  case_snoop_kept_after_copy_back_expires_without_data();
   case_timeout_after_three_ticks_lowest_first();
   case_snoop_entry_with_data_times_out_as_entry();
 endtask
