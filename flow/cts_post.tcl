@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
     }
 }
 set hung {}
-dict for {name root_name} $::sram_clock_roots {
+foreach name $::srams {
     set clock_pin [[$block findInst $name] findITerm clk]
     lassign [$clock_pin getAvgXY] - pin_x pin_y
     set bank [lindex [split [string map {\\ ""} $name] .] 0]
@@ -42,7 +42,7 @@ foreach {name location} $hung {
     insert_buffer -buffer_cell $::env(SRAM_CLOCK_CELL) -load_pins [get_pins "$name/clk"] -location $location \
         -buffer_name sram_clock
 }
-puts "cts_post: [dict size $::sram_clock_roots] SRAM clock pins buffered ahead of their banks' clock gates"
+puts "cts_post: [llength $::srams] SRAM clock pins buffered ahead of their banks' clock gates"
 
 # Time with the built tree and the port budgets that follow it
 set ::clock_tree_built 1

@@ -10,11 +10,10 @@ set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 # The tree builder would give the SRAMs a tree of their own, far earlier than the registers, and hold
 # repair would then pad every SRAM input. cts_post.tcl hangs each SRAM on the register tree ahead of a
 # clock gate of its own bank instead.
-set ::sram_clock_roots {}
+set ::srams {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set clock_pin [$inst findITerm clk]
-    dict set ::sram_clock_roots [$inst getName] [[$clock_pin getNet] getName]
-    $clock_pin disconnect
+    [$inst findITerm clk] disconnect
+    lappend ::srams [$inst getName]
 }
-puts "cts_pre: [dict size $::sram_clock_roots] SRAM clock pins taken off the root"
+puts "cts_pre: [llength $::srams] SRAM clock pins taken off the root"

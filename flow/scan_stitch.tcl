@@ -115,6 +115,10 @@ foreach order $orders {
         utl::error FLW 52 "no scan ports for chain $chain"
     }
     set previous [$in_port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $in_port connect $previous
+    }
     foreach inst $order {
         set pin [$inst findITerm SI]
         $pin disconnect
