@@ -6,7 +6,7 @@ each finding shown by a failing case, and the architecture was reviewed again
 after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
-A cover marked pending is named but not yet written.
+A cover marked pending is named but not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -23,14 +23,14 @@ A cover marked pending is named but not yet written.
      - serious
      - The key is the TxnID and SrcID that the data flits carry, presented by
        the slice when it knows them.
-     - message model (``formal/dpc_messages.m``), ``cases`` (pending)
+     - message model (``formal/dpc_messages.m``), ``cases``
    * - DR-2
      - A snoop answered without data held its entry until the timeout, so at
        0.1 such snoops a cycle about half the entries were held.
      - serious
      - A snoop entry with no half present expires after one tick, counts as
        SNOOP_NO_DATA and can be reclaimed.
-     - ``retry`` (pending), case ``snoop_without_data_expires_after_one_tick``
+     - ``retry``, case ``snoop_without_data_lives_one_tick_period``
    * - DR-3
      - The request's beat 0 and the forwarding snoop's beat 1 went to two
        entries, and neither completed.
@@ -44,33 +44,33 @@ A cover marked pending is named but not yet written.
      - serious
      - Expected halves come from opcode and Size, and a partial write marks
        the signature unknown.
-     - ``partial`` (pending)
+     - ``partial``
    * - DR-5
      - A dirty copy-back lost to a full tracker left the old signature, and a
        clean copy-back of the new data was flagged.
      - serious
      - Every lost transaction sends its line to the lost-update queue, which
        invalidates it in its bank.
-     - ``loss`` (pending)
+     - ``loss``
    * - DR-6
      - A retried request's entry caught the beats of another line that reused
        its key, and they were compared at the wrong index.
      - serious
      - A key hit replaces the entry and counts RETRIED, so live keys are
        unique.
-     - ``retry`` (pending), case ``retry_key_reused_on_another_line``
+     - ``retry``, case ``retry_key_reused_on_another_line``
    * - DR-7
      - A refill from memory without the stored line's poison replaced it
        unchecked.
      - serious
      - A fill that hits the stored tag runs the poison check before it
        stores.
-     - ``fault``, ``poison`` (pending)
+     - ``fault``, ``poison``
    * - DR-8
      - With one entry free, REQ and SNP both took it in the same cycle.
      - serious
      - SNP takes the highest free entry other than REQ's pick.
-     - ``loss`` (pending), case
+     - ``loss``, case
        ``tracker_full_req_and_snp_on_last_free_entry``
    * - DR-9
      - T2 with a priority between matching entries needed about 720 ps of the
@@ -83,7 +83,7 @@ A cover marked pending is named but not yet written.
        against the back of its neighbour, out of reach.
      - serious
      - Each bank is a mirrored pair facing one channel.
-     - ``scripts/check_floorplan`` (pending), flow detailed routing with no
+     - ``scripts/check_floorplan.tcl``, flow detailed routing with no
        unrouted net
    * - DR-11
      - A 31 um tracker band held 98% of its cells while the tap strip was near
@@ -91,25 +91,26 @@ A cover marked pending is named but not yet written.
      - serious
      - Regions sized from the data flow, and resized from measured areas at
        the first placement.
-     - density by region in the first placement's run record (pending)
+     - open: ``runs/place_twenty.rst`` measures every region at 57% to 61%,
+       but each bank channel holds only 8% to 45% of its bank's registers
    * - DR-12
      - A ``cfg_clk`` request seen on two ``core_clk`` edges popped two log
        records, or cleared a flag that an event had just set.
      - serious
      - Each request acts in exactly one ``core_clk`` cycle, the log pops on
        the R handshake, and a set wins over a clear.
-     - ``regs`` (pending), ``reset`` (pending)
+     - ``regs``, ``reset``
    * - DR-13
      - A 4 KB stride kept the old bank function constant for 64 lines and
        filled one bank queue.
      - minor
      - The bank is ``h[3:0] ^ h[7:4] ^ h[11:8]``.
-     - ``workload`` (pending)
+     - ``workload``
    * - DR-14
      - At 1.5 lines a cycle a 32-bit line counter saturated in 2 s.
      - minor
      - Traffic counters wrap, fault and unchecked counters saturate.
-     - ``regs`` (pending), case
+     - ``regs``, case
        ``counters_clear_load_wrap_and_saturate``
    * - DR-15
      - With ``scan_en`` held at 1 no edge passed the clock gates in the
@@ -139,14 +140,14 @@ A cover marked pending is named but not yet written.
      - minor
      - It counts the synthesized cells before the scan swap plus the macros,
        and the floorplan check measures the same.
-     - ``scripts/check_floorplan`` (pending)
+     - ``scripts/check_floorplan.tcl``
    * - SR-1
      - A snoop responder that keeps a modified line sends it with
        PassDirty = 0, and comparing it as clean raised a false flag.
      - serious
      - Each half's class comes from its tap, DAT opcode and full Resp, and
        cancelled write data frees the entry without a bank operation.
-     - ``cases`` (pending), case
+     - ``cases``, case
        ``snoop_passdirty_zero_uc_sd_stored_not_compared``
    * - SR-2
      - A snoop entry lost before its dirty data arrived left the old
@@ -154,7 +155,7 @@ A cover marked pending is named but not yet written.
      - serious
      - Every refused, replaced, reclaimed or expired transaction, snoops
        included, invalidates its line.
-     - ``loss`` (pending), case
+     - ``loss``, case
        ``lost_snoop_expired_then_dirty_data_then_clean_copy``
    * - SR-3
      - A fill and a full-line write merged into it shared one pair of half
@@ -175,7 +176,7 @@ A cover marked pending is named but not yet written.
      - serious
      - The transaction type is part of the key, and each data tap matches
        only keys of its type.
-     - ``cases`` (pending), case
+     - ``cases``, case
        ``copy_back_and_snoop_same_key_told_apart``
    * - SR-6
      - The array turned each SRAM by 90 degrees, which the FinFET kit does
@@ -183,7 +184,7 @@ A cover marked pending is named but not yet written.
      - serious
      - SRAMs in R0 and MY only, as mirrored pairs across vertical channels,
        in an array of about 151 x 168 um.
-     - ``scripts/check_floorplan`` (pending)
+     - ``scripts/check_floorplan.tcl``
    * - IR-1
      - A snoop attached as a second key to a copy-back in flight delivers no
        half before the copy-back completes. Its dirty data then matches no
@@ -191,10 +192,11 @@ A cover marked pending is named but not yet written.
        of the line raises a false mismatch. Found by reasoning over the
        reference model's rules.
      - serious
-     - None yet. The intended fix keeps the entry live for the snoop key
-       alone when the entry completes before that key delivered a half, as
-       for an attachment in the completion cycle. Listed as open.
-     - none yet (open)
+     - The entry stays live for the snoop key alone when it completes before
+       that key delivered a half, as for an attachment in the completion
+       cycle.
+     - ``merge`` (its IR-1 block), case
+       ``snoop_attached_to_copy_back_dirty_data_after_completion_stored``
    * - IR-2
      - An invalidation issued in the cycle after a clean line of the same
        bank was no longer in the queue when the clean line reached B2, so the
@@ -202,4 +204,5 @@ A cover marked pending is named but not yet written.
      - serious
      - An invalidation in B1 counts as pending, in the bank and in the
        reference model.
-     - none yet (open: no directed case builds the one-cycle alignment)
+     - cases ``lost_invalidation_in_b1_skips_clean_compare_1_ahead`` and
+       ``lost_invalidation_in_b1_skips_clean_compare_2_ahead``
