@@ -29,6 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl flow/pins.tcl \
                     flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
+
+.PHONY: final
 .PHONY: all stack synth floorplan place cts route-global route report-place report-ir picture check-floorplan \
         check-floorplan-bad check-vt clean-flow
 all: place
@@ -71,6 +73,13 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
 route: $(RESULTS)/5_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, DEF and GDS merged with the reduced layer map
+final: $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish do-gds
+
+$(RESULTS)/6_final.def: $(RESULTS)/6_final.gds
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(ORFS) $*.odb.def
