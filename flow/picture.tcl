@@ -14,5 +14,6 @@ set hidden {}
 foreach control {Rows/* Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M5 Layers/M6 Layers/M7} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$hidden $::env(PICTURE_FILE)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.25}]
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_FILE)
 puts "picture: $::env(PICTURE_FILE)"
