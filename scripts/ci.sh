@@ -27,9 +27,10 @@ PLACED=build/flow/results/asap7/redstart_dpc/base/3_place.def
 
 step model-unit python3 -m unittest discover -s model -p 'test_*.py'
 step generated-cases scripts/check_generated.sh
-step signoff-function signoff run signoff/redstart_dpc.toml --only lock,design,bench
+step signoff-function signoff run signoff/redstart_dpc.toml --only lock,design,bench,coverage,mutants -j 4
 step flow-final make final report-place
 step floorplan make check-floorplan
+step slvt-share make check-vt
 step floorplan-bad make check-floorplan-bad
 step signoff-early signoff run signoff/redstart_dpc.toml --early "$PLACED"
 

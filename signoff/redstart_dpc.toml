@@ -46,3 +46,30 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan swap and the chains are made in layout; scan_out is tied low in the RTL"
+
+# Reset synchronizers: each raw reset enters only the first stage of its own two-flop synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first"]
+reason = "core_rst_n is asynchronous at the pin and is synchronized by dpc_reset_sync before any other use"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_first"]
+reason = "cfg_rst_n is asynchronous at the pin and is synchronized by dpc_reset_sync before any other use"
+
+# Ports that the interface leaves without effect
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification states"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot", "axi_awprot",
+         "req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]",
+         "snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]",
+         "dat_fil_dataid[0]", "dat_wbk_dataid[0]", "dat_snp_dataid[0]", "dat_fil_resp", "dat_snp_resp[0]"]
+reason = "registers are word-aligned and the protection bits are ignored; a line is 64 bytes and a beat 32, so the address below bit 5 (bit 6 for a snoop) and DataID bit 0 select nothing; fill data is classed by tap and opcode alone, and snoop Resp bit 0 only tells I from SC and UC from SD, which are classed alike"
