@@ -8,6 +8,7 @@ const
   SOURCE_COUNT : 1;
   TRANSACTION_LIMIT : 3;
   TIMEOUT_TICKS : 2;
+  SNOOP_TICKS : 1;
   DRAIN_LIMIT : 16;
 
   -- Rules decided from the model runs. Flipping one of them brings back the
@@ -15,8 +16,8 @@ const
   -- lets the slice use a merge order that the decisions rule out, and the run
   -- then stops on its counterexample.
   REQUEST_TAKES_ENTRY_FROM_BEAT : true;
-  RETRY_INTO_COMPLETING_ENTRY : true;
   SNOOP_KEY_HIT_FIRST : true;
+  KEPT_SNOOP_KEEPS_ENTRY : true;
   WRITE_FIRST_MERGE : false;
   MERGE_INTO_RETRIED_FILL : false;
   SPLIT_LINE_UNKNOWN : true;
@@ -75,6 +76,7 @@ type
     owner : array [Half] of KeyIndex;
     value : array [Half] of Value;
     age : Age;
+    closed : boolean;
     split : boolean;
   end;
 
@@ -159,12 +161,18 @@ end;
 function Expired(entry : TrackerEntry) : boolean;
 begin
   return entry.valid
-       & (entry.age = TIMEOUT_TICKS | (IsSnoopEntry(entry) & !HasHalf(entry) & entry.age >= 1));
+       & (entry.age = TIMEOUT_TICKS
+          | (IsSnoopEntry(entry) & !HasHalf(entry) & entry.age >= SNOOP_TICKS));
 end;
 
--- The second key owns the halves it writes.
-function Outranks(incoming : KeyIndex; holder : KeyIndex) : boolean;
+-- A fill half ranks below write and snoop data. Between halves of one rank
+-- the second key ranks higher.
+function Outranks(incoming : KeyIndex; incomingClass : HalfClass;
+                  holder : KeyIndex; holderClass : HalfClass) : boolean;
 begin
+  if (incomingClass = FILL_HALF) != (holderClass = FILL_HALF) then
+    return holderClass = FILL_HALF;
+  end;
   return incoming = 1 & holder = 0;
 end;
 
@@ -194,7 +202,25 @@ begin
   entry.present[0] := false;
   entry.present[1] := false;
   entry.age := 0;
+  entry.closed := false;
   entry.split := false;
+  return entry;
+end;
+
+function KeptEntry(old : TrackerEntry; key : Key) : TrackerEntry;
+var
+  entry : TrackerEntry;
+begin
+  undefine entry;
+  entry.valid := true;
+  entry.line := old.line;
+  entry.key[0] := key;
+  entry.key[1].used := false;
+  entry.present[0] := false;
+  entry.present[1] := false;
+  entry.age := 0;
+  entry.closed := true;
+  entry.split := old.split;
   return entry;
 end;
 
@@ -208,7 +234,8 @@ begin
 end;
 
 -- Completion: every half that the keys expect is present (both when the keys
--- expect none), and a write in the second key has all of its own halves.
+-- expect none), and every half that a write key expects holds its own beat
+-- or one that outranks it.
 function Complete(entry : TrackerEntry) : boolean;
 var
   need : HalfSet;
@@ -225,9 +252,13 @@ begin
     end;
   end;
   for k : KeyIndex do
-    if k = 1 & entry.key[k].used & entry.key[k].kind = WRITE_KEY then
+    if entry.key[k].used & entry.key[k].kind = WRITE_KEY then
       for h : Half do
-        if entry.key[k].expect[h] & !(entry.present[h] & entry.owner[h] = k) then
+        if entry.key[k].expect[h]
+           & !(entry.present[h]
+               & (entry.owner[h] = k
+                  | Outranks(entry.owner[h], entry.key[entry.owner[h]].class,
+                             k, entry.key[k].class))) then
           return false;
         end;
       end;
@@ -472,6 +503,9 @@ var
   found : boolean;
   snoopKeyHit : boolean;
   snoopHitEntry : Entry;
+  snoopOwnEntry : boolean;
+  kept : EntryFlags;
+  keptKey : Key;
   timedOut : boolean;
   invalidationSent : boolean;
   item : LineRecord;
@@ -481,6 +515,7 @@ begin
   undefine newLost;
   for e : Entry do
     beatSeen[e] := false;
+    kept[e] := false;
     complete[e] := false;
     renewed[e] := false;
     undefine retirePort[e];
@@ -529,7 +564,8 @@ begin
           if writeKey[hitEntry][half] = hitKey then
             error "two beats of one key write one half";
           end;
-          if Outranks(hitKey, writeKey[hitEntry][half]) then
+          if Outranks(hitKey, transactions[slot].class, writeKey[hitEntry][half],
+                      next[hitEntry].key[writeKey[hitEntry][half]].class) then
             writeKey[hitEntry][half] := hitKey;
             next[hitEntry].owner[half] := hitKey;
             next[hitEntry].value[half] := transactions[slot].value[half];
@@ -538,7 +574,8 @@ begin
             & tracker[hitEntry].owner[half] = hitKey then
           error "a key writes a half it has already written";
         elsif !tracker[hitEntry].present[half]
-            | Outranks(hitKey, tracker[hitEntry].owner[half]) then
+            | Outranks(hitKey, transactions[slot].class, tracker[hitEntry].owner[half],
+                       tracker[hitEntry].key[tracker[hitEntry].owner[half]].class) then
           written[hitEntry][half] := true;
           writeKey[hitEntry][half] := hitKey;
           next[hitEntry].present[half] := true;
@@ -574,8 +611,19 @@ begin
         item.value := next[e].value;
         retired[retirePort[e]] := item;
         retiredValid[retirePort[e]] := true;
-        RetireKeys(next[e]);
-        next[e] := EmptyEntry();
+        if next[e].key[1].used & next[e].key[1].kind = SNOOP_KEY
+           & !((next[e].present[0] & next[e].owner[0] = 1)
+               | (next[e].present[1] & next[e].owner[1] = 1)) then
+          -- Keep the entry for a snoop that has sent nothing yet
+          kept[e] := true;
+          keptKey := next[e].key[1];
+          next[e].key[1].used := false;
+          RetireKeys(next[e]);
+          next[e] := KeptEntry(next[e], keptKey);
+        else
+          RetireKeys(next[e]);
+          next[e] := EmptyEntry();
+        end;
       end;
     end;
   end;
@@ -616,12 +664,14 @@ begin
       end;
     end;
     if found then
-      if complete[requestEntry] then
-        if RETRY_INTO_COMPLETING_ENTRY then
-          requestAction := RENEW;
-        else
-          error "retried key meets its entry in the completion cycle";
+      if kept[requestEntry] then
+        -- The entry stays for its silent snoop, so the request goes on
+        if !KEPT_SNOOP_KEEPS_ENTRY then
+          error "retried key meets an entry kept for a silent snoop";
         end;
+        undefine requestEntry;
+      elsif complete[requestEntry] then
+        requestAction := RENEW;
       else
         requestAction := REPLACE;
       end;
@@ -629,11 +679,10 @@ begin
     if requestAction = NO_ACTION then
       for e : Entry do
         if requestAction = NO_ACTION & tracker[e].valid
-           & tracker[e].line = transactions[requestSlot].line & !tracker[e].key[1].used then
-          if snoopKeyHit & snoopHitEntry = e then
-            if !SNOOP_KEY_HIT_FIRST then
-              error "request attaches to the entry whose key a snoop hits";
-            end;
+           & tracker[e].line = transactions[requestSlot].line & !tracker[e].key[1].used
+           & !tracker[e].closed then
+          if SNOOP_KEY_HIT_FIRST & snoopKeyHit & snoopHitEntry = e then
+            -- The snoop's key hit takes this entry, so the request allocates
           else
             requestAction := ATTACH;
             requestEntry := e;
@@ -652,7 +701,7 @@ begin
     if requestAction = NO_ACTION then
       for e : Entry do
         if requestAction = NO_ACTION & IsSnoopEntry(tracker[e]) & !HasHalf(tracker[e])
-           & !(snoopKeyHit & snoopHitEntry = e) then
+           & !(SNOOP_KEY_HIT_FIRST & snoopKeyHit & snoopHitEntry = e) then
           requestAction := RECLAIM;
           requestEntry := e;
         end;
@@ -665,16 +714,19 @@ begin
 
   -- R1 lookup for the snoop tap
   if !isundefined(snoopSlot) then
+    snoopOwnEntry := false;
     if snoopKeyHit then
       if (requestAction = REPLACE | requestAction = RENEW) & requestEntry = snoopHitEntry then
         -- The request takes the entry and the stale snoop key goes with it
         snoopKeyHit := false;
+      elsif (requestAction = ATTACH | requestAction = RECLAIM) & requestEntry = snoopHitEntry then
+        -- The request takes the entry and the snoop allocates its own
+        snoopKeyHit := false;
+        snoopOwnEntry := true;
+      elsif kept[snoopHitEntry] & !KEPT_SNOOP_KEEPS_ENTRY then
+        error "retried key meets an entry kept for a silent snoop";
       elsif complete[snoopHitEntry] then
-        if RETRY_INTO_COMPLETING_ENTRY then
-          snoopAction := RENEW;
-        else
-          error "retried key meets its entry in the completion cycle";
-        end;
+        snoopAction := RENEW;
         snoopEntry := snoopHitEntry;
       else
         snoopAction := REPLACE;
@@ -683,11 +735,11 @@ begin
     end;
 
     -- Find an existing entry of the same line for the snoop
-    if snoopAction = NO_ACTION & !snoopKeyHit then
+    if snoopAction = NO_ACTION & !snoopKeyHit & !snoopOwnEntry then
       for e : Entry do
         if snoopAction = NO_ACTION & tracker[e].valid
            & tracker[e].line = transactions[snoopSlot].line & !tracker[e].key[1].used
-           & tracker[e].key[0].kind != SNOOP_KEY then
+           & !tracker[e].closed & tracker[e].key[0].kind != SNOOP_KEY then
           if (requestAction = ATTACH | requestAction = REPLACE | requestAction = RENEW)
              & requestEntry = e then
             snoopAction := REFUSE;
@@ -748,6 +800,7 @@ begin
     case ATTACH:
       if complete[requestEntry] then
         next[requestEntry] := NewEntry(requestSlot);
+        next[requestEntry].closed := true;
         renewed[requestEntry] := true;
       else
         next[requestEntry].key[1] := MakeKey(transactions[requestSlot], requestSlot);
@@ -780,6 +833,7 @@ begin
     case ATTACH:
       if complete[snoopEntry] then
         next[snoopEntry] := NewEntry(snoopSlot);
+        next[snoopEntry].closed := true;
         renewed[snoopEntry] := true;
       else
         next[snoopEntry].key[1] := MakeKey(transactions[snoopSlot], snoopSlot);
@@ -811,19 +865,17 @@ begin
     end;
   end;
 
-  -- Free the lowest expired entry that nothing else takes in this cycle
+  -- Free the lowest expired entry that neither completes nor is taken by R1
   timedOut := false;
   for e : Entry do
-    if !timedOut & Expired(tracker[e]) then
+    if !timedOut & Expired(tracker[e]) & !complete[e]
+       & !(requestAction != NO_ACTION & requestAction != REFUSE & requestEntry = e)
+       & !(snoopAction != NO_ACTION & snoopAction != REFUSE & snoopEntry = e) then
       timedOut := true;
-      if !complete[e]
-         & !(requestAction != NO_ACTION & requestAction != REFUSE & requestEntry = e)
-         & !(snoopAction != NO_ACTION & snoopAction != REFUSE & snoopEntry = e) then
-        DropKeys(next[e]);
-        newLost[newLostCount] := next[e].line;
-        newLostCount := newLostCount + 1;
-        next[e] := EmptyEntry();
-      end;
+      DropKeys(next[e]);
+      newLost[newLostCount] := next[e].line;
+      newLostCount := newLostCount + 1;
+      next[e] := EmptyEntry();
     end;
   end;
 

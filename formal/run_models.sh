@@ -93,9 +93,9 @@ fi
 # Rules as first written, each stopping on its counterexample
 if [ "$only" = all ] || [ "$only" = variants ]; then
   stale='invariant "quiescent bank holds the newest data of its line" failed'
-  run messages_snoop_key_hit dpc_messages.m "request attaches to the entry whose key a snoop hits" SNOOP_KEY_HIT_FIRST=false
+  run messages_snoop_key_hit dpc_messages.m "beat matches keys in two entries" SNOOP_KEY_HIT_FIRST=false
+  run messages_kept_snoop dpc_messages.m "retried key meets an entry kept for a silent snoop" KEPT_SNOOP_KEEPS_ENTRY=false
   run messages_beat_and_request dpc_messages.m "beat and snoop write one entry in one cycle" REQUEST_TAKES_ENTRY_FROM_BEAT=false
-  run messages_retry_completing dpc_messages.m "retried key meets its entry in the completion cycle" RETRY_INTO_COMPLETING_ENTRY=false
   run messages_split_line dpc_messages.m "$stale" SPLIT_LINE_UNKNOWN=false
   run messages_attach_after_data dpc_messages.m "$stale" ATTACH_AFTER_DATA_UNKNOWN=false
   run messages_write_first dpc_messages.m "$stale" WRITE_FIRST_MERGE=true
