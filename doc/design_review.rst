@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation. Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, and rows MC-1 to MC-7 by the Murphi message model (``runs/models.rst``). Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -132,7 +132,8 @@ A cover marked pending is named but not yet run.
      - minor
      - The write is driven in the cycle after B2 and has the port in that
        cycle.
-     - bank pipeline model (pending), case
+     - bank pipeline model (``formal/dpc_bank_pipeline.m``, run P-1 of
+       ``runs/models.rst``), case
        ``bank_write_slot_back_to_back_lines``
    * - DR-18
      - The 66% utilization did not say which netlist it counts, and the scan
@@ -206,3 +207,53 @@ A cover marked pending is named but not yet run.
        reference model.
      - cases ``lost_invalidation_in_b1_skips_clean_compare_1_ahead`` and
        ``lost_invalidation_in_b1_skips_clean_compare_2_ahead``
+   * - MC-1
+     - A new snoop reuses the key of a data-less snoop entry in the cycle in
+       which ``req_`` attaches to that entry, so the key stands in two
+       entries and the snoop's beat matches both.
+     - serious
+     - Decided in the model: the snoop's key hit takes the entry and ``req_``
+       allocates its own. Not yet in the interface or the RTL; open.
+     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+   * - MC-2
+     - An entry kept for a silent snoop key is hit by a reused key in the
+       same cycle.
+     - minor
+     - Decided in the model: a snoop reusing the kept key takes the entry
+       with nothing counted. Not yet in the interface or the RTL; open.
+     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+   * - MC-3
+     - A key hit or reclaim replaces an entry in the cycle in which a beat is
+       written into it.
+     - serious
+     - Decided in the model: R1 wins, the beat is dropped and the line
+       becomes a lost update. Not yet checked against the RTL; open.
+     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+   * - MC-4
+     - A request that cannot join the live entry of its line takes a second
+       entry, and the older fill data can be stored after the newer write.
+     - serious
+     - Decided in the model: both entries retire with an unknown signature,
+       snooped nodes aside. Not yet in the interface or the RTL; open.
+     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+   * - MC-5
+     - A fill or snoop key attached to an entry that already holds a half can
+       complete the line with an older half.
+     - serious
+     - Decided in the model: the line's signature becomes unknown, write keys
+       aside. Not yet in the interface or the RTL; open.
+     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+   * - MC-6
+     - A fill merged under a partial write that came first leaves memory data
+       stored as valid.
+     - serious
+     - An ordering rule for the slice in :doc:`integration`: the merge fill's
+       key comes first.
+     - Murphi message model (``formal/dpc_messages.m``), integration rule, no testbench case
+   * - MC-7
+     - A write merged into a fill that got RetryAck can leave stale data
+       stored.
+     - serious
+     - An ordering rule for the slice in :doc:`integration`: no such merge,
+       and a timeout longer than the retry time.
+     - Murphi message model (``formal/dpc_messages.m``), integration rule, no testbench case
