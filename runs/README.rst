@@ -18,6 +18,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 6   tree_and_route.rst detailed route -24.4 ps  -40.8 ps    +10.0 ps 0        24  36,692   bb1beaf, RTL 36561de
 7   tree_and_route.rst detailed route +11.6 ps  0           +6.9 ps  0        0   37,099   2e32858, RTL 36561de
 8   tree_and_route.rst detailed route +11.1 ps  0           +5.6 ps  1        0   36,919   08ddc1a
+9   signoff_first.rst  GDS            +18.1 ps  0           +5.4 ps  1        0   (a)      7f0a1ed
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -25,5 +26,9 @@ is that of its global route, since its routed design was not timed. The
 slack of runs 7 and 8 comes from an extraction of the routed design and is
 an estimate, not a sign-off figure. Run 8 is the flow of run 7 on the RTL of
 commit 08ddc1a.
+
+Run 9 is the first whole sign-off run, with the slack from sign-off's
+extracted timing in the functional mode; (a) 127,085 placed cells, area not
+read.
 
 The picture ``redstart_dpc_place.png`` shows the placement of run 7.
