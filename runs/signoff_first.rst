@@ -39,10 +39,15 @@ slack        FAIL    32 of 36 items; shift hold -70.5 ps at SS, -62.6 ps at TT,
                      -61.1 ps at FF on scan inputs; shift output hold -8.3 ps
 ir           FAIL    VDD 3.76% (23.7 mV), VSS 6.35% (40 mV), both at SRAMs of
                      the bank array
+mutants      FAIL    24 of 30 caught (85% needed), with the testbench of that
+                     commit
 ============ ======= ===========================================================
 
-The checks clocks, sdc, constrained, exceptions, mutants, goals and faults
-had not reported when this record was written.
+The checks clocks, sdc, constrained, exceptions, goals and faults had not
+reported when this record was written. The testbench cases added after this
+run catch 28 of 30 and 19 of 20 mutants (``signoff run --only
+lock,design,bench,coverage,mutants`` at commit f939243, SIGNOFF PARTIAL with
+all five checks passing).
 
 In the functional mode the extracted timing meets at every corner: the worst
 setup slack is +18.1 ps at SS and the worst hold slack +5.4 ps at FF (+8.4 ps
