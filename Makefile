@@ -18,6 +18,9 @@ RTL_INCLUDES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; 
 
 include tools/tools.mk
 
+# Further targets, one file per check
+include $(sort $(wildcard mk/*.mk))
+
 # A value of the layout settings
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 
