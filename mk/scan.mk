@@ -1,6 +1,6 @@
-# Scan shift simulation
+# Scan shift and four-state reset simulations
 
-.PHONY: scan-netlist scan-flush scan-flush-bad
+.PHONY: scan-netlist scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad
 
 SCAN_DIR = $(BUILD_DIR)/scan_sim
 SCAN_LOGS = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base
@@ -42,3 +42,37 @@ scan-flush-bad: scan-netlist
 	done
 	@test "$$(grep -c "scan: chain [0-9]* FAIL" $(SCAN_DIR)/scan_flush_bad.log)" -eq 5 || \
 	    { echo "scan-flush-bad: chains other than the broken five failed"; exit 1; }
+
+# No control output unknown after both resets, on the RTL and on the routed netlist
+xcheck: xcheck-rtl xcheck-netlist
+
+XCHECK_TB = tb/xcheck/redstart_dpc_xcheck_tb.sv
+
+xcheck-rtl:
+	mkdir -p $(SCAN_DIR)
+	$(call sim_options,$(SCAN_DIR)/xcheck_rtl.f,$(CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(XCHECK_TB),$(RTL_INCLUDES))
+	$(call RUN_SIM,$(SCAN_DIR)/xcheck_rtl.f,redstart_dpc_xcheck_tb) > $(SCAN_DIR)/xcheck_rtl.log 2>&1 || \
+	    { tail -20 $(SCAN_DIR)/xcheck_rtl.log; exit 1; }
+	@grep "^xcheck: " $(SCAN_DIR)/xcheck_rtl.log | grep -v "cycle [0-9]* of"
+	@grep -q "^xcheck: [0-9]* passed, 0 failed" $(SCAN_DIR)/xcheck_rtl.log
+
+xcheck-netlist: scan-netlist
+	$(call sim_options,$(SCAN_DIR)/xcheck_netlist.f,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_DIR)/netlist/redstart_dpc.v \
+	    $(XCHECK_TB),)
+	$(call RUN_SIM_NETLIST,$(SCAN_DIR)/xcheck_netlist.f,redstart_dpc_xcheck_tb) > $(SCAN_DIR)/xcheck_netlist.log 2>&1 || \
+	    { tail -20 $(SCAN_DIR)/xcheck_netlist.log; exit 1; }
+	@grep "^xcheck: " $(SCAN_DIR)/xcheck_netlist.log | grep -v "cycle [0-9]* of"
+	@grep -q "^xcheck: [0-9]* passed, 0 failed" $(SCAN_DIR)/xcheck_netlist.log
+
+# The same simulation must fail on the RTL with the reset of the poison flag removed
+XCHECK_BAD_FILE = rtl/dpc_fault_log.sv
+XCHECK_BAD_REGISTER = flt_poison_err
+xcheck-bad:
+	tclsh scripts/drop_reset.tcl $(XCHECK_BAD_FILE) $(SCAN_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)) $(XCHECK_BAD_REGISTER)
+	$(call sim_options,$(SCAN_DIR)/xcheck_bad.f,$(CELL_MODELS) $(SRAM_MODELS) \
+	    $(patsubst $(XCHECK_BAD_FILE),$(SCAN_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)),$(RTL_FILES)) $(XCHECK_TB),$(RTL_INCLUDES))
+	@if $(call RUN_SIM,$(SCAN_DIR)/xcheck_bad.f,redstart_dpc_xcheck_tb) > $(SCAN_DIR)/xcheck_bad.log 2>&1; then \
+	    echo "xcheck-bad: the simulation passed the RTL without the reset of $(XCHECK_BAD_REGISTER)"; exit 1; fi
+	@grep -q "xcheck: $(XCHECK_BAD_REGISTER) FAIL: unknown" $(SCAN_DIR)/xcheck_bad.log || \
+	    { echo "xcheck-bad: no failure for $(XCHECK_BAD_REGISTER)"; tail -20 $(SCAN_DIR)/xcheck_bad.log; exit 1; }
+	@echo "xcheck-bad: failed as expected: $(XCHECK_BAD_REGISTER) unknown after the resets"
