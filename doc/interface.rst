@@ -230,7 +230,10 @@ PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
 1. Key hit. If the request's key (type, TxnID, SrcID) equals either key of a
    live entry, the whole entry is replaced by the new request and RETRIED
    increments. If the entry completes in the same cycle, its line retires
-   normally and nothing is counted.
+   normally and nothing is counted. If that entry completes and stays live
+   for its snoop key (see `Timeouts`_), a ``snp_`` key hit on the snoop key
+   takes it as a new snoop entry with nothing counted, and a ``req_`` key hit
+   on the first key is ignored, so ``req_`` goes on to steps 2 and 3.
 2. Line hit. Otherwise, if the line address equals that of a live, incomplete
    entry whose second key is free, the new key becomes that entry's second
    key. Among several such entries the lowest-numbered takes it. A snoop
@@ -246,13 +249,21 @@ PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
    is refused, TRACKER_FULL increments and its line becomes a lost update.
 
 A request that replaces an entry (step 1) makes the replaced entry's line a
-lost update too.
+lost update too. A beat that is written into an entry in the cycle in which a
+request replaces or reclaims it (a beat presented in the cycle before the
+request) is dropped with the entry, unless it completes the entry. It is not
+counted as an orphan, and later beats of the dropped transaction are.
 
 Requests on ``req_`` and ``snp_`` in the same cycle are also compared with
 each other. If both name the same line and neither hits an existing entry,
 the snoop becomes the second key of the entry that ``req_`` allocates. If both
-would attach to, replace or reclaim the same existing entry, ``req_`` takes it
-and ``snp_`` allocates its own entry.
+would attach to the same existing entry, or both keys hit it, ``req_`` takes
+it and ``snp_`` goes on without it, to another entry of its line or to
+allocation. If the key of ``snp_`` hits an entry that ``req_`` would attach to
+or reclaim, ``snp_`` replaces that entry (RETRIED increments and its line
+becomes a lost update), and ``req_`` goes on as if that entry were not there:
+it attaches to another entry of its line, allocates, reclaims the next
+snoop entry in its order, or is refused.
 
 If a request attaches as a second key to an entry in the cycle in which that
 entry completes, the entry stays live for the new key alone, with no half
@@ -288,6 +299,33 @@ orphan and increments ORPHAN.
 A line whose present halves are all cancelled is dropped at completion and
 increments CANCELLED. Other lines go to their bank, where each half is handled
 by its class and a cancelled half has no operation.
+
+Split lines
+~~~~~~~~~~~
+
+The bank cannot order two entries of one line, so an entry whose data may be
+older or newer than that of another entry is marked split. A split entry
+retires every present half that is not cancelled with the class partial
+write, so the stored line becomes unknown (its poison is ORed in, and no
+clean half is compared). The line then counts in LINES and not in FILLS.
+An entry is marked split in these cases:
+
+- A request is placed in an entry (replacing, attaching, joining, allocating
+  or reclaiming) while another entry with the same line stays live at the
+  end of that cycle. This is the case when the entry of the line has its
+  second key taken, takes no further key, or is taken by the other request
+  tap in that cycle. Both entries are marked. A snoop is not marked against
+  an entry whose first key is a snoop, because only one of the snooped nodes
+  can return changed data.
+- A fill or snoop key attaches as the second key to an entry that already
+  holds a half, written by a beat presented no later than the cycle before
+  the request. A write key does not mark the entry, because the entry waits
+  for the write's own halves.
+
+An entry whose last beat was presented in the cycle before the request, or
+earlier, has been freed by then and marks nothing, unless it stays live for
+its snoop key. An entry kept for its snoop key keeps its mark, and an entry
+kept for a key that attached in its completion cycle starts unmarked.
 
 Bank operations
 ~~~~~~~~~~~~~~~
@@ -532,9 +570,14 @@ Where requests meet
 Case                                              Outcome
 ================================================= ====================================================
 ``req_`` and ``snp_`` in one cycle, same line     Snoop joins the entry of ``req_``
-``req_`` and ``snp_`` attach to one entry         ``req_`` attaches, ``snp_`` allocates
+``req_`` and ``snp_`` attach to one entry         ``req_`` attaches, ``snp_`` allocates, both split
 Last free entry wanted by ``req_`` and ``snp_``   ``req_`` takes it, ``snp_`` reclaims or is refused
 Attachment in the completion cycle                Entry kept for the new key
+``snp_`` key hits the entry ``req_`` would take   ``snp_`` replaces it, ``req_`` goes on without it
+Key hit on an entry kept for its snoop            ``snp_`` renews it, ``req_`` goes on without it
+Replace or reclaim and a beat into one entry      Request takes the entry, beat dropped
+Two live entries of one line                      Both marked split, line stored unknown
+Fill or snoop key attached after a half           Entry marked split, line stored unknown
 Two halves of a line in one cycle                 Both written, line completes
 First and second key write one half               Higher-ranked half is kept
 Two lines of one bank in one cycle                Queued in retire port order

@@ -157,7 +157,7 @@ Timeouts
 
 A tick comes every 2^TIMEOUT_EXP cycles of ``core_clk``, and every live entry
 counts the ticks it sees, up to three. An entry expires after three ticks, and
-a snoop entry with no half present expires after one, because a snoop answered
+a snoop entry with no half present expires after two, because a snoop answered
 without data never sends a beat. One expired entry is freed in each cycle,
 the lowest-numbered first.
 
