@@ -317,6 +317,7 @@ class Entry:
     halves: list
     age: int = 0
     closed: bool = False
+    split: bool = False
 
     @classmethod
     def start(cls, request):
@@ -862,6 +863,10 @@ class Model:
         lost = []
         self.retired_copies = {}
 
+        # Reclaim sees the halves present at the start of the cycle
+        had_half = {number for number, entry in enumerate(self.tracker)
+                    if entry is not None and not entry.no_half()}
+
         # Match beats against the entries live at the start of the cycle
         written = {}
         for tap, beat in beats:
@@ -897,9 +902,16 @@ class Model:
         # Request lookup
         req = next((r for source, r in requests if source == "req"), None)
         snp = next((r for source, r in requests if source == "snp"), None)
-        req_action = self.lookup(req, exclude=None) if req else None
+
+        # An entry that completes with a snoop key that has sent nothing stays for that snoop
+        kept = {number for number in completing if self.tracker[number].snoop_waiting()}
+
+        # The snoop's key hit wins an entry that req_ would attach to or reclaim
+        snp_hit = self.key_hit(snp) if snp else None
+        req_action = self.lookup(req, exclude=None, skip=snp_hit, kept=kept) if req else None
         snp_action = None
-        # A snoop that would attach to the entry that req_ attaches to or replaces allocates its own
+
+        # A snoop that would attach to the entry that req_ attaches to or replaces goes on without it
         if snp:
             target = req_action[1] if req_action and req_action[0] in ("attach", "replace") else None
             snp_action = self.lookup(snp, exclude=target)
@@ -908,18 +920,26 @@ class Model:
 
         touched = set()
         attached = set()
+        placed = []
         req_entry = None
         if req_action:
-            req_entry = self.place(req, req_action, None, completing, counts, lost, touched, attached)
+            req_entry = self.place(req, req_action, None, completing, counts, lost, touched, attached,
+                                   had_half, skip=snp_hit)
+            if req_entry is not None:
+                placed.append((req, req_entry))
         if snp_action:
             if snp_action[0] == "join":
                 if req_entry is not None:
                     self.tracker[req_entry].keys[1] = Key(SNOOP, snp.txnid, snp.srcid, SNOOP, frozenset())
                     attached.add(req_entry)
+                    placed.append((snp, req_entry))
                 else:
                     snp_action = self.lookup(snp, exclude=None)
             if snp_action[0] != "join":
-                self.place(snp, snp_action, req_entry, completing, counts, lost, touched, attached)
+                snp_entry = self.place(snp, snp_action, req_entry, completing, counts, lost, touched, attached,
+                                       had_half)
+                if snp_entry is not None:
+                    placed.append((snp, snp_entry))
 
         # Retire completed entries
         # An entry whose second key is a snoop that has sent nothing stays live for that snoop
@@ -929,6 +949,7 @@ class Model:
             if number not in touched:
                 if entry.snoop_waiting():
                     self.tracker[number] = Entry.kept_for(entry.keys[1], entry.la)
+                    self.tracker[number].split = entry.split
                     touched.add(number)
                 else:
                     self.tracker[number] = None
@@ -946,6 +967,8 @@ class Model:
                 self.tracker[number] = None
                 break
 
+        self.mark_split(placed)
+
         if tick:
             for number, entry in enumerate(self.tracker):
                 if entry is not None and number not in touched:
@@ -955,24 +978,49 @@ class Model:
             self.note("lost la %09X" % la)
             self.lost_limbo[now + self.variant.lost_push_delay].append(la)
 
-    def lookup(self, request, exclude):
+    def key_hit(self, request):
         for number, entry in enumerate(self.tracker):
             if entry is None:
                 continue
             for key in entry.keys:
                 if key is not None and key.same(request.kind, request.txnid, request.srcid):
-                    return ("replace", number)
+                    return number
+        return None
+
+    # A key hit on the entry that req_ replaces, or on an entry kept for its snoop, is passed over
+    def lookup(self, request, exclude, skip=None, kept=()):
+        hit = self.key_hit(request)
+        if hit is not None and hit != exclude and not (request.kind != SNOOP and hit in kept):
+            return ("replace", hit)
         for number, entry in enumerate(self.tracker):
             if entry is None or entry.closed or entry.la != request.la or entry.keys[1] is not None:
                 continue
             if request.kind == SNOOP and entry.keys[0].kind == SNOOP:
+                continue
+            if number == skip:
                 continue
             if number == exclude:
                 return ("alloc", None)
             return ("attach", number)
         return ("alloc", None)
 
-    def place(self, request, action, req_entry, completing, counts, lost, touched, attached):
+    # Entries of one line can reach the bank in either order, so both retire with an unknown signature
+    def mark_split(self, placed):
+        for request, number in placed:
+            entry = self.tracker[number]
+            if entry is None:
+                continue
+            for other_number, other in enumerate(self.tracker):
+                if other is None or other_number == number or other.la != request.la:
+                    continue
+                if request.kind == SNOOP and other.keys[0].kind == SNOOP:
+                    continue
+                self.note("entries %d and %d split la %09X" % (number, other_number, request.la))
+                entry.split = True
+                other.split = True
+
+    def place(self, request, action, req_entry, completing, counts, lost, touched, attached, had_half,
+              skip=None):
         kind, number = action
 
         # A key hit replaces the whole entry, both keys. When that entry completes in the same
@@ -997,6 +1045,11 @@ class Model:
             else:
                 entry.keys[1] = key
                 attached.add(number)
+
+                # A fill or snoop key that joins after data has arrived may complete the line with older data
+                if request.kind != WRITE and not entry.no_half():
+                    self.note("entry %d split by a %s key after data" % (number, request.kind))
+                    entry.split = True
             return number
         free = [n for n, entry in enumerate(self.tracker) if entry is None and n != req_entry]
         if free:
@@ -1005,8 +1058,8 @@ class Model:
             touched.add(pick)
             return pick
         reclaim = [n for n, entry in enumerate(self.tracker)
-                   if entry is not None and n != req_entry and n not in touched and n not in completing
-                   and entry.pure_snoop() and entry.no_half()]
+                   if entry is not None and n != req_entry and n != skip and n not in touched
+                   and n not in completing and entry.pure_snoop() and n not in had_half]
         if reclaim:
             pick = reclaim[0] if request.kind != SNOOP else reclaim[-1]
             counts["SNOOP_NO_DATA"] += 1
@@ -1027,7 +1080,11 @@ class Model:
         if present and all(h.half_class == CANCELLED for h in present):
             counts["CANCELLED"] += 1
             return
-        line = Line(entry.la, list(entry.halves), entry.keys[0].txnid, port)
+        halves = list(entry.halves)
+        if entry.split:
+            halves = [h if h is None or h.half_class == CANCELLED else dataclasses.replace(h, half_class=PARTIAL)
+                      for h in halves]
+        line = Line(entry.la, halves, entry.keys[0].txnid, port)
         self.t3_at[now + 1][port] = line
 
     def retire_stage(self, now):

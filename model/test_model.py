@@ -425,6 +425,203 @@ class PipelineTest(unittest.TestCase):
         self.assertEqual((self.driver.reg_read(dpc.REGISTERS["LOG0"]) >> 11) & 0xFFF, 1)
 
 
+class CollisionTest(unittest.TestCase):
+    def setUp(self):
+        self.model = dpc.Model(8)
+        self.driver = dpc.Driver(self.model)
+        self.x = dpc.address_of(4, 0x10, 0x77)
+        self.y = dpc.address_of(5, 0x20, 0x78)
+
+    def beat(self, tap, data, key, part, opcode, resp=0):
+        self.driver.tap_beat(tap, data, dpc.datacheck(data), 0, key[0], key[1], part << 1, opcode, resp)
+
+    def step(self, cycles=1):
+        for _ in range(cycles):
+            self.driver.next_cycle()
+
+    def fill(self, addr, key, data):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, addr, *key)
+        for part in (0, 1):
+            self.beat(dpc.TAP_FIL, data[part], key, part, dpc.COMP_DATA)
+            self.step()
+        self.driver.idle(20)
+
+    def clean_copy(self, addr, key, data):
+        self.driver.tap_req(dpc.WRITE_EVICT_FULL, 6, addr, *key)
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, data[part], key, part, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+            self.step()
+        self.driver.idle(20)
+
+    def counters(self, *names):
+        return tuple(self.model.counters[name] for name in names)
+
+    def live(self):
+        return [(n, e.keys[0].kind, e.keys[0].txnid) for n, e in enumerate(self.model.tracker) if e is not None]
+
+    # MC-1: the snoop's key hit takes the entry that req_ would attach to, and req_ allocates
+    def test_snoop_key_hit_wins_entry_that_req_would_attach_to(self):
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step(2)
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.driver.tap_snp(0x01, self.y, 0x31, 6)
+        self.beat(dpc.TAP_SNP, 0x51, (0x31, 6), 0, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+        self.step()
+        self.beat(dpc.TAP_SNP, 0x52, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.step()
+        self.beat(dpc.TAP_FIL, 0x62, (0x11, 0x40), 1, dpc.COMP_DATA)
+        self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("RETRIED", "ORPHAN", "LINES", "FILLS"), (1, 0, 2, 1))
+        self.assertFalse(self.model.data_flag or self.model.poison_flag)
+
+    # MC-1: the snoop's key hit takes req_'s reclaim pick, and req_ reclaims the next snoop entry
+    def test_snoop_key_hit_wins_reclaim_and_req_takes_next(self):
+        model = dpc.Model(4)
+        self.model, self.driver = model, dpc.Driver(model)
+        for number in range(2):
+            self.driver.tap_req(dpc.READ_NO_SNP, 6, dpc.address_of(number, 1, 1), 0x10 + number, 0x40)
+            self.step()
+        for number in range(2):
+            self.driver.tap_snp(0x01, dpc.address_of(8 + number, 1, 1), 0x30 + number, 6)
+            self.step()
+        self.step(2)
+        self.assertEqual([kind for _, kind, _ in self.live()], [dpc.FILL, dpc.FILL, dpc.SNOOP, dpc.SNOOP])
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x20, 0x40)
+        self.driver.tap_snp(0x01, self.y, 0x31, 6)
+        self.step(3)
+        self.assertEqual(self.live(), [(0, dpc.FILL, 0x10), (1, dpc.FILL, 0x11), (2, dpc.SNOOP, 0x31),
+                                       (3, dpc.FILL, 0x20)])
+        self.assertEqual(self.counters("RETRIED", "SNOOP_NO_DATA", "TRACKER_FULL"), (1, 1, 0))
+
+    # MC-2: a snoop reusing the key kept for a silent snoop takes the entry with nothing counted
+    def test_snoop_reusing_kept_snoop_key_renews_entry(self):
+        self.driver.tap_req(dpc.WRITE_UNIQUE_PTL, 3, self.x, 0x21, 5)
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.beat(dpc.TAP_WBK, 0x71, (0x21, 5), 0, dpc.NON_COPY_BACK_WR_DATA)
+        self.step()
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step(3)
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, 0x81 + part, (0x31, 6), part, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+            self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("RETRIED", "SNOOP_NO_DATA", "ORPHAN", "LINES"), (0, 0, 0, 2))
+        stored = self.model.banks[4].array[0x10]
+        self.assertEqual((stored.signature, stored.state), ([dpc.signature(0x81), dpc.signature(0x82)], dpc.STATE_DIRTY))
+
+    # MC-2: req_ reusing the first key of an entry kept for its snoop goes on to allocation
+    def test_request_reusing_key_of_entry_kept_for_snoop_allocates(self):
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.x, 0x21, 5)
+        self.step()
+        self.driver.tap_snp(0x07, self.x, 0x31, 6)
+        self.step()
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, 0x71 + part, (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            self.step()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.y, 0x21, 5)
+        self.step(3)
+        self.assertEqual(self.live(), [(0, dpc.SNOOP, 0x31), (1, dpc.WRITE, 0x21)])
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, 0x91 + part, (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            self.beat(dpc.TAP_SNP, 0x81 + part, (0x31, 6), part, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+            self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("RETRIED", "ORPHAN", "TIMEOUT", "LINES"), (0, 0, 0, 3))
+        self.assertEqual(self.model.banks[4].array[0x10].signature, [dpc.signature(0x81), dpc.signature(0x82)])
+        self.assertEqual(self.model.banks[5].array[0x20].signature, [dpc.signature(0x91), dpc.signature(0x92)])
+
+    # MC-3: a key hit that replaces an entry drops the beat written into it in that cycle
+    def test_replace_drops_beat_of_same_cycle(self):
+        self.fill(self.x, (0x10, 0x40), (0x41, 0x42))
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.step()
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.step()
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.beat(dpc.TAP_FIL, 0x62, (0x11, 0x40), 1, dpc.COMP_DATA)
+        self.step()
+        self.driver.idle(40)
+        self.assertEqual(self.counters("RETRIED", "ORPHAN"), (1, 1))
+        self.assertEqual(self.model.banks[4].array[0x10].state, dpc.INVALID)
+        self.assertFalse(self.model.data_flag or self.model.poison_flag)
+
+    # MC-3: a reclaim takes a snoop entry whose first beat arrives in that cycle, and the beat is dropped
+    def test_reclaim_drops_beat_of_same_cycle(self):
+        model = dpc.Model(4)
+        self.model, self.driver = model, dpc.Driver(model)
+        for number in range(3):
+            self.driver.tap_req(dpc.READ_NO_SNP, 6, dpc.address_of(number, 1, 1), 0x10 + number, 0x40)
+            self.step()
+        self.driver.tap_snp(0x01, self.y, 0x31, 6)
+        self.step(2)
+        self.beat(dpc.TAP_SNP, 0x81, (0x31, 6), 0, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+        self.step()
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x20, 0x40)
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+        self.step(3)
+        self.assertEqual(self.live()[3], (3, dpc.FILL, 0x20))
+        self.driver.idle(5)
+        self.assertEqual(self.counters("SNOOP_NO_DATA", "ORPHAN", "TRACKER_FULL"), (1, 1, 0))
+
+    # MC-4: a write that cannot join the fill's entry takes its own, and both lines are stored unknown
+    def test_line_in_two_entries_stored_unknown(self):
+        write_data = (0xA1, 0xA2)
+        self.fill(self.x, (0x10, 0x40), (0x41, 0x42))
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step(2)
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.step(2)
+        self.driver.tap_req(dpc.WRITE_UNIQUE_FULL, 6, self.x, 0x21, 5)
+        self.beat(dpc.TAP_WBK, write_data[0], (0x21, 5), 0, dpc.NON_COPY_BACK_WR_DATA)
+        self.step()
+        self.beat(dpc.TAP_WBK, write_data[1], (0x21, 5), 1, dpc.NON_COPY_BACK_WR_DATA)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.step()
+        self.beat(dpc.TAP_FIL, 0x62, (0x11, 0x40), 1, dpc.COMP_DATA)
+        self.step()
+        self.driver.idle(20)
+        self.assertEqual(self.model.banks[4].array[0x10].state, dpc.UNKNOWN)
+        self.clean_copy(self.x, (0x22, 5), write_data)
+        self.assertEqual(self.counters("UNKNOWN_SIG", "MISMATCH", "FILLS"), (1, 0, 1))
+        self.assertFalse(self.model.data_flag)
+
+    # MC-4: two snooped nodes of one line are not split
+    def test_snoops_of_two_nodes_not_split(self):
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step()
+        self.driver.tap_snp(0x01, self.x, 0x32, 7)
+        self.step(3)
+        self.assertFalse(any(entry.split for entry in self.model.tracker if entry is not None))
+
+    # MC-5: a snoop key attached after the fill's half has arrived makes the line unknown
+    def test_snoop_attached_after_data_makes_line_unknown(self):
+        snoop_data = (0xB1, 0xB2)
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.beat(dpc.TAP_FIL, 0x62, (0x11, 0x40), 1, dpc.COMP_DATA)
+        self.step(3)
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step(2)
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, snoop_data[part], (0x31, 6), part, dpc.SNP_RESP_DATA, dpc.RESP_I_PD)
+            self.step()
+        self.driver.idle(20)
+        self.clean_copy(self.x, (0x22, 5), snoop_data)
+        self.assertEqual(self.counters("ORPHAN", "UNKNOWN_SIG", "MISMATCH"), (1, 1, 0))
+        self.assertFalse(self.model.data_flag)
+
+    # MC-5: a write key attached after data waits for its own halves and leaves the line known
+    def test_write_attached_after_data_not_split(self):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.step(3)
+        self.driver.tap_req(dpc.WRITE_UNIQUE_FULL, 6, self.x, 0x21, 5)
+        self.step(2)
+        self.assertFalse(self.model.tracker[0].split)
+
+
 class GeneratorTest(unittest.TestCase):
     def test_case_depending_on_tick_phase_is_refused(self):
         case = gen_cases.Case("snoop_waits_for_data", 8)
