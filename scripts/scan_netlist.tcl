@@ -118,7 +118,7 @@ proc output_assign {chain} {
     return [list $line $net]
 }
 
-# Trace a chain back from its scan_out port through buffers, last flop first
+# Trace a chain back from its scan_out port through buffers and inverters, last flop first
 proc last_flops {chain count} {
     set net [lindex [output_assign $chain] 1]
     set flops {}
@@ -128,7 +128,7 @@ proc last_flops {chain count} {
         if {[string match SDFH* $master]} {
             lappend flops [list $name [pin_net $statement SI] $statement]
             set net [pin_net $statement SI]
-        } elseif {[regexp {^(BUF|HB)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
             set net [pin_net $statement A]
         } else {
             fail "chain $chain passes $master $name"
