@@ -261,9 +261,9 @@ would attach to the same existing entry, or both keys hit it, ``req_`` takes
 it and ``snp_`` goes on without it, to another entry of its line or to
 allocation. If the key of ``snp_`` hits an entry that ``req_`` would attach to
 or reclaim, ``snp_`` replaces that entry (RETRIED increments and its line
-becomes a lost update), and ``req_`` goes on as if that entry were not there:
-it attaches to another entry of its line, allocates, reclaims the next
-snoop entry in its order, or is refused.
+becomes a lost update). ``req_`` then goes on as if that entry were not
+there, to another entry of its line or to a free entry. When it needs a
+reclaim and the hit entry was its pick, ``req_`` is refused.
 
 If a request attaches as a second key to an entry in the cycle in which that
 entry completes, the entry stays live for the new key alone, with no half

@@ -1058,8 +1058,12 @@ class Model:
             touched.add(pick)
             return pick
         reclaim = [n for n, entry in enumerate(self.tracker)
-                   if entry is not None and n != req_entry and n != skip and n not in touched
+                   if entry is not None and n != req_entry and n not in touched
                    and n not in completing and entry.pure_snoop() and n not in had_half]
+
+        # A snoop retry of the entry that req_ would reclaim takes it, and req_ is refused
+        if reclaim and request.kind != SNOOP and reclaim[0] == skip:
+            reclaim = []
         if reclaim:
             pick = reclaim[0] if request.kind != SNOOP else reclaim[-1]
             counts["SNOOP_NO_DATA"] += 1

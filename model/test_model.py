@@ -476,8 +476,8 @@ class CollisionTest(unittest.TestCase):
         self.assertEqual(self.counters("RETRIED", "ORPHAN", "LINES", "FILLS"), (1, 0, 2, 1))
         self.assertFalse(self.model.data_flag or self.model.poison_flag)
 
-    # MC-1: the snoop's key hit takes req_'s reclaim pick, and req_ reclaims the next snoop entry
-    def test_snoop_key_hit_wins_reclaim_and_req_takes_next(self):
+    # MC-1: the snoop's key hit takes req_'s reclaim pick, and req_ is refused
+    def test_snoop_key_hit_wins_reclaim_and_req_is_refused(self):
         model = dpc.Model(4)
         self.model, self.driver = model, dpc.Driver(model)
         for number in range(2):
@@ -492,8 +492,9 @@ class CollisionTest(unittest.TestCase):
         self.driver.tap_snp(0x01, self.y, 0x31, 6)
         self.step(3)
         self.assertEqual(self.live(), [(0, dpc.FILL, 0x10), (1, dpc.FILL, 0x11), (2, dpc.SNOOP, 0x31),
-                                       (3, dpc.FILL, 0x20)])
-        self.assertEqual(self.counters("RETRIED", "SNOOP_NO_DATA", "TRACKER_FULL"), (1, 1, 0))
+                                       (3, dpc.SNOOP, 0x30)])
+        self.assertEqual(self.model.tracker[2].la, dpc.line_address(self.y))
+        self.assertEqual(self.counters("RETRIED", "SNOOP_NO_DATA", "TRACKER_FULL"), (1, 0, 1))
 
     # MC-2: a snoop reusing the key kept for a silent snoop takes the entry with nothing counted
     def test_snoop_reusing_kept_snoop_key_renews_entry(self):
