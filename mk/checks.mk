@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-.PHONY: check-gds-layers check-gds-layers-bad
+.PHONY: check-gds-layers check-gds-layers-bad report-clocks report-clocks-bad
 
 # Run a check that must fail with a given line: $(call expect_failure,NAME,LOG,LINE,COMMAND)
 expect_failure = if $(4) > $(2) 2>&1; then cat $(2); echo "$(1): the check passed"; exit 1; fi; \
@@ -31,3 +31,37 @@ check-gds-layers-bad:
 	    $(PYTHON_EXE) scripts/check_gds_layers.py --layer-map $(GDS_BAD)/without_v9.layermap $(CHECK_RESULTS)/6_final.gds)
 	@$(call expect_failure,check-gds-layers-bad,$(GDS_BAD)/no_map.log,FAIL: cannot read the layer map,\
 	    $(PYTHON_EXE) scripts/check_gds_layers.py --layer-map $(GDS_BAD)/missing.layermap $(CHECK_RESULTS)/6_final.gds)
+
+# Clock arrival and skew at both corners, each corner and mode in a session of its own
+# The specification states no skew limit, so skew is reported and not judged.
+CLOCK_SKEW_LIMIT =
+clock_report = CLOCK_CORNER=$(1) CLOCK_MODE=$(2) CLOCK_SDC=constraints/$(DESIGN).$(2).sdc CLOCK_DEF=$(3) \
+               CLOCK_SPEF=$(4) CLOCK_SKEW_LIMIT=$(5) $(RUN_REPORT_CLOCKS)
+report-clocks:
+	mkdir -p $(CHECK_DIR)/clocks
+	@failed=""; \
+	for corner in SS FF; do \
+	    for mode in func shift; do \
+	        report=$(CHECK_DIR)/clocks/$${corner}_$${mode}.txt; \
+	        echo "report-clocks: $$corner $$mode into $$report"; \
+	        $(call clock_report,$$corner,$$mode,$(CHECK_RESULTS)/6_final.def,$(CHECK_RESULTS)/6_final.spef,$(CLOCK_SKEW_LIMIT)) \
+	            > $$report 2>&1 || failed="$$failed $$corner/$$mode"; \
+	        grep -v "^read \|^generated-by\|^\[INFO\|^g_bank" $$report; \
+	    done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "report-clocks: failed at$$failed"; exit 1; fi
+
+# The report must fail on a clock net cut at its port, on a missing SPEF and on a skew above a 1 ps limit
+CLOCKS_BAD = $(CHECK_DIR)/clocks_bad
+report-clocks-bad:
+	rm -rf $(CLOCKS_BAD)
+	mkdir -p $(CLOCKS_BAD)
+	sed 's/^\(    - cfg_clk ( PIN cfg_clk )\) ( [^)]* )/\1/' $(CHECK_RESULTS)/6_final.def > $(CLOCKS_BAD)/cut.def
+	@grep -q "^    - cfg_clk ( PIN cfg_clk ) +" $(CLOCKS_BAD)/cut.def || \
+	    { echo "report-clocks-bad: the cfg_clk net was not cut"; exit 1; }
+	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/cut.log,FAIL: cfg_clk reaches no register,\
+	    $(call clock_report,SS,func,$(CLOCKS_BAD)/cut.def,$(CHECK_RESULTS)/6_final.spef,))
+	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/no_spef.log,FAIL: cannot read,\
+	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CLOCKS_BAD)/missing.spef,))
+	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/skew.log,FAIL: core_clk skew .* exceeds 1 ps,\
+	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CHECK_RESULTS)/6_final.spef,1))
