@@ -6,7 +6,7 @@ PYTHON_EXE ?= python3
 PDK_ROOT ?= /opt/pdk
 LAYER_MAP ?= $(PDK_ROOT)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-.PHONY: check-gds-layers check-gds-layers-bad report-clocks report-clocks-bad
+.PHONY: check-gds-layers check-gds-layers-bad report-clocks report-clocks-bad equiv-final equiv-final-bad
 
 # Run a check that must fail with a given line: $(call expect_failure,NAME,LOG,LINE,COMMAND)
 expect_failure = if $(4) > $(2) 2>&1; then cat $(2); echo "$(1): the check passed"; exit 1; fi; \
@@ -65,3 +65,18 @@ report-clocks-bad:
 	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CLOCKS_BAD)/missing.spef,))
 	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/skew.log,FAIL: core_clk skew .* exceeds 1 ps,\
 	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CHECK_RESULTS)/6_final.spef,1))
+
+# Equivalence of the final netlist with the RTL
+equiv-final: $(EQUIV_INPUTS)
+	@cmp -s $(EQUIV_SYNTH)/$(DESIGN).v $(CHECK_RESULTS)/1_2_yosys.v && \
+	    echo "equiv-final: the stages lead to the netlist that the flow laid out" || \
+	    echo "equiv-final: the stages lead to another netlist than $(CHECK_RESULTS)/1_2_yosys.v"
+	$(EQUIV_RUN) $(CHECK_DIR)/equiv/final $(CHECK_RESULTS)/6_final.v
+
+# A copy of the final netlist with its first AND2x2 turned into an OR2x2 must fail the proof
+equiv-final-bad: $(EQUIV_INPUTS)
+	mkdir -p $(CHECK_DIR)/equiv
+	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(CHECK_RESULTS)/6_final.v > $(CHECK_DIR)/equiv/bad.v
+	@test "$$(diff $(CHECK_RESULTS)/6_final.v $(CHECK_DIR)/equiv/bad.v | grep -c '^>')" = 1 || \
+	    { echo "equiv-final-bad: no gate was changed"; exit 1; }
+	$(EQUIV_RUN) --expect-difference $(CHECK_DIR)/equiv/bad $(CHECK_DIR)/equiv/bad.v
