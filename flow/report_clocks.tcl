@@ -182,7 +182,7 @@ if {$skew_limit eq ""} {
     puts "report_clocks: skew limit $skew_limit ps"
 }
 if {[llength $failures]} {
-    puts "report_clocks: FAIL: [llength $failures] failures at the $corner corner"
+    puts "report_clocks: FAIL: [llength $failures] of the checks failed at the $corner corner"
     exit 1
 }
 puts "report_clocks: PASS at the $corner corner"

@@ -51,7 +51,8 @@ report-clocks:
 	done; \
 	if [ -n "$$failed" ]; then echo "report-clocks: failed at$$failed"; exit 1; fi
 
-# The report must fail on a clock net cut at its port, on a missing SPEF and on a skew above a 1 ps limit
+# The report must fail on a clock net cut at its port, on a missing SPEF, on a SPEF of one net and on a skew
+# above a 1 ps limit
 CLOCKS_BAD = $(CHECK_DIR)/clocks_bad
 report-clocks-bad:
 	rm -rf $(CLOCKS_BAD)
@@ -59,10 +60,13 @@ report-clocks-bad:
 	sed 's/^\(    - cfg_clk ( PIN cfg_clk )\) ( [^)]* )/\1/' $(CHECK_RESULTS)/6_final.def > $(CLOCKS_BAD)/cut.def
 	@grep -q "^    - cfg_clk ( PIN cfg_clk ) +" $(CLOCKS_BAD)/cut.def || \
 	    { echo "report-clocks-bad: the cfg_clk net was not cut"; exit 1; }
+	awk '/^\*D_NET/ {nets++} nets < 2' $(CHECK_RESULTS)/6_final.spef > $(CLOCKS_BAD)/one_net.spef
 	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/cut.log,FAIL: cfg_clk reaches no register,\
 	    $(call clock_report,SS,func,$(CLOCKS_BAD)/cut.def,$(CHECK_RESULTS)/6_final.spef,))
 	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/no_spef.log,FAIL: cannot read,\
 	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CLOCKS_BAD)/missing.spef,))
+	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/one_net.log,nets have no parasitics,\
+	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CLOCKS_BAD)/one_net.spef,))
 	@$(call expect_failure,report-clocks-bad,$(CLOCKS_BAD)/skew.log,FAIL: core_clk skew .* exceeds 1 ps,\
 	    $(call clock_report,SS,func,$(CHECK_RESULTS)/6_final.def,$(CHECK_RESULTS)/6_final.spef,1))
 
