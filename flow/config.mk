@@ -61,7 +61,7 @@ export PDN_SRAM_M5_PITCH = 5.4
 export PDN_M6_WIDTH = 0.288
 export PDN_M6_PITCH = 10.8
 export PDN_M7_WIDTH = 0.544
-export PDN_M7_PITCH = 21.6
+export PDN_M7_PITCH = 10.8
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2

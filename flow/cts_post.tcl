@@ -104,6 +104,99 @@ if {abs($core - $cfg) > 2 * $tolerance} {
 puts "cts_post: $added balance buffers"
 report_clock_latency -digits 1
 
+# Clock muxes of each tree, the tree builder's copies included
+proc clock_muxes {tree} {
+    set muxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match "*u_${tree}_clock_mux?u_select" [$inst getName]]} {
+            lappend muxes [$inst getName]
+        }
+    }
+    if {![llength $muxes]} {
+        utl::error FLW 44 "no clock mux of the $tree tree"
+    }
+    return $muxes
+}
+proc mux_arrival {tree} {
+    get_property [get_pins [lindex [clock_muxes $tree] 0]/Y] arrival_max_rise
+}
+
+# Put each select inverter beside its mux, and repair the select nets, which the case analysis hides
+# The inverter comes from the RTL beside the scan_mode port, and would drive the whole way to the mux.
+foreach tree {core cfg} {
+    set mux [[ord::get_db_block] findInst [lindex [clock_muxes $tree] 0]]
+    set inverter [[ord::get_db_block] findInst "u_${tree}_clock_mux.u_select_inverter"]
+    if {$inverter eq "NULL"} {
+        utl::error FLW 46 "no select inverter in the $tree clock mux"
+    }
+    $inverter setLocation {*}[$mux getLocation]
+}
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+
+# Give scan_clk the same offset between the two muxes as the functional clocks have
+# Below the muxes both modes share the trees, so shift paths between the trees then see the skew that
+# functional hold repair covers. Each buffer moves the offset by some 25 ps, so the loop stops within half
+# a step, and hold repair in shift mode takes the rest.
+set func_offset [expr {[mux_arrival cfg] - [mux_arrival core]}]
+set_case_analysis 1 [get_ports scan_mode]
+unset_input_delay [get_ports scan_clk]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_uncertainty -setup 21 [get_clocks scan_clk]
+set error [expr {[mux_arrival cfg] - [mux_arrival core] - $func_offset}]
+set early [expr {$error < 0 ? "cfg" : "core"}]
+set step 0.0
+set added 0
+while {$added < 20 && abs($error) > $step / 2 && ($error < 0) == ($early eq "cfg")} {
+    set pins [lmap mux [clock_muxes $early] {get_pins $mux/B1}]
+    set location [[[ord::get_db_block] findInst [lindex [clock_muxes $early] 0]] getLocation]
+    insert_buffer -buffer_cell $::env(SCAN_BALANCE_CELL) -load_pins $pins -buffer_name scan_balance \
+        -location [lmap coordinate $location {expr {$coordinate / 1000.0}}]
+    estimate_parasitics -placement
+    set next [expr {[mux_arrival cfg] - [mux_arrival core] - $func_offset}]
+    set step [expr {abs($next - $error)}]
+    set error $next
+    incr added
+}
+puts [format "cts_post: %d scan_clk balance buffers ahead of the %s mux, offset %.1f from the functional one" \
+    $added $early $error]
+
+# Repair hold in shift mode, with the scan enable free as in the functional constraints
+# The port delays still refer to the functional clocks, which reach no register here.
+set_clock_groups -asynchronous -name shift_repair -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk}]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_clock_groups -asynchronous -name shift_repair
+delete_clock [get_clocks scan_clk]
+
+# Keep later repairs off the balanced scan_clk nets
+set held {}
+set nets [list [[[ord::get_db_block] findBTerm scan_clk] getNet]]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend held [$net getName]
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set_dont_touch [get_cells [$inst getName]]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+set_dont_touch [get_nets $held]
+puts "cts_post: [llength $held] scan_clk nets held"
+
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

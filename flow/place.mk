@@ -12,3 +12,4 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
 # Stitch the scan chains by the places of the first global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 16
+export SCAN_OUT_BUFFER = BUFx4_ASAP7_75t_R

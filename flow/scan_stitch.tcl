@@ -87,26 +87,43 @@ proc output_net {block inst} {
     return $net
 }
 
-# Remove a cell that drove a scan port, and the tie cell behind it once that drives nothing else
-proc remove_driver {block inst} {
+# Remove a net's driver, and the drivers behind it, once they drive nothing else
+proc remove_unused {net} {
+    set pins [$net getITerms]
+    if {[llength $pins] != 1 || ![[lindex $pins 0] isOutputSignal] || [llength [$net getBTerms]]} return
+    set driver [[lindex $pins 0] getInst]
     set inputs {}
-    foreach pin [$inst getITerms] {
+    foreach pin [$driver getITerms] {
         if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
             lappend inputs [$pin getNet]
         }
     }
-    odb::dbInst_destroy $inst
-    foreach net $inputs {
-        set pins [$net getITerms]
-        if {[llength $pins] == 1 && [[lindex $pins 0] isOutputSignal] && ![llength [$net getBTerms]]} {
-            odb::dbInst_destroy [[lindex $pins 0] getInst]
-            odb::dbNet_destroy $net
-        }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        remove_unused $input
+    }
+}
+
+# Drive a scan_out port from its chain through a buffer beside the port
+# The RTL ties scan_out low, and that driver goes once it drives nothing else.
+proc drive_port {block port net} {
+    set port_net [$port getNet]
+    set master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+    set buffer [odb::dbInst_create $block $master "scan_out_buffer_[$port getId]"]
+    set out_net [odb::dbNet_create $block "scan_out_net_[$port getId]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    $port connect $out_net
+    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+    $buffer setLocation [$box xMin] [expr {[$box yMin] + 3000}]
+    $buffer setPlacementStatus PLACED
+    if {$port_net ne "NULL"} {
+        remove_unused $port_net
     }
 }
 
 # Stitch each chain from scan_in through SI and QN to scan_out
-# The RTL ties scan_out low through a buffer, which goes once the port is on its chain.
 set chain 0
 foreach order $orders {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -125,16 +142,10 @@ foreach order $orders {
         $pin connect $previous
         set previous [output_net $block $inst]
     }
-    set tie_net [$out_port getNet]
-    $out_port connect $previous
-    if {$tie_net ne "NULL"} {
-        foreach pin [$tie_net getITerms] {
-            if {[$pin isOutputSignal]} {
-                remove_driver $block [$pin getInst]
-            }
-        }
-        odb::dbNet_destroy $tie_net
-    }
+    drive_port $block $out_port $previous
     puts "scan_stitch: chain $chain has [llength $order] flops"
     incr chain
 }
+
+# Connect the supplies of the new port buffers
+global_connect
