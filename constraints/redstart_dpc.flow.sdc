@@ -78,13 +78,12 @@ set_multicycle_path -hold -end 6 -from [get_ports scan_en] -to [get_clocks cfg_c
 # Resets
 # Both resets are asynchronous to the clocks and enter through two-flop synchronizers. Each is launched by
 # the clock of its own domain, so that its first stage counts as timed, but the arrival there is bounded by
-# one period of that clock instead, and the hold check, which the synchronizer covers, is dropped.
+# one period of that clock instead. The hold check stays here, although functional sign-off drops it,
+# because shift mode times the reset ports like every other port.
 set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
 set_max_delay 709 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_input_delay {*}$cfg_outside 0 [get_ports cfg_rst_n]
 set_max_delay 1418 -ignore_clock_latency -from [get_ports cfg_rst_n]
-set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Scan clock
 # scan_clk reaches no register while scan_mode is low. It takes the delay of the scan ports only so that it
