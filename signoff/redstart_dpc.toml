@@ -2,10 +2,14 @@
 include = "signoff/redstart_dpc.limits.toml"
 design = "design.json"
 
+# Flow folder, which a trial layout can change with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
 synth = "build/synth/redstart_dpc.v"
-def = "build/flow/results/asap7/redstart_dpc/base/6_final.def"
-gds = "build/flow/results/asap7/redstart_dpc/base/6_final.gds"
+def = "build/$flow/results/asap7/redstart_dpc/base/6_final.def"
+gds = "build/$flow/results/asap7/redstart_dpc/base/6_final.gds"
 
 # Reduced stack: the kit without M8, M9 and their vias, written by scripts/make_stack.tcl
 [platform]
