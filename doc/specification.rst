@@ -83,12 +83,13 @@ halves owned by the second key      2         T2
 age                                 2         on each timeout tick, up to 3
 line (bank 4, index 8, tag 22)      34        one cycle after R1
 first key's TxnID, for the log      12        one cycle after R1
+split mark                          1         one cycle after R1, cleared by a new key
 half class                          2 x 3     T2
 signature half                      2 x 32    T2
 poison                              2 x 4     T2
 =================================== ========= ==================================================
 
-An entry holds 191 bits and a few control flops.
+An entry holds 192 bits and a few control flops.
 
 Lookup and allocation
 ~~~~~~~~~~~~~~~~~~~~~
@@ -113,6 +114,23 @@ R1 sees every entry written up to the previous edge. It also compares
 a new entry is written one cycle after its keys, and R1 compares a new line
 with that pending address as well, so a request in the next cycle still finds
 it.
+
+The picks come from entry state alone, so they stay off the key compare. A
+key hit of ``snp_`` on the snoop entry that ``req_`` would reclaim refuses
+``req_`` rather than moving it to the next snoop entry. The key hit then
+only reaches the registered decisions, while a second pick would have put it
+on the key load of every entry.
+
+A ``req_`` key hit on an entry that completes in the same cycle and stays
+live for its snoop key must not replace it. R1 cannot wait for T2's
+completion, so it relies on the key contract instead. A key that comes back
+while a beat of that key is at T1 can only follow that key's last beat, which
+completes the entry. R1 therefore ignores the key hit when the request's key
+equals that of the T1 beat on its tap and the entry's second key is a snoop
+that has written no half and has no beat at T1. The compare of the request
+with the T1 beats is between registers, and the snoop's beat is T2's own
+match of the second key. Both run beside the key compare, so they add one
+gate to the key hit and nothing to the pick.
 
 Match and merge
 ~~~~~~~~~~~~~~~
@@ -151,6 +169,18 @@ freed entry is written at the end of T3, after the read.
 Write data that is cancelled (CopyBackWrData with Resp I, or WriteDataCancel)
 frees the entry without a bank operation when every present half is
 cancelled.
+
+The split mark of :doc:`interface` is set one cycle after R1, from the
+decisions that R1 registered. In R1 each entry registers whether its line
+equals that of each request, which adds a flop to the line compare and
+nothing to the pick. One cycle later the entries that are still live and
+were not taken by either tap OR these bits into one flag for each request
+tap, and the placed entries and the other entries of the line set their
+mark. A line that completes in that cycle is read at T3 in the next, so the
+mark is always in time. A new key clears the mark one cycle after its load,
+so that a line retiring from the entry in the load cycle still reads the old
+mark. The T3 read turns the halves of a split line into partial writes
+before the retire register.
 
 Timeouts
 ~~~~~~~~
