@@ -212,37 +212,48 @@ A cover marked pending is named but not yet run.
        which ``req_`` attaches to that entry, so the key stands in two
        entries and the snoop's beat matches both.
      - serious
-     - Decided in the model: the snoop's key hit takes the entry and ``req_``
-       allocates its own. Not yet in the interface or the RTL; open.
-     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+     - The snoop's key hit takes the entry that ``req_`` would attach to or
+       reclaim, and ``req_`` goes on without it. Where that entry was the
+       reclaim pick of ``req_``, ``req_`` is refused rather than moved to the
+       next snoop entry, which keeps the snoop's key compare off the key loads.
+     - Murphi message model, reference model checks (``CollisionTest`` in
+       ``model/test_model.py``), cases from :doc:`interface` (Requests) pending
    * - MC-2
      - An entry kept for a silent snoop key is hit by a reused key in the
        same cycle.
      - minor
-     - Decided in the model: a snoop reusing the kept key takes the entry
-       with nothing counted. Not yet in the interface or the RTL; open.
-     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+     - A snoop reusing the kept key takes the entry with nothing counted, and
+       a ``req_`` key hit on the first key is passed over. The tracker tells
+       the second case from the key contract, without waiting for T2.
+     - Murphi message model, reference model checks (``CollisionTest``),
+       cases from :doc:`interface` (Requests) pending
    * - MC-3
      - A key hit or reclaim replaces an entry in the cycle in which a beat is
        written into it.
      - serious
-     - Decided in the model: R1 wins, the beat is dropped and the line
-       becomes a lost update. Not yet checked against the RTL; open.
-     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+     - R1 takes the entry, the beat is dropped without an orphan count and
+       the line becomes a lost update. The RTL already did this. The reference
+       model now judges a reclaim on the halves present at the start of the
+       cycle.
+     - Murphi message model, reference model checks (``CollisionTest``),
+       cases from :doc:`interface` (Requests) pending
    * - MC-4
      - A request that cannot join the live entry of its line takes a second
        entry, and the older fill data can be stored after the newer write.
      - serious
-     - Decided in the model: both entries retire with an unknown signature,
-       snooped nodes aside. Not yet in the interface or the RTL; open.
-     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+     - Both entries are marked split and retire their halves as partial
+       writes, so the line is stored unknown. A snoop is not marked against a
+       snoop entry.
+     - Murphi message model, reference model checks (``CollisionTest``),
+       cases from :doc:`interface` (Split lines) pending
    * - MC-5
      - A fill or snoop key attached to an entry that already holds a half can
        complete the line with an older half.
      - serious
-     - Decided in the model: the line's signature becomes unknown, write keys
-       aside. Not yet in the interface or the RTL; open.
-     - Murphi message model (``formal/dpc_messages.m``), no testbench case yet
+     - A fill or snoop key that attaches after a half has arrived marks the
+       entry split, so the line is stored unknown. A write key does not.
+     - Murphi message model, reference model checks (``CollisionTest``),
+       cases from :doc:`interface` (Split lines) pending
    * - MC-6
      - A fill merged under a partial write that came first leaves memory data
        stored as valid.
