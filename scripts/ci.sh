@@ -33,6 +33,18 @@ step floorplan make check-floorplan
 step slvt-share make check-vt
 step floorplan-bad make check-floorplan-bad
 step signoff-early signoff run signoff/redstart_dpc.toml --early "$PLACED"
+step scan-flush make scan-flush
+step scan-flush-bad make scan-flush-bad
+step reset-unknowns make xcheck
+step reset-unknowns-bad make xcheck-bad
+step gds-layers make check-gds-layers
+step gds-layers-bad make check-gds-layers-bad
+step clock-report make report-clocks
+step clock-report-bad make report-clocks-bad
+step equiv-final make equiv-final
+step equiv-final-bad make equiv-final-bad
+step signoff-routed signoff run signoff/redstart_dpc.toml -j 4 --out build/ci/signoff-routed \
+    --only placement,macros,grid,routing,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"
