@@ -848,9 +848,9 @@ def merges_cases(entries):
     c.tap_beat(dpc.TAP_SNP, d2[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
     c.idle(12)
-    c.comment("Three lines were stored, the snoop's last")
+    c.comment("The kept entry and the snoop's entry held X together, so X is stored unknown")
     c.clean_copy(x, (0x446, RN_C), d2)
-    c.finish(counters=dict(LINES=4, FILLS=1))
+    c.finish(counters=dict(LINES=4, FILLS=1, UNKNOWN_SIG=1))
     cases.append(c)
 
     c = Case("snoop_attached_to_copy_back_dirty_data_after_completion_stored", entries)
@@ -1271,14 +1271,16 @@ def lost_cases(entries):
              logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, q, 0x4B2)])
     cases.append(c)
 
-    # The lost update is made in the cycle that lines retire on all three ports, so its invalidation leaves a
-    # cycle later and reaches bank 6 just behind the clean copy of X. Clean misses queued ahead of the copy
+    # The lost update of W is made in the cycle that lines retire on all three ports, so its invalidation leaves
+    # a cycle later and reaches bank 6 just behind the clean copy of X. W is another line of the bank, because
+    # a second entry of X would make X a split line. Clean misses queued ahead of the copy
     # delay its read by one or two cycles, so one of the three cases puts the invalidation in B1 at the
     # copy's B2 even if invalidations take up to two cycles longer than lines to reach a bank.
     for ahead in range(3):
         c = Case("lost_invalidation_in_b1_skips_clean_compare_%d_ahead" % ahead, entries)
         bank = 6
         x = Target(bank, 0x38, 0x04780 + ahead)
+        w = Target(bank, 0x37, 0x04770 + ahead)
         a = Target(2, 0x39, 0x04790 + ahead)
         s = Target(12, 0x3A, 0x047A0 + ahead)
         z = Target(9, 0x3B, 0x047B0 + ahead)
@@ -1291,13 +1293,13 @@ def lost_cases(entries):
         key = (0x4B8, RN_A)
         c.fill(x, (0x10A, MEMORY), d0)
         c.idle(12)
-        c.comment("A copy-back of X waits for data, with a snoop of X as its second key")
-        c.tap_req(dpc.WRITE_BACK_FULL, x, key)
+        c.comment("A copy-back of W waits for data, with a snoop of W as its second key")
+        c.tap_req(dpc.WRITE_BACK_FULL, w, key)
         c.next_cycle()
-        c.tap_snp(0x07, x, (0x4B9, RN_C))
+        c.tap_snp(0x07, w, (0x4B9, RN_C))
         c.next_cycle()
         c.idle(1)
-        c.comment("A clean copy of X with the new data takes its own entry")
+        c.comment("A clean copy of X with changed data")
         c.tap_req(dpc.WRITE_EVICT_FULL, x, (0x4BA, RN_B))
         c.next_cycle()
         c.tap_req(dpc.READ_NO_SNP, a, (0x10B, MEMORY))
@@ -1335,7 +1337,7 @@ def lost_cases(entries):
                     c.tap_beat(dpc.TAP_WBK, d1[half], (0x4BA, RN_B), half, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
                     c.tap_beat(dpc.TAP_SNP, ds[half], (0x4BB, RN_C), half, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
                 c.next_cycle()
-        c.comment("The copy-back's key returns for Z in the next cycle, which makes X a lost update")
+        c.comment("The copy-back's key returns for Z in the next cycle, which makes W a lost update")
         c.tap_req(dpc.WRITE_BACK_FULL, z, key)
         c.next_cycle()
         c.idle(4)
@@ -1343,9 +1345,10 @@ def lost_cases(entries):
             c.tap_beat(dpc.TAP_WBK, dz[half], key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
             c.next_cycle()
         c.idle(20)
-        c.comment("The clean copy was not compared, and X is invalid")
+        c.comment("The changed copy was not compared, and X still holds its fill, so it is compared now")
         c.clean_copy(x, (0x4BC, RN_B), d1)
-        c.finish(counters=dict(LINES=6 + 2 * ahead, FILLS=2, RETRIED=1, UNKNOWN_SIG=1, TAG_MISS=1 + 2 * ahead))
+        c.finish(counters=dict(LINES=6 + 2 * ahead, FILLS=2, RETRIED=1, UNKNOWN_SIG=1, MISMATCH=1, TAG_MISS=2 * ahead),
+                 flags=(1, 0), logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, x, 0x4BC)])
         cases.append(c)
 
     c = Case("lost_overflow_suspends_compares_until_rearm", entries)

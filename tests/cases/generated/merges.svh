@@ -601,7 +601,7 @@ task automatic case_attach_in_completion_cycle_entry_takes_no_further_key();
   next_cycle();
   idle(12);
 
-  // Three lines were stored, the snoop's last
+  // The kept entry and the snoop's entry held X together, so X is stored unknown
   tap_req(7'h15, 3'd6, 40'h009602F1C0, 12'h446, 11'h013);
   tap_beat(1, 256'hAE86B3F14777E30A0D2BB515F8654ED2E1E8F6A5C2593C9771359AD7651ABC40, 32'h0D47F6F8, 4'h0, 12'h446, 11'h013, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -625,7 +625,7 @@ task automatic case_attach_in_completion_cycle_entry_takes_no_further_key();
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
-  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
   expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
   expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
