@@ -588,6 +588,71 @@ task automatic case_lost_update_pending_skips_clean_compare();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
+task automatic case_lost_update_pending_skips_clean_compare_bank_1();
+  start_case("lost_update_pending_skips_clean_compare_bank_1");
+  tap_req(7'h04, 3'd6, 40'h011C010180, 12'h106, 11'h040);
+  tap_beat(0, 256'h73FF645B9AE35EE9C48B1892F79AD1475570595E4A9F3335B31C1B1176AB730A, 32'h4867A731, 4'h0, 12'h106, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hEB6FA598AEE2867C5CA2BD83D69A4A58C7EA5552779278129CE51D81357482D5, 32'hE4A42BBE, 4'h0, 12'h106, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of R waits without data
+  tap_req(7'h1B, 3'd6, 40'h011C090540, 12'h4B0, 11'h005);
+  next_cycle();
+  idle(10);
+
+  // A fill of P at the index of R and a clean copy of Q finish together
+  tap_req(7'h04, 3'd6, 40'h011C050580, 12'h107, 11'h040);
+  tap_beat(0, 256'h13AAB7149ACC79D41A563FD3FCC4C4711A50C29DBC8210C2C91B6CA8FC1B1A61, 32'h7D6944EC, 4'h0, 12'h107, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_req(7'h15, 3'd6, 40'h011C010180, 12'h4B1, 11'h00A);
+  tap_beat(1, 256'h73FF645B9AE35EE9C48B1892F79AD1475570595E4A9F3335B31C1B1176AB730A, 32'h4867A731, 4'h0, 12'h4B1, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h54ECD81FB3FC850C798E48CFCDDFD70AB7DBCB64C803EBD2544ECBC05D8560F7, 32'h2573C752, 4'h0, 12'h107, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'hEB6FA598AEE2867C5CA2BD83D69A4A58C7EA5552779278129CE51D81357482D5, 32'hE4A42BBE, 4'h0, 12'h4B1, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  next_cycle();
+
+  // The key of R comes back for S, so the invalidation of R waits behind the write of P
+  tap_req(7'h1B, 3'd6, 40'h011C0D0780, 12'h4B0, 11'h005);
+  tap_beat(1, 256'h2EB39E6A859EEB99E421A8F955267151F7F47C5F32593AB5DAE01C59A3D3C14C, 32'h93DA1618, 4'h0, 12'h4B0, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h29B65CFA6E673287FF6770498F6B6EB492ECD6491619E440AE66011BF50829B5, 32'h31810258, 4'h0, 12'h4B0, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // Once the invalidation is done, Q compares again
+  tap_req(7'h15, 3'd6, 40'h011C010180, 12'h4B2, 11'h013);
+  tap_beat(1, 256'h73FF645B9AE35EE9C48B1892F79AD1435570595E4A9F3335B31C1B1176AB730A, 32'h4866A731, 4'h0, 12'h4B2, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hEB6FA598AEE2867C5CA2BD83D69A4A58C7EA5552779278129CE51D81357482D5, 32'hE4A42BBE, 4'h0, 12'h4B2, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b1, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000105, "STATUS");
+  expect_log(2'd1, 2'd1, 4'h1, 34'h004700406, 12'h4B2, "log record 0");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000005, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000001, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic case_lost_invalidation_in_b1_skips_clean_compare_0_ahead();
   start_case("lost_invalidation_in_b1_skips_clean_compare_0_ahead");
   tap_req(7'h04, 3'd6, 40'h011E010240, 12'h10A, 11'h040);
@@ -841,6 +906,216 @@ task automatic case_lost_invalidation_in_b1_skips_clean_compare_2_ahead();
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000004, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_in_bank_queue_skips_clean_compare_0();
+  start_case("lost_invalidation_in_bank_queue_skips_clean_compare_0");
+  tap_req(7'h04, 3'd6, 40'h0124036240, 12'h10D, 11'h040);
+  tap_beat(0, 256'h7739310EC0E8562398F5873966112F1467834E075E039E7793487DDFD6A33D75, 32'hCE7D25E4, 4'h0, 12'h10D, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hC93A0504A13E67EC861D64C2A96153AB271881B0EEE737DB0576C6F6EB73C48F, 32'hE04AEDB8, 4'h0, 12'h10D, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of R waits without data
+  tap_req(7'h1B, 3'd6, 40'h0124C36280, 12'h4D8, 11'h005);
+  next_cycle();
+  idle(4);
+
+  // Lines of L, Q and M complete together, one on each retire port
+  tap_req(7'h15, 3'd6, 40'h0124036240, 12'h4D9, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h0124436200, 12'h10C, 11'h040);
+  next_cycle();
+  tap_snp(5'h01, 40'h01248362C0, 12'h4DA, 11'h013);
+  tap_beat(0, 256'hF3D13432E70CE500B7362C4AEFE8462E764A2F3991DBC5A7775154341A421527, 32'hCDC51685, 4'h0, 12'h10C, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'h7739310EC0E8562398F5873966112F1467834E075E039E7793487DDFD6A33D75, 32'hCE7D25E4, 4'h0, 12'h4D9, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'hF6D203CFC78CC02C0FC856E0C5368072A7BAE270F04F0F516BCC8044F2A34026, 32'hF2AD2A54, 4'h0, 12'h4DA, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h886D7906296CDF409E520A248B5ED007CBD8FBEEDC6A9C9503BBD576AB46AF4D, 32'h943857C3, 4'h0, 12'h10C, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'hC93A0504A13E67EC861D64C2A96153AB271881B0EEE737DB0576C6F6EB73C48F, 32'hE04AEDB8, 4'h0, 12'h4D9, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'h7A86AE112DF0FB0806D6B33E84E612F32039CE8E46EB7D1CC876C18DAEFF719C, 32'h1C8B5617, 4'h0, 12'h4DA, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  idle(0);
+  tap_req(7'h1B, 3'd6, 40'h01250361C0, 12'h4D8, 11'h005);
+  next_cycle();
+
+  // The key of R came back for S, which makes R a lost update
+  tap_beat(1, 256'hA32313DDAAAF5EB06C4487951DDC2C90FDD79470CC05CAA0625D7E060D6DDDE5, 32'h9CF94F32, 4'h0, 12'h4D8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h3DDA627447B8B41370F47DF2AE7E1383AE4034F7030E8364350E668AF69F6EE9, 32'h1E2408AC, 4'h0, 12'h4D8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // Once the invalidation is done, Q compares again
+  tap_req(7'h15, 3'd6, 40'h0124036240, 12'h4DB, 11'h013);
+  tap_beat(1, 256'h7739310EC0E8562398F5873966112F1467834E075E039E7793487DDFD6A33D75, 32'hCE7D25E4, 4'h0, 12'h4DB, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hC93A0504A13E67EC861D64C2A96153AB271881B0EEE717DB0576C6F6EB73C48F, 32'hE04AEFB8, 4'h0, 12'h4DB, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b1, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000105, "STATUS");
+  expect_log(2'd1, 2'd1, 4'h1, 34'h004900D89, 12'h4DB, "log record 0");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000006, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000001, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_in_bank_queue_skips_clean_compare_1();
+  start_case("lost_invalidation_in_bank_queue_skips_clean_compare_1");
+  tap_req(7'h04, 3'd6, 40'h0124076200, 12'h10D, 11'h040);
+  tap_beat(0, 256'h4F8C63A832EC26BA2FBD7E6C8D0665CB393D4811B3687CBEAE8577083263E2BD, 32'h207EB127, 4'h0, 12'h10D, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h63396AB6F684C6B1346BF3F01A860DB8D28BF0A9DAE2C2DABBB4E583686ABE39, 32'hEF31F4C7, 4'h0, 12'h10D, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of R waits without data
+  tap_req(7'h1B, 3'd6, 40'h0124C762C0, 12'h4D8, 11'h005);
+  next_cycle();
+  idle(4);
+
+  // Lines of L, Q and M complete together, one on each retire port
+  tap_req(7'h15, 3'd6, 40'h0124076200, 12'h4D9, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h0124476240, 12'h10C, 11'h040);
+  next_cycle();
+  tap_snp(5'h01, 40'h0124876280, 12'h4DA, 11'h013);
+  tap_beat(0, 256'h2BADD8F916AD9AC57DE6C1252CC58DFD0078CB66016CAB1B01A08E734BFA2234, 32'hB386D56E, 4'h0, 12'h10C, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'h4F8C63A832EC26BA2FBD7E6C8D0665CB393D4811B3687CBEAE8577083263E2BD, 32'h207EB127, 4'h0, 12'h4D9, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'h238D7FECA5FF07F88626B5FE73F2302A576B774C00D1942435AA1D74E15CFDD0, 32'h4C022DFC, 4'h0, 12'h4DA, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h6F812FAFA80C3636D8FDD8513B09E22718525A2D50DFFBD48240A7D59CAA6B21, 32'hD7A7B98D, 4'h0, 12'h10C, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'h63396AB6F684C6B1346BF3F01A860DB8D28BF0A9DAE2C2DABBB4E583686ABE39, 32'hEF31F4C7, 4'h0, 12'h4D9, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'hE97035CBA8E8BDE20C774AAD4317DD34D5F5C89E8BAC36A5C1A9E1F319199856, 32'h27C64F71, 4'h0, 12'h4DA, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  idle(1);
+  tap_req(7'h1B, 3'd6, 40'h0125076180, 12'h4D8, 11'h005);
+  next_cycle();
+
+  // The key of R came back for S, which makes R a lost update
+  tap_beat(1, 256'h22FD17C353DCAA472FEEA8730EF3D3F5D6D15C9E9E59D7A373F26BD7FCB134E7, 32'hBB45671D, 4'h0, 12'h4D8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h0B86AFD5AB20B7305D0E7B054B3D87F339CB309DAE993E1C1CEA590C42536A1D, 32'h233BA43F, 4'h0, 12'h4D8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // Once the invalidation is done, Q compares again
+  tap_req(7'h15, 3'd6, 40'h0124076200, 12'h4DB, 11'h013);
+  tap_beat(1, 256'h4F8C63A832EC26BA2FBD7E6C8D0665CB393D4811B3687CBEAE8577083263E2BD, 32'h207EB127, 4'h0, 12'h4DB, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h63396AB6F684C6B1346BF3F01A860DB8D28BF0A9DAE2E2DABBB4E583686ABE39, 32'hEF31F6C7, 4'h0, 12'h4DB, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b1, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000105, "STATUS");
+  expect_log(2'd1, 2'd1, 4'h1, 34'h004901D88, 12'h4DB, "log record 0");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000006, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000001, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_in_bank_queue_skips_clean_compare_2();
+  start_case("lost_invalidation_in_bank_queue_skips_clean_compare_2");
+  tap_req(7'h04, 3'd6, 40'h01240B62C0, 12'h10D, 11'h040);
+  tap_beat(0, 256'h382C728CD68A4BC7D044B24FA8D1F46559125F2A778D372473AEDA351C3D011B, 32'h2265ED11, 4'h0, 12'h10D, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h6BBAB9A4CEAD9E22E7B9704D78BEF2AF0280239E5DB6DF45AFC27D8B8151BE63, 32'h019D00BB, 4'h0, 12'h10D, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A copy-back of R waits without data
+  tap_req(7'h1B, 3'd6, 40'h0124CB6200, 12'h4D8, 11'h005);
+  next_cycle();
+  idle(4);
+
+  // Lines of L, Q and M complete together, one on each retire port
+  tap_req(7'h15, 3'd6, 40'h01240B62C0, 12'h4D9, 11'h00A);
+  next_cycle();
+  tap_req(7'h04, 3'd6, 40'h01244B6280, 12'h10C, 11'h040);
+  next_cycle();
+  tap_snp(5'h01, 40'h01248B6240, 12'h4DA, 11'h013);
+  tap_beat(0, 256'h344A4580134AC3CD8AB31CACD4878CF3BADDE5243E695BF394F47819CB94D05B, 32'h021D5520, 4'h0, 12'h10C, 11'h040, 2'd0, 4'h4, 3'b000);
+  tap_beat(1, 256'h382C728CD68A4BC7D044B24FA8D1F46559125F2A778D372473AEDA351C3D011B, 32'h2265ED11, 4'h0, 12'h4D9, 11'h00A, 2'd0, 4'h2, 3'b001);
+  tap_beat(2, 256'h8293D1BEBCA21C414B40D5915C06EDAE7FFF6F9BE95A3A196E2491FDDAE49B10, 32'hF18E6644, 4'h0, 12'h4DA, 11'h013, 2'd0, 4'h1, 3'b001);
+  next_cycle();
+  tap_beat(0, 256'h190F2949F7BCD4AD92B1D05563C0F06800CE4058956B1ECA2E487B7E578840A1, 32'h425E8BF4, 4'h0, 12'h10C, 11'h040, 2'd2, 4'h4, 3'b000);
+  tap_beat(1, 256'h6BBAB9A4CEAD9E22E7B9704D78BEF2AF0280239E5DB6DF45AFC27D8B8151BE63, 32'h019D00BB, 4'h0, 12'h4D9, 11'h00A, 2'd2, 4'h2, 3'b001);
+  tap_beat(2, 256'h84B04D91EF32DBF93F1AC4FDC6F546182AFC4173303B88DCADD767F9E8FC8837, 32'hA38D6A5E, 4'h0, 12'h4DA, 11'h013, 2'd2, 4'h1, 3'b001);
+  next_cycle();
+  idle(2);
+  tap_req(7'h1B, 3'd6, 40'h01250B6140, 12'h4D8, 11'h005);
+  next_cycle();
+
+  // The key of R came back for S, which makes R a lost update
+  tap_beat(1, 256'hA01E13F20FCBA2E2F51ECBE34921CAEAD799C613C4BD8DA89C8BE6B707A0B246, 32'hC9C6E6D6, 4'h0, 12'h4D8, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h3160F50E623E6AE57D33456AB9504E656CB611D3B59C7A088D544AD1D1752021, 32'h62D7A499, 4'h0, 12'h4D8, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(20);
+
+  // Once the invalidation is done, Q compares again
+  tap_req(7'h15, 3'd6, 40'h01240B62C0, 12'h4DB, 11'h013);
+  tap_beat(1, 256'h382C728CD68A4BC7D044B24FA8D1F46559125F2A778D372473AEDA351C3D011B, 32'h2265ED11, 4'h0, 12'h4DB, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h6BBAB9A4CEAD9E22E7B9704D78BEF2AF0280239E5DB6FF45AFC27D8B8151BE63, 32'h019D02BB, 4'h0, 12'h4DB, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b1, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000105, "STATUS");
+  expect_log(2'd1, 2'd1, 4'h1, 34'h004902D8B, 12'h4DB, "log record 0");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000006, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000001, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
   expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
   expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
@@ -1104,8 +1379,12 @@ task automatic run_generated_lost();
   case_lost_snoop_refused_then_dirty_data_then_clean_copy();
   case_lost_bank_queue_full_dirty_line_then_clean_copy();
   case_lost_update_pending_skips_clean_compare();
+  case_lost_update_pending_skips_clean_compare_bank_1();
   case_lost_invalidation_in_b1_skips_clean_compare_0_ahead();
   case_lost_invalidation_in_b1_skips_clean_compare_1_ahead();
   case_lost_invalidation_in_b1_skips_clean_compare_2_ahead();
+  case_lost_invalidation_in_bank_queue_skips_clean_compare_0();
+  case_lost_invalidation_in_bank_queue_skips_clean_compare_1();
+  case_lost_invalidation_in_bank_queue_skips_clean_compare_2();
   case_lost_overflow_suspends_compares_until_rearm();
 endtask
