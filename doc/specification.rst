@@ -469,7 +469,7 @@ Layer  Direction    Use                                          Width     Pitch
 M1, M2 east-west    rails on the cell rows                       0.018 um  0.54 um
 M5     north-south  straps, also across the SRAMs' M4 pins        0.120 um  5.4 um
 M6     east-west    straps                                       0.288 um  10.8 um
-M7     north-south  straps, the block's supply pins              0.544 um  21.6 um
+M7     north-south  straps, the block's supply pins              0.544 um  10.8 um
 ====== ============ ============================================ ========= ====================
 
 VDD and VSS straps alternate, so each table pitch holds one of each. The vias
@@ -522,12 +522,18 @@ M1 and M2 rails between M5 straps         28 ohm/um, L = 5.4 um                 
 vias M2 to M5, one cut each               46 ohm, 9.3 uA a crossing                0.43 mV
 M5 straps between M6 straps               3.8 ohm/um, p = 5.4 um, L = 10.8 um      1.53 mV
 vias M5 to M6, 3 cuts                     3.9 ohm, 0.30 mA a crossing              1.17 mV
-M6 straps between M7 straps               1.32 ohm/um, p = 10.8 um, L = 21.6 um    3.33 mV
+M6 straps between M7 straps               1.32 ohm/um, p = 10.8 um, L = 10.8 um    0.83 mV
 vias M6 to M7, 8 cuts                     1.0 ohm, 0.93 mA a crossing              0.96 mV
-total, worst cases added                                                           7.6 mV
+total, worst cases added                                                           5.1 mV
 ========================================= =======================================  ========
 
-The estimate is 1.2% of the supply, 40% of the budget. The measured drop is
+The estimate is 0.8% of the supply. It takes each M6 strap as fed from both
+ends, which holds only where straps of both rails lie on either side of a
+load. With M7 straps every 21.6 um the first sign-off run measured 3.76% on
+VDD and 6.35% on VSS. The worst loads were the meta SRAMs, whose columns lie
+between two M7 straps of the other rail, or east of the last VSS strap, so
+that their current ran up to 18 um along M6 from one side. At 10.8 um every
+SRAM column has straps of both rails within 5.4 um. The measured drop is
 recorded in ``runs/README.rst``.
 
 Tracks left for signals
@@ -543,13 +549,12 @@ Layer  Strap share   Signals that need the layer
 M5     10.7%         crossbar and bank events over the array, northbound tap buses in the strip
 M6     8.6%          west pins, and about 330 signals along the tracker band (the three T1
                      beats and both requests) against about 960 free tracks in its 67 um
-M7     6.7%          crossbar over the array, northbound tap buses in the strip
+M7     13.4%         crossbar over the array, northbound tap buses in the strip
 ====== ============= ===========================================================================
 
-The M7 pitch is the one that the IR budget leaves free. At 43.2 um the straps
-would return 3.4% of the M7 tracks, but the drop estimate would rise to
-18.5 mV, at the limit. At 10.8 um the drop would fall to about 4.6 mV for
-another 6.7% of the M7 tracks, which the crossbar needs more.
+The M7 pitch of 10.8 um is the widest at which every SRAM column has straps
+of both rails beside it. At 21.6 um the straps took half as many M7 tracks,
+but the measured drop missed the budget, as given above.
 
 Sizing
 ------

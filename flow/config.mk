@@ -52,8 +52,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 
 # Power grid
-# At the planned power these straps keep the static drop near 1.2% of the supply and leave 89% of the
-# M5, 91% of the M6 and 93% of the M7 tracks to the signals.
+# Each SRAM column has M7 straps of both rails within 5.4 um. The straps leave 89% of the M5, 91% of the M6
+# and 87% of the M7 tracks to the signals.
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_PITCH = 5.4
