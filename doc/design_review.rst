@@ -217,7 +217,9 @@ A cover marked pending is named but not yet run.
        reclaim pick of ``req_``, ``req_`` is refused rather than moved to the
        next snoop entry, which keeps the snoop's key compare off the key loads.
      - Murphi message model, reference model checks (``CollisionTest`` in
-       ``model/test_model.py``), cases from :doc:`interface` (Requests) pending
+       ``model/test_model.py``), cases
+       ``snoop_key_hit_wins_entry_that_request_would_join`` and
+       ``snoop_key_hit_wins_entry_that_request_would_reclaim``
    * - MC-2
      - An entry kept for a silent snoop key is hit by a reused key in the
        same cycle.
@@ -226,7 +228,7 @@ A cover marked pending is named but not yet run.
        a ``req_`` key hit on the first key is passed over. The tracker tells
        the second case from the key contract, without waiting for T2.
      - Murphi message model, reference model checks (``CollisionTest``),
-       cases from :doc:`interface` (Requests) pending
+       case ``snoop_key_reused_on_entry_kept_for_silent_snoop``
    * - MC-3
      - A key hit or reclaim replaces an entry in the cycle in which a beat is
        written into it.
@@ -236,7 +238,7 @@ A cover marked pending is named but not yet run.
        model now judges a reclaim on the halves present at the start of the
        cycle.
      - Murphi message model, reference model checks (``CollisionTest``),
-       cases from :doc:`interface` (Requests) pending
+       case ``replace_drops_beat_written_in_same_cycle``
    * - MC-4
      - A request that cannot join the live entry of its line takes a second
        entry, and the older fill data can be stored after the newer write.
@@ -245,7 +247,8 @@ A cover marked pending is named but not yet run.
        writes, so the line is stored unknown. A snoop is not marked against a
        snoop entry.
      - Murphi message model, reference model checks (``CollisionTest``),
-       cases from :doc:`interface` (Split lines) pending
+       case ``line_in_two_entries_stored_unknown``, ``merge`` (its split
+       lines)
    * - MC-5
      - A fill or snoop key attached to an entry that already holds a half can
        complete the line with an older half.
@@ -253,7 +256,7 @@ A cover marked pending is named but not yet run.
      - A fill or snoop key that attaches after a half has arrived marks the
        entry split, so the line is stored unknown. A write key does not.
      - Murphi message model, reference model checks (``CollisionTest``),
-       cases from :doc:`interface` (Split lines) pending
+       case ``snoop_attached_after_fill_half_stored_unknown``
    * - MC-6
      - A fill merged under a partial write that came first leaves memory data
        stored as valid.
