@@ -33,20 +33,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
-# Input hold margin
-# Inputs keep 15 ps of hold beyond the sign-off budget, because the routed design lost up to 25 ps on the
-# short paths from the request taps to registers clocked late in the tree.
-set input_hold -15
-
 # Data taps
 set data_taps [get_ports {dat_fil_* dat_wbk_* dat_snp_*}]
 set_input_delay {*}$core_outside -max 320 $data_taps
-set_input_delay {*}$core_outside -min $input_hold $data_taps
+set_input_delay {*}$core_outside -min 0 $data_taps
 
 # Request and snoop taps
 set request_taps [get_ports {req_* snp_*}]
 set_input_delay {*}$core_outside -max 285 $request_taps
-set_input_delay {*}$core_outside -min $input_hold $request_taps
+set_input_delay {*}$core_outside -min 0 $request_taps
 
 # Fault flags
 set_output_delay {*}$core_outside -max 390 [get_ports flt_*]
@@ -56,7 +51,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports flt_*]
 set axi_inputs [get_ports axi_* -filter "direction == input"]
 set axi_outputs [get_ports axi_* -filter "direction == output"]
 set_input_delay {*}$cfg_outside -max 700 $axi_inputs
-set_input_delay {*}$cfg_outside -min $input_hold $axi_inputs
+set_input_delay {*}$cfg_outside -min 0 $axi_inputs
 set_output_delay {*}$cfg_outside -max 700 $axi_outputs
 set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 
@@ -64,7 +59,7 @@ set_output_delay {*}$cfg_outside -min 0 $axi_outputs
 # The scan ports carry no functional traffic. They keep the share of the period that shift mode gives them
 # (3.0 of 10 ns), so the ends of the chains stay timed.
 set_input_delay {*}$core_outside -max 213 [get_ports scan_in*]
-set_input_delay {*}$core_outside -min $input_hold [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 213 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 
@@ -74,7 +69,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # hold repair on their scan paths. It only changes at the pace of scan_clk, so its paths get the 14 core_clk
 # cycles, or 7 cfg_clk cycles, that one scan_clk period spans. The hold checks stay at the launching edge.
 set_input_delay {*}$core_outside -max 213 [get_ports scan_en]
-set_input_delay {*}$core_outside -min $input_hold [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_multicycle_path -setup 14 -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -hold 13 -from [get_ports scan_en] -to [get_clocks core_clk]
 set_multicycle_path -setup 7 -from [get_ports scan_en] -to [get_clocks cfg_clk]

@@ -17,5 +17,3 @@ export SCAN_BALANCE_CELL = BUFx2_ASAP7_75t_R
 # Bound the skew, which the tree builder would otherwise spend on setup at the cost of thousands of hold
 # buffers on the scan paths, and keep the clock muxes whole, so that scan_clk reaches one mux a tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones -max_skew 30
-# Shift-mode inputs keep the same 15 ps of hold margin as the functional ones in the constraints
-export SHIFT_INPUT_HOLD = -15

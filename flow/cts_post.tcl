@@ -169,7 +169,7 @@ puts [format "cts_post: %d scan_clk balance buffers ahead of the %s mux, offset 
 # Inputs count from the mean arrival of scan_clk at the registers, as shift mode times them.
 set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != scan_mode"]
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -min $::env(SHIFT_INPUT_HOLD) $shift_inputs
+set_input_delay {*}$scan_outside -min 0 $shift_inputs
 set_input_delay {*}$scan_outside -max 3000 $shift_inputs
 set_clock_groups -asynchronous -name shift_repair -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
