@@ -74,7 +74,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
 
 # Detailed routing and fill
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/route_eco.tcl
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, DEF and GDS merged with the reduced layer map

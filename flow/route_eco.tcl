@@ -1,0 +1,82 @@
+# Hold repair on the routed design
+
+set block [ord::get_db_block]
+
+# Time the routed wires with the flow's own constraints
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -min -digits 1
+
+# Note each cell and its master, to find what repair adds or resizes
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair hold in the functional mode
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Repair hold in shift mode, as the tree stage does
+set_case_analysis 1 [get_ports scan_mode]
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+set_clock_uncertainty -setup 21 [get_clocks scan_clk]
+set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != scan_mode"]
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -min 0 $shift_inputs
+set_input_delay {*}$scan_outside -max 3000 $shift_inputs
+set_clock_groups -asynchronous -name shift_repair -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk}]
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+unset_clock_groups -asynchronous -name shift_repair
+delete_clock [get_clocks scan_clk]
+set_case_analysis 0 [get_ports scan_mode]
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
+# Find the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+puts "route_eco: [llength $changed] cells added or resized"
+
+# Legalize only the changed cells
+set locked {}
+foreach inst [$block getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Route again the nets whose pins were added or moved
+set nets {}
+foreach inst $changed {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} {
+            lappend nets $net
+        }
+    }
+}
+foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "route_eco: [llength $nets] nets to route again"
+global_route -end_incremental
+detailed_route {*}$::all_args
