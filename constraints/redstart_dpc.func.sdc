@@ -78,6 +78,9 @@ set_false_path -hold -from [get_ports cfg_rst_n]
 
 # Scan clock
 # scan_clk reaches no register while scan_mode is low. It takes the delay of the scan ports only so that it
-# does not count as an unconstrained input.
-set_input_delay {*}$core_outside -max 213 [get_ports scan_clk]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_clk]
+# does not count as an unconstrained input. The delay counts from the mean arrival as a number, because
+# scan_clk feeds the clock mux ahead of every reference register, which would put the port ahead of its own
+# reference.
+set core_mean [mean_clock_arrival core_clk]
+set_input_delay -clock core_clk -max [expr {$core_mean + 213}] [get_ports scan_clk]
+set_input_delay -clock core_clk -min $core_mean [get_ports scan_clk]

@@ -31,8 +31,15 @@ set scan_outside [at_mean_arrival scan_clk]
 # Every other port
 # In shift mode every port is held to the tester's 3.0 ns against scan_clk, the functional clock ports and
 # the resets included, since the clock muxes no longer pass core_clk or cfg_clk.
-set shift_inputs [get_ports * -filter "direction == input && name != scan_clk"]
+set clock_inputs [get_ports {core_clk cfg_clk scan_mode scan_en}]
+set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != core_clk && name != cfg_clk && name != scan_mode &&
+    name != scan_en"]
 set_input_delay {*}$scan_outside -max 3000 $shift_inputs
 set_input_delay {*}$scan_outside -min 0 $shift_inputs
+# The ports that feed the clock muxes and the clock gates' test enables count from the mean arrival as a
+# number, because a reference register behind them would put each port ahead of its own reference.
+set scan_mean [mean_clock_arrival scan_clk]
+set_input_delay -clock scan_clk -max [expr {$scan_mean + 3000}] $clock_inputs
+set_input_delay -clock scan_clk -min $scan_mean $clock_inputs
 set_output_delay {*}$scan_outside -max 3000 [all_outputs]
 set_output_delay {*}$scan_outside -min 0 [all_outputs]
