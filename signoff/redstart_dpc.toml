@@ -2,6 +2,10 @@
 include = "signoff/redstart_dpc.limits.toml"
 design = "design.json"
 
+# The port audit of the timing checks walks some 1,300 ports through 150,000 cells, which takes longer
+# than the default time-out
+patience = 6
+
 # Flow folder, which a trial layout can change with -D flow=NAME
 [vars]
 flow = "flow"
