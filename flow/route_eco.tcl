@@ -16,6 +16,10 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold in the functional mode
+# With both corners loaded, the reference register of the port delays reads some 25 ps earlier at the fast
+# corner than the one that sign-off picks at that corner alone, so the inputs get that credit here. Without
+# it the repair padded the snoop-tap inputs by 37 ps and cost them 60 ps of setup (run 18).
+set_input_delay {*}$core_outside -min $::env(ECO_INPUT_CREDIT) [get_ports {dat_* req_* snp_* scan_in*}]
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
