@@ -23,22 +23,9 @@ set_input_delay {*}$core_outside -min $::env(ECO_INPUT_CREDIT) [get_ports {dat_*
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
-# Repair hold in shift mode, as the tree stage does
-set_case_analysis 1 [get_ports scan_mode]
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_propagated_clock [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
-set_clock_uncertainty -setup 21 [get_clocks scan_clk]
-set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != scan_mode"]
-set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -min 0 $shift_inputs
-set_input_delay {*}$scan_outside -max 3000 $shift_inputs
-set_clock_groups -asynchronous -name shift_repair -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk}]
-report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-unset_clock_groups -asynchronous -name shift_repair
-delete_clock [get_clocks scan_clk]
-set_case_analysis 0 [get_ports scan_mode]
+# Shift mode gets no repair here. Its remaining misses are on the tap inputs, where a hold buffer that the fast
+# corner needs costs several times its delay at the slow corner, and the functional setup budget of those
+# inputs has no room for it (run 19).
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
