@@ -19,6 +19,14 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 7   tree_and_route.rst detailed route +11.6 ps  0           +6.9 ps  0        0   37,099   2e32858, RTL 36561de
 8   tree_and_route.rst detailed route +11.1 ps  0           +5.6 ps  1        0   36,919   08ddc1a
 9   signoff_first.rst  GDS            +18.1 ps  0           +5.4 ps  1        0   (a)      7f0a1ed
+10  shift_and_grid.rst GDS            -16.1 ps  -18.6 ps             1        0   38,123   trial
+12  shift_and_grid.rst GDS            +27.6 ps  0           (b)      2        0   36,945   0302498
+13  shift_and_grid.rst GDS            +19.8 ps  0           (b)      14       0   36,891   33e2fec
+15  shift_and_grid.rst GDS            +22.0 ps  0           (b)               0   37,146   de275a9
+16  shift_and_grid.rst GDS            +23.5 ps  0           (b)               0            e712011
+17  shift_and_grid.rst GDS            +21.6 ps  0           (b)               0            92391aa
+18  shift_and_grid.rst GDS            -59.8 ps  -117.9 ps   +5.9 ps           0            e3e65b0
+20  signoff_second.rst GDS            (c)                                     0            9dc870c
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -31,4 +39,11 @@ Run 9 is the first whole sign-off run, with the slack from sign-off's
 extracted timing in the functional mode; (a) 127,085 placed cells, area not
 read.
 
-The picture ``redstart_dpc_place.png`` shows the placement of run 7.
+From run 12 on, the slack comes from sign-off's timing of the routed design,
+except in run 10, whose figures are the flow's own. (b) Hold is given per
+mode in ``shift_and_grid.rst``. (c) Run 20 is the second whole sign-off
+run, recorded in ``signoff_second.rst``. Runs 11, 14 and 19 are described
+in ``shift_and_grid.rst`` only.
+
+The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
+``redstart_dpc_final.png`` the routed design of run 20.

@@ -1,0 +1,109 @@
+Shift-mode hold, clock selects and the grid
+===========================================
+
+The first whole sign-off run (run 9, ``signoff_first.rst``) failed hold in
+shift mode by up to 70.5 ps, the slew of the core clock mux's select, the
+buffers of nine scan outputs and the static drop on both rails. Runs 10 to
+20 mend these in the flow. Every run goes from synthesis to GDS on 8
+threads, in about 3 to 4 minutes.
+
+Causes
+------
+
+Shift-mode hold
+  Below the two clock muxes both modes share the clock trees, but scan_clk
+  reached the muxes over a net that placement repair had buffered as data.
+  In shift mode the registers on the cfg_clk tree were clocked about 200 ps
+  before those on the core_clk tree, while the functional constraints,
+  against which all hold repair ran, had the two trees balanced. Every scan
+  link and data path between the trees then missed hold. The tree builder
+  also copied the clock muxes (15 copies in run 11), each fed by its own
+  branch of the scan_clk net.
+
+Clock-select slew
+  Each select inverter of ``dpc_clock_mux`` stayed beside the scan_mode
+  port, on the south edge, while the tree builder moved the core mux to the
+  middle of the core. The INVx1 drove 134 um of wire (0.43 ns of slew
+  against 0.32). Repair passes the net by, because the case analysis holds
+  it constant.
+
+Scan outputs
+  Stitching took away the port buffer of each scan output with the tie
+  cell behind it.
+
+Static drop
+  The M7 straps came every 21.6 um. The meta SRAM columns lie between two
+  straps of the other rail, or east of the last VSS strap, so their current
+  ran up to 18 um along the M6 straps from one side (VDD 3.76%, VSS 6.35%
+  in run 9).
+
+Fixes
+-----
+
+- ``flow/cts_post.tcl`` measures the offset between the two mux outputs
+  with the functional clocks and with scan_clk, and buffers scan_clk ahead
+  of the earlier mux until the offsets agree within half a buffer. Hold is
+  then repaired in shift mode, with the scan enable free and the inputs
+  counted from scan_clk's mean arrival, and the balanced scan_clk nets are
+  kept from later repairs.
+- The tree builder makes no gate copies and keeps skew within 30 ps
+  (``CTS_ARGS`` in ``flow/cts.mk``).
+- Each select inverter is moved beside its mux, and the select nets are
+  repaired with the case analysis lifted.
+- ``flow/scan_stitch.tcl`` drives each scan output through a BUFx4 beside
+  the port.
+- The flow's constraints keep the hold check on the reset ports, which
+  shift mode times like every other port.
+- M7 straps every 10.8 um (``doc/specification.rst``, IR budget).
+- ``flow/route_eco.tcl``, run after detailed routing, extracts the routed
+  wires, repairs functional hold to a margin of 5 ps, legalizes only the
+  new and resized cells and routes their nets again.
+
+Results
+-------
+
+Slack is sign-off's (``signoff run ... --only slack,electrical``) on the
+routed design, unless the row says the flow's. Utilization is the flow's
+after global routing. Every run routed with no router violation.
+
+=== ========= ==================================== ==================== ========================= ======
+Run Commit    Change                               Setup at SS          Hold                      Util.
+=== ========= ==================================== ==================== ========================= ======
+10  trial     scan_clk balance, shift hold repair  -16.1 ps (flow)      not timed                 79.8%
+11  trial     no mux copies, skew within 30 ps     -3.9 ps (flow)       not timed                 78.8%
+12  0302498   select inverters beside the muxes    +27.6 ps             shift -51.6 ps, 2 ends    77.4%
+13  33e2fec   reset hold kept in the flow          +19.8 ps             shift -6.0 ps, 5 ends     77.2%
+15  de275a9   RTL of MC-1 to MC-5                  +22.0 ps             shift -2.5 ps, 1 end      77.1%
+16  e712011   shift inputs from a reference pin    +23.5 ps             func -9.1, shift -15.4 ps 77.2%
+17  92391aa   15 ps input hold margin              +21.6 ps             func -3.8, shift -10.1 ps 77.8%
+18  e3e65b0   hold repair on the routed wires      -59.8 ps, 3 ends     met                       77.2%
+19  f7d451c   the same, inputs credited 25 ps      -51.6 ps (flow)      not timed                 77.2%
+20  9dc870c   routed repair in functional mode     see below            see below                 77.2%
+=== ========= ==================================== ==================== ========================= ======
+
+Run 10 balanced scan_clk by alternating buffers on both muxes, which
+oscillated between +7 and -18 ps, and its shift repair ran out of buffers.
+Run 11 showed that a repair of the select nets after the balance undid it.
+Run 14 (commit cf4d90c) counted the shift inputs from one number, the slow
+corner's mean arrival, and gave the same layout as run 13. Functional setup
+and hold and every electrical limit passed in runs 12 to 16.
+
+From run 15 on, the last hold misses are on the request and snoop tap
+inputs (``snp_addr`` and ``req_addr`` into ``u_snp_tap.request`` and
+``u_req_tap.request``). Their registers are clocked about 50 ps after the
+mean arrival that the port budgets count from, so the fast corner leaves
+them almost no hold. The flow's own slack on these paths differs from
+sign-off's by 8 to 27 ps, because with both corners loaded its reference
+register for the port delays is not the one that sign-off picks at each
+corner alone. Run 17 added 15 ps of margin to every input, which left the
+miss at -10 ps and cost four inputs their port buffers, and was taken back.
+Runs 18 and 19 repaired hold on the routed wires. The repair met hold, but
+a hold buffer that the fast corner needs takes several times its delay at
+the slow corner, and the 285 ps input budget of the taps had no room for it.
+Run 20 keeps the routed repair in the functional mode only, with the inputs
+credited by the measured difference.
+
+The static drop at 10.8 um (run 13, ``signoff run ... --only
+ir,structure,crossings`` at commit 7a8c3da) was 2.38% on VDD and 2.28% on
+VSS, with the worst points still at the meta SRAMs of banks 14 and 3.
+Structure and crossings passed with the entries added after run 9.
