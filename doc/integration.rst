@@ -110,7 +110,7 @@ Power
 -----
 
 The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one
-pair every 21.6 um across the full height of the block. Connect every strap.
+pair every 10.8 um across the full height of the block. Connect every strap.
 The block's power at SS is estimated at about 91 mW, 51.2 mW of it in the
 SRAMs at the specification's figures, which is about 145 mA on each rail at
 0.63 V. The measured figure is recorded in ``runs/README.rst``.
@@ -122,7 +122,7 @@ those pins adds to it, so the chip must deliver the supply to the block's M7
 pins within what the SoC's budget leaves after the block's 3%.
 
 The chip has no M8 or M9 either. Fed only at their north and south ends, the
-block's M7 straps would drop an estimated 0.36 V, so the chip must feed each
+block's M7 straps would drop an estimated 0.18 V, so the chip must feed each
 strap at points along it. At the bank array's estimated current density
 (4.0 uA/um2), the drop along a strap between feed points counts in the chip's
 share as follows.
@@ -130,9 +130,9 @@ share as follows.
 ================================ ================
 Feed points on every M7 strap    Added drop
 ================================ ================
-20 um apart                      3.2 mV (0.5%)
-30 um apart                      7.2 mV (1.1%)
-40 um apart                      12.7 mV (2.0%)
+20 um apart                      1.6 mV (0.3%)
+30 um apart                      3.6 mV (0.6%)
+40 um apart                      6.4 mV (1.0%)
 ================================ ================
 
 Scan
