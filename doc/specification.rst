@@ -335,6 +335,13 @@ whose test enable is held at 1, so with ``scan_en`` held the gated registers
 would get no timing or hold repair on their shift paths. The sign-off
 constraints of each mode hold both.
 
+Below the two clock muxes both modes share the clock trees, so only the way
+from each clock port to its mux differs. After the trees are built, the flow
+delays ``scan_clk`` ahead of the earlier mux until the offset between the two
+muxes is the one that ``core_clk`` and ``cfg_clk`` have, within half a
+buffer. Shift paths between the two trees then see the skew that functional
+hold repair has covered, and a hold repair in shift mode takes the rest.
+
 The design has full scan in 16 chains of about equal length, from
 ``scan_in[i]`` to ``scan_out[i]``. The flip-flops are swapped to SDFH cells
 after the floorplan, and the chains are stitched by location after the first
