@@ -2,6 +2,22 @@
 
 set block [ord::get_db_block]
 
+# Keep the port buffers on the inputs, which setup and hold repair would otherwise
+# take out of the port nets
+set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+set port_buffers {}
+foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getNet] eq "NULL" || [$port getName] in $clock_ports} continue
+    foreach pin [[$port getNet] getITerms] {
+        set inst [$pin getInst]
+        if {[$pin isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend port_buffers [$inst getName]
+        }
+    }
+}
+set_dont_touch [get_cells $port_buffers]
+puts "cts_post: [llength $port_buffers] input port buffers held"
+
 # Hang each SRAM on the clock net of the nearest clock gate of its own bank
 # Almost every register of a bank sits behind a clock gate, so the net ahead of the gate is the nearest
 # part of the register tree that runs free. The SRAM then reads out a little ahead of the registers that
