@@ -26,7 +26,8 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 16  shift_and_grid.rst GDS            +23.5 ps  0           (b)               0            e712011
 17  shift_and_grid.rst GDS            +21.6 ps  0           (b)               0            92391aa
 18  shift_and_grid.rst GDS            -59.8 ps  -117.9 ps   +5.9 ps           0            e3e65b0
-20  signoff_second.rst GDS            (c)                                     0            9dc870c
+20  signoff_second.rst GDS            (c)                           5        0            9dc870c
+21  shift_and_grid.rst GDS            +37.1 ps  0           (b)               0            07199dd
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -46,4 +47,6 @@ run, recorded in ``signoff_second.rst``. Runs 11, 14 and 19 are described
 in ``shift_and_grid.rst`` only.
 
 The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
-``redstart_dpc_final.png`` the routed design of run 20.
+``redstart_dpc_final.png`` the routed design of run 20. The overflow of run 20
+is the number of global-route edges left one track above their adjusted
+capacity, each with free tracks.

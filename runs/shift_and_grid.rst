@@ -4,7 +4,7 @@ Shift-mode hold, clock selects and the grid
 The first whole sign-off run (run 9, ``signoff_first.rst``) failed hold in
 shift mode by up to 70.5 ps, the slew of the core clock mux's select, the
 buffers of nine scan outputs and the static drop on both rails. Runs 10 to
-20 mend these in the flow. Every run goes from synthesis to GDS on 8
+21 mend these in the flow. Every run goes from synthesis to GDS on 8
 threads, in about 3 to 4 minutes.
 
 Causes
@@ -55,6 +55,7 @@ Fixes
 - The flow's constraints keep the hold check on the reset ports, which
   shift mode times like every other port.
 - M7 straps every 10.8 um (``doc/specification.rst``, IR budget).
+- The input port buffers are held from the tree stage on.
 - ``flow/route_eco.tcl``, run after detailed routing, extracts the routed
   wires, repairs functional hold to a margin of 5 ps, legalizes only the
   new and resized cells and routes their nets again.
@@ -78,7 +79,8 @@ Run Commit    Change                               Setup at SS          Hold    
 17  92391aa   15 ps input hold margin              +21.6 ps             func -3.8, shift -10.1 ps 77.8%
 18  e3e65b0   hold repair on the routed wires      -59.8 ps, 3 ends     met                       77.2%
 19  f7d451c   the same, inputs credited 25 ps      -51.6 ps (flow)      not timed                 77.2%
-20  9dc870c   routed repair in functional mode     see below            see below                 77.2%
+20  9dc870c   routed repair in functional mode     met                  func -9.3, shift -15.0 ps 77.2%
+21  07199dd   input port buffers held              +37.1 ps             shift -2.6 ps, 1 end      77.2%
 === ========= ==================================== ==================== ========================= ======
 
 Run 10 balanced scan_clk by alternating buffers on both muxes, which
@@ -101,7 +103,13 @@ Runs 18 and 19 repaired hold on the routed wires. The repair met hold, but
 a hold buffer that the fast corner needs takes several times its delay at
 the slow corner, and the 285 ps input budget of the taps had no room for it.
 Run 20 keeps the routed repair in the functional mode only, with the inputs
-credited by the measured difference.
+credited by the measured difference. It is the layout of the second whole
+sign-off run (``signoff_second.rst``), in which two snoop-tap ports also
+met logic without a port buffer, because setup and hold repair had taken
+the buffers out of their nets. Run 21 holds the input port buffers from the
+tree stage on. All electrical limits then pass, setup gains 15 ps, and one
+shift-mode hold miss of 2.6 ps at the fast corner is left, which
+``signoff/pending`` lists.
 
 The static drop at 10.8 um (run 13, ``signoff run ... --only
 ir,structure,crossings`` at commit 7a8c3da) was 2.38% on VDD and 2.28% on
