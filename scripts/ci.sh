@@ -43,8 +43,10 @@ step clock-report make report-clocks
 step clock-report-bad make report-clocks-bad
 step equiv-final make equiv-final
 step equiv-final-bad make equiv-final-bad
+# The port audit behind clocks, sdc, constrained and exceptions takes over two hours at this size, so CI
+# leaves those checks to the whole sign-off run.
 step signoff-routed signoff run signoff/redstart_dpc.toml -j 4 --out build/ci/signoff-routed \
-    --only placement,macros,grid,routing,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+    --only placement,macros,grid,routing,parasitics,slack,electrical
 
 for name in "${failures[@]}"; do
     echo "ci: failed: $name"

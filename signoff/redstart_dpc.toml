@@ -2,9 +2,9 @@
 include = "signoff/redstart_dpc.limits.toml"
 design = "design.json"
 
-# The port audit of the timing checks walks some 1,300 ports through 150,000 cells, which takes longer
-# than the default time-out
-patience = 6
+# The port audit of the timing checks walks some 1,300 ports through 150,000 cells twice, which took
+# 65 minutes a pass in run 20
+patience = 10
 
 # Flow folder, which a trial layout can change with -D flow=NAME
 [vars]
