@@ -164,11 +164,75 @@ View         Content
 ============ ==================================================================
 GDS          the routed block, with no shape on M8, M9 or their vias
 LEF          abstract with pins and obstructions on M1 to M7, supply pins on M7
-Liberty      timing models at the SS and FF corners
+Liberty      timing models at the SS, TT and FF corners
 netlist      final Verilog, with the scan chains stitched
 SPEF         parasitics extracted from the routed block
 SDC          one file for each mode, func and shift
 ============ ==================================================================
+
+Abstract and timing models
+--------------------------
+
+The LEF abstract and the timing models are written from the routed database
+of the layout flow (``6_final.odb``). You build them and check them with::
+
+    make views check-views
+
+They are written into ``views/`` of the flow folder (``FLOW_DIR``).
+``VIEWS_FLOW`` names another flow folder to read and ``VIEWS_DIR`` another
+folder to write, for example ``make views FLOW_DIR=build/flow_k
+VIEWS_DIR=build/views_dev``. ``make check-views`` compares the views with the
+final DEF and netlist, and ``make check-views-bad`` shows it failing on
+damaged copies.
+
+======================== =====================================================
+File                     Content
+======================== =====================================================
+``redstart_dpc.lef``     macro of the die's size (201.042 by 250.29 um), with
+                         1,271 signal pins, the VDD and VSS straps on M7 as
+                         supply pins, and M1 to M7 obstructed over the die
+``redstart_dpc_SS.lib``  SS corner, 0.63 V, 100 C
+``redstart_dpc_TT.lib``  TT corner, 0.70 V, 25 C
+``redstart_dpc_FF.lib``  FF corner, 0.77 V, 0 C
+======================== =====================================================
+
+Each model is written in a session of its own, with only its corner's cells
+loaded and the wires of the routed design extracted. With several corners
+loaded, figures of the slow corner leak into the fast model. The constraints
+are those of the functional mode, ``constraints/redstart_dpc.func.sdc``, which
+the build copies to ``redstart_dpc.views.sdc`` without the
+``set_driving_cell`` line. No driver of the block's constraints is then
+counted into the arcs, and the drivers that you give the block's inputs at the
+chip take its place.
+
+The arcs count from the clock at the block's pins, so they contain the
+block's clock tree. Each model gives the tree's delay from the clock pin to
+the registers as its clock tree paths (core_clk 297 to 474 ps at SS, 174 to
+277 ps at FF). The inputs therefore need a long hold after the clock edge at
+the pin (``req_valid`` 312 ps at SS and 195 ps at FF), and your clock tree
+must deliver ``core_clk`` and ``cfg_clk`` to the block's pins early by about
+the block's insertion delay. The setup and hold arcs include the block's 5%
+derate (10% on the SRAMs). The clock-to-output arcs and the tree delays do
+not. No arc contains the clock uncertainty, which appears only in the minimum
+period of core_clk, so you add your own at the chip.
+
+The models leave out the following:
+
+* Shift mode. The models time the functional mode only, with ``scan_mode``
+  and ``scan_en`` at 0, so ``scan_clk``, ``scan_mode`` and ``scan_en`` have
+  no arcs, and ``scan_in`` and ``scan_out`` are timed against ``core_clk``
+  with their functional budget of 213 ps.
+* The hold arcs of ``core_rst_n`` and ``cfg_rst_n``, whose hold check the
+  functional constraints drop. Both have setup arcs.
+* The 28 input bits that the block does not use (among them
+  ``req_addr[4:0]`` and ``snp_addr[5:0]``) and the tied outputs
+  ``axi_bresp`` and ``axi_rresp``, which have no arcs. ``make check-views``
+  lists them.
+
+The SRAMs have a typical view only, which stands in at all three corners, so
+every arc on a path through an SRAM is an estimate. The wires are those of the
+router's own extraction, not of the sign-off extraction, so the arcs can
+differ from sign-off's timing of the block.
 
 Metal stack
 -----------
