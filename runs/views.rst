@@ -1,0 +1,171 @@
+Hand-off views of run 21
+========================
+
+The abstract and the three timing models were written from the routed
+database of run 21 (``build/flow_k``, flow files at commit 07199dd), whose
+``6_final.odb``, ``6_final.def`` and ``6_final.v`` date from 05:25 UTC. The
+scripts were those of commit c5e3704, and the views went into
+``build/views_dev``.
+
+Commands
+--------
+
+Each target was made alone and one after the other, as in::
+
+    make FLOW_DIR=build/flow_k VIEWS_DIR=build/views_dev build/views_dev/redstart_dpc_SS.lib
+    make FLOW_DIR=build/flow_k VIEWS_DIR=build/views_dev check-views
+
+Each session used four threads.
+
+=============================================== ======== ============ =========
+Target                                          Time     Peak memory  Size
+=============================================== ======== ============ =========
+``build/views_dev/redstart_dpc.lef``            1.3 s    0.8 GB       202,208 B
+``build/views_dev/redstart_dpc_SS.lib``         19.2 s   1.8 GB       3,529,884 B
+``build/views_dev/redstart_dpc_TT.lib``         18.5 s   1.8 GB       3,525,236 B
+``build/views_dev/redstart_dpc_FF.lib``         17.5 s   1.8 GB       3,518,878 B
+``check-views``                                 2.4 s
+``check-views-bad``                             4.6 s
+=============================================== ======== ============ =========
+
+The SS target also wrote ``redstart_dpc.views.sdc`` (3,957 bytes), the
+functional constraints less their ``set_driving_cell`` line. A second ``make
+views`` into another folder took 51.7 s and gave the same files byte for
+byte. OpenROAD 26Q2 read the abstract with the reduced technology LEF (one
+macro of 201.042 by 250.29 um with 1,273 terminals), and OpenSTA read all
+three models, both without a warning.
+
+The views
+---------
+
+The abstract begins::
+
+    MACRO redstart_dpc
+      FOREIGN redstart_dpc 0 0 ;
+      CLASS BLOCK ;
+      SIZE 201.042 BY 250.29 ;
+      PIN axi_araddr[0]
+        DIRECTION INPUT ;
+        USE SIGNAL ;
+        PORT
+          LAYER M5 ;
+            RECT  174.624 250.206 174.648 250.29 ;
+
+It holds 1,273 pins: 1,271 signal pins and VDD and VSS with 18 and 19 M7
+straps. Its obstructions cover the whole die on M1 to M7 and on the six
+threshold implant layers. Each model holds one cell, ``redstart_dpc``, with
+1,271 pins, the pg_pins VDD and VSS, and 2,466 arcs on its data ports. A
+clock-to-output arc of the SS model reads::
+
+    pin("flt_data_err") {
+      direction : output;
+      ...
+      timing() {
+        related_pin : "core_clk";
+        timing_type : rising_edge;
+        sdf_cond : "1'b1";
+        cell_rise(template_34) {
+     values("541.74,552.62,630.02,718.15",\
+
+The model writer puts the early delays into the groups with an
+``sdf_cond``, and the late delays into a second group without one. The
+figures below are the worse of rise and fall at the smallest slews and load,
+in ps, from ``make check-views``. The slack is the one that each session
+reported before it wrote its model.
+
+======================================== ========= ========= =========
+Figure                                   SS        TT        FF
+======================================== ========= ========= =========
+library voltage, temperature             0.63 V,   0.70 V,   0.77 V,
+                                         100 C     25 C      0 C
+``req_valid`` setup to core_clk          -183.9    -150.1    -129.9
+``req_valid`` hold to core_clk           312.1     237.4     195.1
+``axi_awvalid`` setup to cfg_clk         -93.4     -87.5     -81.3
+``axi_awvalid`` hold to cfg_clk          316.9     240.5     192.4
+``flt_data_err`` clock to output, early  541.7     392.0     305.9
+``flt_data_err`` clock to output, late   570.9     412.6     322.5
+``axi_rvalid`` clock to output, late     627.7     442.7     338.4
+core_clk tree, min to max                297.3 to  218.3 to  174.0 to
+                                         473.9     346.9     276.8
+hold arcs to core_clk, 1,116             261.6 to  206.7 to  173.9 to
+                                         356.2     263.8     212.7
+session's worst setup slack              18.0      138.1     178.2
+session's worst hold slack               15.9      11.9      3.5
+======================================== ========= ========= =========
+
+Every clock-to-output and clock tree delay of TT is 0.70 to 0.73 times that
+of SS, and of FF 0.53 to 0.59 times.
+
+The check
+---------
+
+``make check-views`` passed with 61 checks. Its first lines on each part::
+
+    check_views: pass: macro SIZE 201.042 x 250.29 um equals the die
+    check_views: pass: every one of the 1273 DEF pins is a LEF pin
+    check_views: pass: the abstract names none of M8 M9 V7 V8 V9
+    check_views: note: 28 inputs drive nothing in the netlist and need no arcs: axi_araddr[0], ...
+    check_views: note: 4 outputs are tied in the netlist and need no arcs: axi_bresp[0], ...
+    check_views: pass: FF: every loaded input has a setup arc to its clock
+    check_views: pass: FF: every driven output has a clock-to-output arc
+    check_views: pass: FF is faster than SS on all 228 clock-to-output and clock tree delays
+    check_views: PASS: 61 checks
+
+``make check-views-bad`` passed, because the check failed on each damaged
+copy::
+
+    check-views-bad: pin case failed as expected: check_views: FAIL: DEF pins missing from the LEF: flt_data_err
+    check-views-bad: fast case failed as expected: check_views: FAIL: FF is not faster than SS on 228 of 228
+        clock-to-output and clock tree delays, on the pins: axi_arready, axi_awready, axi_bvalid, ...
+    check-views-bad: empty case failed as expected: check_views: FAIL: build/views_dev/bad/empty/redstart_dpc_TT.lib
+        is missing or empty
+
+Sign-off's structure check listed 28 unread inputs and 4 constant outputs
+in run 20, the same counts.
+
+Trials on the way
+-----------------
+
+Five SS or FF sessions were run with one thing changed, to see what the
+model takes from its set-up. Their models were not kept.
+
+============================================ =================================================
+Change                                       Effect on the model
+============================================ =================================================
+extraction without ``-for_timing``           132,015 of 132,016 drivers without parasitics,
+                                             worst slack 66.8 ps setup and -36.8 ps hold
+                                             instead of 18.0 and 15.9
+SS and FF cells in one session, FF model     core_clk minimum period 691.0 ps, the SS figure,
+                                             instead of 432.2, and ``axi_rready`` hold 179.6
+                                             instead of 184.6 ps; clock-to-output the same
+constraints with ``set_driving_cell``        the same file byte for byte
+constraints without the clock uncertainty    core_clk minimum period 670.0 instead of 691.0 ps,
+                                             every other line the same
+constraints without the derates              1,179 setup, 1,177 hold, 2 pulse width arcs and
+                                             the minimum period change (``req_valid`` hold
+                                             282.7 instead of 312.1 ps), no delay arc does
+============================================ =================================================
+
+The extraction without ``-for_timing`` hands the timer no wires, which the
+router states in its log, so ``flow/views.tcl`` extracts with it and fails
+when more than 1% of the drivers have no parasitics. This guard failed on
+the first trial, as it should. The 318 drivers left bare in every kept session
+are cell outputs that drive no net. ``flow/route_eco.tcl`` calls the
+extraction in the same form as that trial, and whether its timing sees the
+routed wires was not checked here. The session with two corners also needed
+``mean_clock_arrival core_clk FF`` in a copy of the constraints, because the
+committed constraints name no corner and cannot be read with two loaded.
+
+With this router the driving cell made no difference to the model. The
+line is still taken out, so that a model writer that counts it gives no
+other result.
+
+Not checked
+-----------
+
+The views were not read by a chip-level flow, and no top-level timing with
+them was compared with flat timing of the block. The shift mode has no
+model. Every arc through an SRAM rests on the SRAMs' typical-only view and is
+an estimate at SS and FF. The model's wires come from the router's
+extraction, not from sign-off's, so the session slacks above are not
+sign-off figures.
