@@ -11,6 +11,10 @@ const
   SNOOP_TICKS : 1;
   DRAIN_LIMIT : 16;
 
+  -- The first OPENING_SNOOPS transactions of a run are snoops answered
+  -- without data. A run with four transactions needs this cut to finish.
+  OPENING_SNOOPS : 0;
+
   -- Rules decided from the model runs. Flipping one of them brings back the
   -- specification as first written (an error where it gave no outcome), or
   -- lets the slice use a merge order that the decisions rule out, and the run
@@ -22,6 +26,7 @@ const
   MERGE_INTO_RETRIED_FILL : false;
   SPLIT_LINE_UNKNOWN : true;
   ATTACH_AFTER_DATA_UNKNOWN : true;
+  RECLAIM_PICK_REFUSED : true;
 
 type
   Entry : 0..ENTRY_COUNT-1;
@@ -700,15 +705,29 @@ begin
     end;
     if requestAction = NO_ACTION then
       for e : Entry do
-        if requestAction = NO_ACTION & IsSnoopEntry(tracker[e]) & !HasHalf(tracker[e])
-           & !(SNOOP_KEY_HIT_FIRST & snoopKeyHit & snoopHitEntry = e) then
-          requestAction := RECLAIM;
-          requestEntry := e;
+        if requestAction = NO_ACTION & IsSnoopEntry(tracker[e]) & !HasHalf(tracker[e]) then
+          if !(SNOOP_KEY_HIT_FIRST & snoopKeyHit & snoopHitEntry = e) then
+            requestAction := RECLAIM;
+            requestEntry := e;
+          elsif RECLAIM_PICK_REFUSED then
+            -- The pick comes from entry state alone, so a snoop key hit on it
+            -- refuses the request instead of moving it to the next entry.
+            requestAction := REFUSE;
+          end;
         end;
       end;
     end;
     if requestAction = NO_ACTION then
       requestAction := REFUSE;
+    end;
+
+    -- Check the reclaim pick
+    if requestAction = RECLAIM then
+      for e : Entry do
+        if e < requestEntry & IsSnoopEntry(tracker[e]) & !HasHalf(tracker[e]) then
+          error "request reclaims a snoop entry above the lowest one";
+        end;
+      end;
     end;
   end;
 
@@ -1329,6 +1348,7 @@ ruleset request : Request; line : Line; txn : TxnId; src : SrcId;
         half : Half do
   rule "request"
     phase = REQUEST_PHASE & !draining
+    & presented >= OPENING_SNOOPS
     & (presented < TRANSACTION_LIMIT | request = READ_RETRY)
     & (half = 0 | request = READ_FORWARDED | request = WRITE_UNIQUE_PARTIAL)
     & (request = READ_RETRY
@@ -1371,6 +1391,7 @@ ruleset response : SnoopResponse; line : Line; txn : TxnId; src : SrcId;
   rule "snoop"
     phase = SNOOP_PHASE & presented < TRANSACTION_LIMIT & SlotFree()
     & (half = 0 | response = SNOOP_FORWARD)
+    & (presented >= OPENING_SNOOPS | response = SNOOP_NO_DATA)
     & MayPresent(SNOOP_KEY, SnoopClass(response), line, txn, src, SnoopPlan(response, half))
   ==>
   var
