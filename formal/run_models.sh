@@ -5,7 +5,7 @@ set -u -o pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
-build="$root/build/formal"
+build=${MODEL_BUILD:-$root/build/formal}
 threads=2
 limit=300
 failures=0
@@ -23,19 +23,20 @@ command -v timeout >/dev/null 2>&1 || fail "timeout not found"
 mkdir -p "$build" || fail "cannot create $build"
 echo "run_models: $(rumur --version 2>&1 | head -n 1), $(cc --version | head -n 1)"
 
-# Build and run one model. A setting NAME=VALUE replaces a constant of the
+# Build and run one model. Each setting NAME=VALUE replaces a constant of the
 # model in its copy. Expect "pass", or the error message that the run must
 # stop on.
 run() {
-  local name=$1 model=$2 expect=$3 setting=${4:-}
-  local source="$build/$name.m" log="$build/$name.log" status
+  local name=$1 model=$2 expect=$3
+  shift 3
+  local source="$build/$name.m" log="$build/$name.log" status setting
 
   cp "$here/$model" "$source" || fail "cannot copy $model"
-  if [ -n "$setting" ]; then
+  for setting in "$@"; do
     local constant=${setting%%=*} value=${setting#*=}
     sed -i -E "s/^(  $constant : )[A-Za-z0-9_]+;/\1$value;/" "$source"
     grep -q "^  $constant : $value;" "$source" || fail "$name: no constant $constant in $model"
-  fi
+  done
 
   echo "run_models: $name: generating and compiling"
   rumur --threads "$threads" --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1 \
@@ -85,6 +86,7 @@ only=${1:-all}
 # Decided rules
 if [ "$only" = all ] || [ "$only" = messages ]; then
   run messages dpc_messages.m pass
+  run messages_snoops_first dpc_messages.m pass TRANSACTION_LIMIT=4 OPENING_SNOOPS=2
 fi
 if [ "$only" = all ] || [ "$only" = pipeline ]; then
   run pipeline dpc_bank_pipeline.m pass
@@ -101,6 +103,8 @@ if [ "$only" = all ] || [ "$only" = variants ]; then
   run messages_write_first dpc_messages.m "$stale" WRITE_FIRST_MERGE=true
   run messages_retried_fill dpc_messages.m "$stale" MERGE_INTO_RETRIED_FILL=true
   run messages_short_drain dpc_messages.m "tracker or lost-update queue does not drain" DRAIN_LIMIT=1
+  run messages_reclaim_next dpc_messages.m "request reclaims a snoop entry above the lowest one" \
+    RECLAIM_PICK_REFUSED=false TRANSACTION_LIMIT=4 OPENING_SNOOPS=2
   run pipeline_dr17 dpc_bank_pipeline.m "read and write meet on the SRAM port" WRITE_RESERVE_DELAY=2
   run pipeline_no_hold dpc_bank_pipeline.m "read misses the latest write of its index" SAME_INDEX_HOLD=false
   run pipeline_short_drain dpc_bank_pipeline.m "bank pipeline does not drain" DRAIN_LIMIT=1
