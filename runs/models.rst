@@ -2,37 +2,46 @@ Model runs
 ==========
 
 The tap message model and the bank pipeline model (``formal/``) were checked
-with Rumur 2025.02.02 on two threads, against the interface specification as
-it stands at this commit. Each run below is one call of
-``formal/run_models.sh``. A finding is a counterexample of the model with
-the rule as written, and each one ends in a decision and a test case.
+with Rumur 2025.02.02 on two threads, against the interface specification.
+The results below come from one call of ``make model`` at commit 4503323,
+which runs ``formal/run_models.sh``. A finding is a counterexample of the
+model with the rule as written, and each one ends in a decision and a test
+case.
 
 Results
 -------
 
-==============================  ==============================  ===========  =======
-Run                             Rule checked                    States       Time
-==============================  ==============================  ===========  =======
-``messages``                    decided rules                   3,915,178    137 s
-``pipeline``                    decided rules                   1,143,068    17 s
-``messages_snoop_key_hit``      M-1 as written                  97,334       2 s
-``messages_kept_snoop``         M-2 as written                  13,189       0 s
-``messages_beat_and_request``   M-3 as written                  10,204       0 s
-``messages_split_line``         M-4 as written                  887,559      22 s
-``messages_attach_after_data``  M-5 as written                  1,477,582    43 s
-``messages_write_first``        M-6, merge order not excluded   1,130,411    26 s
-``messages_retried_fill``       M-7, merge order not excluded   749,440      16 s
-``messages_short_drain``        drain check, 1 cycle allowed    7,360        0 s
-``pipeline_dr17``               P-1, write reserved early       794          0 s
-``pipeline_no_hold``            P-2, no same-index hold         1,946        0 s
-``pipeline_short_drain``        drain check, 1 cycle allowed    719          0 s
-==============================  ==============================  ===========  =======
+==============================  ==============================  =======  ===========  ============  =======
+Run                             Rule checked                    Verdict  States       Rules fired   Time
+==============================  ==============================  =======  ===========  ============  =======
+``messages``                    decided rules                   pass     3,915,178    14,620,231    135 s
+``messages_snoops_first``       decided rules, (a)              pass     1,247,997    4,497,249     44 s
+``pipeline``                    decided rules                   pass     1,143,068    9,542,337     19 s
+``messages_snoop_key_hit``      M-1 as written                  caught   102,752      132,733       2 s
+``messages_kept_snoop``         M-2 as written                  caught   13,629       16,783        0 s
+``messages_beat_and_request``   M-3 as written                  caught   10,544       12,556        0 s
+``messages_split_line``         M-4 as written                  caught   1,684,500    5,112,907     54 s
+``messages_attach_after_data``  M-5 as written                  caught   2,751,983    9,105,951     93 s
+``messages_write_first``        M-6, merge order not excluded   caught   1,262,129    2,866,422     32 s
+``messages_retried_fill``       M-7, merge order not excluded   caught   913,492      2,289,568     23 s
+``messages_short_drain``        drain check, 1 cycle allowed    caught   3,535        3,699         0 s
+``messages_reclaim_next``       M-1 reclaim form, (a)           caught   6,609        7,662         1 s
+``pipeline_dr17``               P-1, write reserved early       caught   9,627        27,383        0 s
+``pipeline_no_hold``            P-2, no same-index hold         caught   756          793           0 s
+``pipeline_short_drain``        drain check, 1 cycle allowed    caught   4,152        7,803         0 s
+==============================  ==============================  =======  ===========  ============  =======
 
-The two models pass with the decided rules, and every variant stops on its
-own counterexample, so each check has been seen to fail. The whole script
-took 6 min 8 s. The states of a failing run depend on thread timing, and
-so can the trace it prints, so the scenarios below give the shortest form
-of each case.
+(a) Four new transactions, of which the first two are snoops answered
+without data.
+
+The three runs with the decided rules report no error, and every variant
+stops on its own error message, so each check has been seen to fail. The
+script ended with ``15 passed, 0 failed``. The whole call took 9 min 1 s
+(``time make model``), with other jobs keeping the load average near 8 on
+the machine's 15 CPUs. The 13 runs of the previous record (commit 1385c62)
+took 6 min 8 s. The states of a failing run depend on thread
+timing, and so can the trace it prints, so the scenarios below give the
+shortest form of each case.
 
 In the scenarios, a cycle is a cycle at the tap ports. A beat in cycle n is
 matched at T2 in cycle n + 2, and a request in cycle m is written at the end
@@ -53,12 +62,37 @@ M-1 Snoop key reuse against an attaching request
 
   Decision: when the snoop's key hits the entry that ``req_`` would attach
   to or reclaim, the snoop takes it (RETRIED, lost update of S1's line) and
-  ``req_`` allocates as if it had no line hit. ``req_`` still takes an entry
-  that both would replace.
+  ``req_`` goes on without it, as if that entry were not there. Where the
+  entry was the reclaim pick of ``req_``, ``req_`` is refused (TRACKER_FULL,
+  lost update of its line) rather than moved to the next snoop entry.
+  ``req_`` still takes an entry that both would replace.
 
   Test: the scenario, with the fill beats in cycles 3 and 4 and S2's beats
   in cycles 2 and 3. RETRIED is 1, ORPHAN is 0, both lines are processed and
   no flag rises.
+
+  Reclaim form. Cycle 1: ``snp_`` S1 of X with key K1, answered without
+  data, takes entry 1. Cycle 2: ``snp_`` S2 of X with key K2, answered
+  without data, takes entry 0, because a snoop does not attach to a snoop
+  entry. Cycle 3: ``req_`` ReadNoSnp F of Y, and ``snp_`` S3 of X with key
+  K2 again. No entry is free, and the reclaim pick of F is entry 0, which
+  S3's key hits. The model at first skipped the hit entry and let F reclaim
+  entry 1. It now refuses F, and S3 replaces entry 0. With the earlier
+  reading (``messages_reclaim_next``) the run stops on ``request reclaims a
+  snoop entry above the lowest one``.
+
+  The case needs four new transactions. With three, the ``messages`` run
+  explores the same 3,915,178 states before and after the change, so the
+  run ``messages_snoops_first`` checks the decided rules with four
+  transactions that open with two snoops answered without data.
+
+  Test: the reference model check
+  ``test_snoop_key_hit_wins_reclaim_and_req_is_refused`` (four entries, two
+  fills and two snoop entries). RETRIED is 1, TRACKER_FULL is 1,
+  SNOOP_NO_DATA is 0 and the other snoop entry stays. The directed case
+  ``snoop_key_hit_wins_entry_that_request_would_reclaim`` has one snoop
+  entry left, so it shows the refusal but not the choice between two
+  snoop entries.
 
 M-2 A reused snoop key meets an entry kept for that snoop
   Cycle 1: ``req_`` WriteUniquePtl of X (one half), ``snp_`` S of X with key
@@ -218,9 +252,13 @@ the specification should state:
 What went unchecked
 -------------------
 
-Queues of 4 lines (bank) and 8 lines (lost updates), more than two entries
-and more than three new transactions in a run were not checked, because the
-message model then ran past five minutes. Poison, epochs, fill conflicts,
+Queues of 4 lines (bank) and 8 lines (lost updates) and more than two
+entries were not checked, because the message model then ran past five
+minutes. Four new transactions were checked only when the first two are
+snoops answered without data. A run of the model of commit dd62f8c with
+four transactions and no such opening, started by hand on two threads, was
+stopped after 1,500 s with 47.5 million states explored and 4.9 million
+still queued. Poison, epochs, fill conflicts,
 cancelled data, counters and the fault log are outside both models. The
 pipeline model takes one line a cycle with a queue of 2 lines. A queue of 3
 passed in 279 s in a separate run and a queue of 4 did not finish within
