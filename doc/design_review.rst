@@ -216,8 +216,10 @@ A cover marked pending is named but not yet run.
        reclaim, and ``req_`` goes on without it. Where that entry was the
        reclaim pick of ``req_``, ``req_`` is refused rather than moved to the
        next snoop entry, which keeps the snoop's key compare off the key loads.
-     - Murphi message model, reference model checks (``CollisionTest`` in
-       ``model/test_model.py``), cases
+     - Murphi message model, which follows the decision from commit ed38fe2
+       (runs ``messages_snoops_first`` and ``messages_reclaim_next`` of
+       ``make model`` at commit 4503323), reference model checks
+       (``CollisionTest`` in ``model/test_model.py``), cases
        ``snoop_key_hit_wins_entry_that_request_would_join`` and
        ``snoop_key_hit_wins_entry_that_request_would_reclaim``
    * - MC-2
