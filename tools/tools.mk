@@ -26,7 +26,9 @@ $(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) $(DESIGN_JSON) $(FLOW_SDC) tools/synth.tc
 	grep -h "^synth:" $(SYNTH_DIR)/synth.log
 
 # Place and route through the stock flow
-FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS)
+# The routed hold repair pads only the ends below its margin, where laypnr would otherwise resize thousands
+# of cells on paths that meet
+FLOW_TOOLS = OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) ECO_HOLD_OPTIONS=-hold_missed_only
 
 # Floorplan check, with CHECK_DEF, CHECK_CONFIG and CHECK_COUNTS in the environment
 RUN_CHECK_FLOORPLAN = STACK_DIR=$(abspath $(STACK_DIR)) NUM_CORES=$(TOOL_THREADS) $(PNR_EXE) -exit scripts/check_floorplan.tcl
