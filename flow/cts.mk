@@ -14,6 +14,7 @@ export CLOCK_BALANCE_TOLERANCE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 export SCAN_BALANCE_CELL = BUFx2_ASAP7_75t_R
+export SCAN_ROOT_CELL = BUFx12f_ASAP7_75t_R
 # Bound the skew, which the tree builder would otherwise spend on setup at the cost of thousands of hold
 # buffers on the scan paths, and keep the clock muxes whole, so that scan_clk reaches one mux a tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_gate_clones -max_skew 30

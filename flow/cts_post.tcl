@@ -152,6 +152,35 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
+# Drive the scan_clk inputs of the muxes with clock buffers
+# Shift mode times the port paths from a register behind the muxes with the derates on both clock paths, so
+# every picosecond ahead of the muxes costs their hold a tenth of one, and the weak slew repair buffer that
+# drove both muxes left a slew that slowed them by another 13 ps (run 21).
+set net [[[ord::get_db_block] findBTerm scan_clk] getNet]
+set resized 0
+while {$net ne "NULL"} {
+    set next "NULL"
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[[$inst getMaster] getName] ne $::env(SCAN_ROOT_CELL)} {
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            replace_cell [$inst getName] $::env(SCAN_ROOT_CELL)
+            $inst setDoNotTouch $held
+            incr resized
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} {
+                set next [$output getNet]
+            }
+        }
+    }
+    set net $next
+}
+puts "cts_post: $resized buffers ahead of the clock muxes resized to $::env(SCAN_ROOT_CELL)"
+estimate_parasitics -placement
+
 # Give scan_clk the same offset between the two muxes as the functional clocks have
 # Below the muxes both modes share the trees, so shift paths between the trees then see the skew that
 # functional hold repair covers. Each buffer moves the offset by some 25 ps, so the loop stops within half

@@ -4,8 +4,10 @@
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export M6_ROUTING_ADJUSTMENT = 0.10
 
-
 # Hold repair on the routed wires, for the few paths that routing takes below zero
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
-export ECO_HOLD_MARGIN = 5
-export ECO_INPUT_CREDIT = 25
+export ECO_HOLD_MARGIN = 2
+# Shift-mode input paths below this hold margin get slower threshold cells where setup has room
+export ECO_SHIFT_HOLD_MARGIN = 1
+export ECO_SWAP_SETUP_KEEP = 25
+export ECO_SHIFT_ROUNDS = 6

@@ -6,7 +6,11 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+
+# Bring the extraction to the timer through a SPEF, without which it would time estimated wires
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
 report_worst_slack -min -digits 1
 
 # Note each cell and its master, to find what repair adds or resizes
@@ -16,18 +20,131 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold in the functional mode
-# With both corners loaded, the reference register of the port delays reads some 25 ps earlier at the fast
-# corner than the one that sign-off picks at that corner alone, so the inputs get that credit here. Without
-# it the repair padded the snoop-tap inputs by 37 ps and cost them 60 ps of setup (run 18).
-set_input_delay {*}$core_outside -min $::env(ECO_INPUT_CREDIT) [get_ports {dat_* req_* snp_* scan_in*}]
+# Timed on the extracted wires, the input paths read within 3 ps of sign-off at the fast corner (run 22).
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5 -endpoint_path_count 1] {
+    puts [format "route_eco: functional input path to %s, hold slack %.1f ps" \
+              [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+# Take the repair's own options, if any, from the tool set-up
+set options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$options
 
-# Shift mode gets no repair here. Its remaining misses are on the tap inputs, where a hold buffer that the fast
-# corner needs costs several times its delay at the slow corner, and the functional setup budget of those
-# inputs has no room for it (run 19).
+# Shift mode gets no general repair here: a hold buffer that the fast corner needs on a tap input costs
+# several times its delay at the slow corner, and repair in both modes padded the snoop-tap inputs and cost
+# them 51.6 ps of functional setup (run 19). Its few input paths below the margin instead get slower
+# threshold cells, one at a time, on the cells of the path whose functional setup slack has room.
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
+
+# The next slower threshold of a cell, or nothing
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set slower [string range $name 0 end-[string length $from]]$to
+            if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+                return $slower
+            }
+        }
+    }
+    return ""
+}
+
+proc enter_shift {} {
+    set_case_analysis 1 [get_ports scan_mode]
+    create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+    set_propagated_clock [get_clocks scan_clk]
+    set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+    set_clock_uncertainty -setup 21 [get_clocks scan_clk]
+    set shift_inputs [get_ports * -filter "direction == input && name != scan_clk && name != scan_mode"]
+    set scan_outside [at_mean_arrival scan_clk]
+    set_input_delay {*}$scan_outside -min 0 $shift_inputs
+    set_input_delay {*}$scan_outside -max 3000 $shift_inputs
+    set_clock_groups -asynchronous -name shift_eco -group [get_clocks scan_clk] -group [get_clocks {core_clk cfg_clk}]
+}
+
+proc leave_shift {} {
+    unset_clock_groups -asynchronous -name shift_eco
+    delete_clock [get_clocks scan_clk]
+    set_case_analysis 0 [get_ports scan_mode]
+    source $::env(FLOW_CONSTRAINTS)
+    set_propagated_clock [all_clocks]
+}
+
+# The input paths of shift mode below the margin, with the cells on each
+proc shift_input_misses {} {
+    set misses {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $::env(ECO_SHIFT_HOLD_MARGIN)] {
+        if {![[get_property $path startpoint] is_top_level_port]} continue
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+            lappend cells [sta::sta_to_db_inst [$pin instance]] [get_full_name $pin]
+        }
+        lappend misses [get_full_name [get_property $path endpoint]] [get_property $path slack] $cells
+    }
+    return $misses
+}
+
+# Report the worst input paths of shift mode as the repair sees them
+enter_shift
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5 -endpoint_path_count 1] {
+    puts [format "route_eco: shift input path to %s, hold slack %.1f ps" \
+              [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+leave_shift
+
+set swaps 0
+for {set round 1} {$round <= $::env(ECO_SHIFT_ROUNDS)} {incr round} {
+    enter_shift
+    set misses [shift_input_misses]
+    leave_shift
+    puts "route_eco: shift round $round, [expr {[llength $misses] / 3}] input paths below\
+          $::env(ECO_SHIFT_HOLD_MARGIN) ps"
+    if {![llength $misses]} break
+    set swapped 0
+    foreach {end slack cells} $misses {
+        # The cell of the path with the most functional setup slack at its output
+        set best ""
+        set best_slack $::env(ECO_SWAP_SETUP_KEEP)
+        foreach {inst pin} $cells {
+            if {[$inst isDoNotTouch] || [slower_master [[$inst getMaster] getName]] eq ""} continue
+            set setup [get_property [get_pins $pin] slack_max]
+            if {$setup > $best_slack} {
+                set best $inst
+                set best_pin $pin
+                set best_slack $setup
+            }
+        }
+        if {$best eq ""} {
+            puts [format "route_eco: %s at %.1f ps has no cell with setup room" $end $slack]
+            continue
+        }
+        set from [[$best getMaster] getName]
+        set to [slower_master $from]
+        replace_cell [$best getName] $to
+        set after [get_property [get_pins $best_pin] slack_max]
+        if {$after < $::env(ECO_SWAP_SETUP_KEEP)} {
+            replace_cell [$best getName] $from
+            puts [format "route_eco: %s %s to %s left setup %.1f ps, taken back" [$best getName] $from $to $after]
+            continue
+        }
+        puts [format "route_eco: %s at %.1f ps: %s %s to %s, setup %.1f to %.1f ps" $end $slack \
+                  [$best getName] $from $to $best_slack $after]
+        incr swapped
+    }
+    incr swaps $swapped
+    if {!$swapped} break
+}
+enter_shift
+set left [shift_input_misses]
+leave_shift
+puts "route_eco: $swaps threshold swaps for shift-mode input hold, [expr {[llength $left] / 3}] paths still below"
+foreach {end slack cells} $left {
+    puts [format "route_eco: left %s at %.1f ps" $end $slack]
+}
 
 # Find the new and resized cells
 set changed {}
