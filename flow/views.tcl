@@ -63,8 +63,11 @@ read_liberty $lib_dir/fakeram7_256x34.lib
 read_db $::env(VIEWS_DB)
 
 # Extract the routed wires for the timer
-# Without -for_timing the extraction reaches the timer only through a SPEF, and the model would see no wires.
-extract_parasitics -for_timing -ext_model_file $stack/rcx_patterns.rules
+# The extraction reaches the timer only through a SPEF, without which the model would see no wires.
+extract_parasitics -ext_model_file $stack/rcx_patterns.rules
+set spef [file rootname $output].spef
+write_spef $spef
+read_spef $spef
 
 # Check that the timer has the wires
 # Only output pins that drive no net may stay bare, and they are far fewer than 1% of the nets.
