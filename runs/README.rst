@@ -28,6 +28,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 18  shift_and_grid.rst GDS            -59.8 ps  -117.9 ps   +5.9 ps           0            e3e65b0
 20  signoff_second.rst GDS            (c)                           5        0            9dc870c
 21  shift_and_grid.rst GDS            +37.1 ps  0           (b)               0            07199dd
+22  shift_and_grid.rst GDS            +28.7 ps  0           +2.9 ps  2        0   37,230   d8ffc4b
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -47,6 +48,8 @@ run, recorded in ``signoff_second.rst``. Runs 11, 14 and 19 are described
 in ``shift_and_grid.rst`` only.
 
 The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
-``redstart_dpc_final.png`` the routed design of run 20. The overflow of run 20
-is the number of global-route edges left one track above their adjusted
-capacity, each with free tracks.
+``redstart_dpc_final.png`` the routed design of run 22. The overflow of runs
+20 and 22 is the number of global-route edges left one track above their
+adjusted capacity, each with free tracks. Run 22's hold is the worst over
+both modes and all corners. The hand-off views are recorded in
+``views.rst``.

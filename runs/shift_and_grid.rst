@@ -4,7 +4,7 @@ Shift-mode hold, clock selects and the grid
 The first whole sign-off run (run 9, ``signoff_first.rst``) failed hold in
 shift mode by up to 70.5 ps, the slew of the core clock mux's select, the
 buffers of nine scan outputs and the static drop on both rails. Runs 10 to
-21 mend these in the flow. Every run goes from synthesis to GDS on 8
+22 mend these in the flow. Every run goes from synthesis to GDS on 8
 threads, in about 3 to 4 minutes.
 
 Causes
@@ -81,6 +81,8 @@ Run Commit    Change                               Setup at SS          Hold    
 19  f7d451c   the same, inputs credited 25 ps      -51.6 ps (flow)      not timed                 77.2%
 20  9dc870c   routed repair in functional mode     met                  func -9.3, shift -15.0 ps 77.2%
 21  07199dd   input port buffers held              +37.1 ps             shift -2.6 ps, 1 end      77.2%
+22  d8ffc4b   clock drive of scan_clk, repair on   +28.7 ps             met, +2.9 ps              77.3%
+              extracted wires
 === ========= ==================================== ==================== ========================= ======
 
 Run 10 balanced scan_clk by alternating buffers on both muxes, which
@@ -94,10 +96,10 @@ From run 15 on, the last hold misses are on the request and snoop tap
 inputs (``snp_addr`` and ``req_addr`` into ``u_snp_tap.request`` and
 ``u_req_tap.request``). Their registers are clocked about 50 ps after the
 mean arrival that the port budgets count from, so the fast corner leaves
-them almost no hold. The flow's own slack on these paths differs from
-sign-off's by 8 to 27 ps, because with both corners loaded its reference
-register for the port delays is not the one that sign-off picks at each
-corner alone. Run 17 added 15 ps of margin to every input, which left the
+them almost no hold. The flow's own slack on these paths differed from
+sign-off's by 8 to 27 ps, which was put down to the reference register of
+the port delays, until run 22 showed that the routed repair had not timed
+the extracted wires. Run 17 added 15 ps of margin to every input, which left the
 miss at -10 ps and cost four inputs their port buffers, and was taken back.
 Runs 18 and 19 repaired hold on the routed wires. The repair met hold, but
 a hold buffer that the fast corner needs takes several times its delay at
@@ -110,6 +112,59 @@ the buffers out of their nets. Run 21 holds the input port buffers from the
 tree stage on. All electrical limits then pass, setup gains 15 ps, and one
 shift-mode hold miss of 2.6 ps at the fast corner is left, which
 ``signoff/pending`` lists.
+
+Run 22 found the cause of that difference. The routed repair
+(``flow/route_eco.tcl``) extracted the wires but never read them back, so
+it timed the wires that the placement estimates, and the 25 ps input credit
+of runs 19 to 21 only offset that error. Read through a SPEF, the
+extraction puts the flow's input paths within 3 ps of sign-off at the fast
+corner in the functional mode and within 0.1 ps in shift mode (trial p,
+below, repaired nothing, so that both could be read on the same wires).
+The credit is gone and the repair's margin is 2 ps.
+
+The same trials showed a second cost in shift mode. scan_clk reached both
+clock muxes through a BUFx2 that placement repair had added for slew, with
+a 78 ps slew at the muxes, and reached them 60 to 70 ps later than the
+functional clocks reach theirs. Sign-off times each input from a register
+behind the muxes, with an early derate on that register's clock and a late
+one on the capturing register's, so each picosecond ahead of the muxes
+costs the input paths a tenth of one. The tree stage now gives the
+buffers between the scan_clk port and the muxes the BUFx12f of a clock
+root. The mean scan_clk arrival at the registers fell from 622.0 ps (run
+20) to 512.1 ps at SS, and the tap inputs gained about 9 ps of shift-mode
+hold.
+
+=========== =============================================== ============================================
+Trial       Change                                          Result
+=========== =============================================== ============================================
+l           slower threshold cells on shift input paths     the flow saw request[3] at +2.7 ps against
+            below the margin                                sign-off's -2.6; each swap cost 10 to 11 ps
+                                                            of setup for about 1.3 ps of hold
+m           clock drive of scan_clk, and a whole global     2 edges over capacity, as without it
+            route after repair
+n           reserve on M5 lowered from 25% to 20%           4 edges over capacity, taken back
+o           clock drive of scan_clk                         setup +38.1 ps, hold met (+2.0 ps); routed
+                                                            repair still on placement estimates
+p           extraction read back, no repair                 func FF +13.3 ps; shift FF -1.6 ps on
+                                                            ``g_bank[11]`` scan path into
+                                                            ``sweep_index[6]``
+q           repair to 5 ps on the extracted wires           5,240 cells resized and 3,627 hold buffers
+                                                            for 5 ends below zero, not timed
+r           repair to 2 ps                                  3,541 resized, 2,358 buffers, not timed
+22          repair to 2 ps of the ends below the margin     2 hold buffers; setup +28.7 ps, hold +2.9 ps
+=========== =============================================== ============================================
+
+The router's hold repair sizes cells on paths that meet as well as on those
+that miss, unless told to pad only the ends below its margin
+(``tools/tools.mk``). With that, run 22's repair added two hold buffers,
+one of them on ``snp_addr[12]`` into ``u_snp_tap.request[2]``, which is
+now the worst setup path at +28.7 ps. Slack and electrical checks pass in
+both modes at every corner (``signoff run ... --only slack,electrical``,
+commit d8ffc4b), and ``signoff/pending`` is empty. Global routing still
+ends with 2 edges one track above their adjusted capacity, each with free
+tracks, at x 27 to 38 um and y 175 to 177 um, where the west ports meet
+the tracker band above the north-west corner of the bank array; detailed
+routing leaves no violation.
 
 The static drop at 10.8 um (run 13, ``signoff run ... --only
 ir,structure,crossings`` at commit 7a8c3da) was 2.38% on VDD and 2.28% on

@@ -146,13 +146,14 @@ constraints without the derates              1,179 setup, 1,177 hold, 2 pulse wi
                                              282.7 instead of 312.1 ps), no delay arc does
 ============================================ =================================================
 
-The extraction without ``-for_timing`` hands the timer no wires, which the
-router states in its log, so ``flow/views.tcl`` extracts with it and fails
-when more than 1% of the drivers have no parasitics. This guard failed on
-the first trial, as it should. The 318 drivers left bare in every kept session
-are cell outputs that drive no net. ``flow/route_eco.tcl`` calls the
-extraction in the same form as that trial, and whether its timing sees the
-routed wires was not checked here. The session with two corners also needed
+An extraction that is not read back hands the timer no wires, which the
+router states in its log, so ``flow/views.tcl`` fails when more than 1% of
+the drivers have no parasitics. This guard failed on the first trial, as it
+should. The 318 drivers left bare in every kept session are cell outputs
+that drive no net. The routed hold repair, ``flow/route_eco.tcl``, had the
+same fault, which run 22 mended (``shift_and_grid.rst``). From commit
+439e1cd on, the views read the extraction back through a SPEF, which the
+router and OpenROAD both take. The session with two corners also needed
 ``mean_clock_arrival core_clk FF`` in a copy of the constraints, because the
 committed constraints name no corner and cannot be read with two loaded.
 
@@ -169,3 +170,33 @@ model. Every arc through an SRAM rests on the SRAMs' typical-only view and is
 an estimate at SS and FF. The model's wires come from the router's
 extraction, not from sign-off's, so the session slacks above are not
 sign-off figures.
+
+Views of run 22
+---------------
+
+``make views check-views check-views-bad`` on the routed design of run 22
+(``build/flow``, flow files of commit d8ffc4b, scripts of commit 439e1cd)
+took 52 s, 3 s and 8 s, and all three passed: 61 checks on the good views,
+and a failure on each damaged copy. Each model session left 326 of 132,218
+drivers without parasitics, all below the 1% guard. The session slacks
+(not sign-off figures) were:
+
+====== ============== ============
+Corner Setup, worst   Hold, worst
+====== ============== ============
+SS     +29.9 ps       +5.3 ps
+TT     +152.6 ps      +3.9 ps
+FF     +186.1 ps      -0.2 ps
+====== ============== ============
+
+The hold figure at FF is the session's own timing, with the views'
+constraints and the router's extraction; sign-off's hold at FF on the same
+layout is +2.9 ps. Some arcs of the three models:
+
+========================================= ========== ========== ==========
+Arc                                       SS         TT         FF
+========================================= ========== ========== ==========
+``axi_awvalid`` hold to ``cfg_clk``       305.7 ps   233.5 ps   188.3 ps
+``axi_awvalid`` setup to ``cfg_clk``      -40.7 ps   -53.0 ps   -57.1 ps
+``axi_rvalid`` from ``cfg_clk``, late     652.2 ps   456.8 ps   349.1 ps
+========================================= ========== ========== ==========

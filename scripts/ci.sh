@@ -43,6 +43,8 @@ step clock-report make report-clocks
 step clock-report-bad make report-clocks-bad
 step equiv-final make equiv-final
 step equiv-final-bad make equiv-final-bad
+step views make views check-views
+step views-bad make check-views-bad
 # The port audit behind clocks, sdc, constrained and exceptions takes over two hours at this size, so CI
 # leaves those checks to the whole sign-off run.
 step signoff-routed signoff run signoff/redstart_dpc.toml -j 4 --out build/ci/signoff-routed \
