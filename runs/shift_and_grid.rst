@@ -152,6 +152,8 @@ q           repair to 5 ps on the extracted wires           5,240 cells resized 
                                                             for 5 ends below zero, not timed
 r           repair to 2 ps                                  3,541 resized, 2,358 buffers, not timed
 22          repair to 2 ps of the ends below the margin     2 hold buffers; setup +28.7 ps, hold +2.9 ps
+t           run 22 with a soft blockage over the tap        1 edge over capacity, at x 53 um, y 241 um
+            strip's mouth, as over the channel mouths       by the north ports; not timed
 =========== =============================================== ============================================
 
 The router's hold repair sizes cells on paths that meet as well as on those
@@ -164,7 +166,11 @@ commit d8ffc4b), and ``signoff/pending`` is empty. Global routing still
 ends with 2 edges one track above their adjusted capacity, each with free
 tracks, at x 27 to 38 um and y 175 to 177 um, where the west ports meet
 the tracker band above the north-west corner of the bank array; detailed
-routing leaves no violation.
+routing leaves no violation. Three tries to clear them (trials m, n and t)
+each moved the last edges elsewhere. Trial t came closest, with one edge,
+and was not taken into the flow, because it came after run 22 had started
+its whole sign-off run; a fix of this kind changes the layout that the
+record describes.
 
 The static drop at 10.8 um (run 13, ``signoff run ... --only
 ir,structure,crossings`` at commit 7a8c3da) was 2.38% on VDD and 2.28% on
