@@ -51,5 +51,6 @@ The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
 ``redstart_dpc_final.png`` the routed design of run 22. The overflow of runs
 20 and 22 is the number of global-route edges left one track above their
 adjusted capacity, each with free tracks. Run 22's hold is the worst over
-both modes and all corners. The hand-off views are recorded in
+both modes and all corners; its whole sign-off run, which passed, is
+recorded in ``signoff_third.rst``. The hand-off views are recorded in
 ``views.rst``.
