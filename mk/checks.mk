@@ -77,10 +77,11 @@ equiv-final: $(EQUIV_INPUTS)
 	    echo "equiv-final: the stages lead to another netlist than $(CHECK_RESULTS)/1_2_yosys.v"
 	$(EQUIV_RUN) $(CHECK_DIR)/equiv/final $(CHECK_RESULTS)/6_final.v
 
-# A copy of the final netlist with its first AND2x2 turned into an OR2x2 must fail the proof
-equiv-final-bad: $(EQUIV_INPUTS)
+# A copy of the final netlist with an AND2x2 turned into an OR2x2 must fail the proof: the first AND2x2
+# whose output reaches an output port, so that the change shows within a few cycles of reset
+equiv-final-bad: $(EQUIV_INPUTS) scripts/break_netlist.py
 	mkdir -p $(CHECK_DIR)/equiv
-	sed '0,/^ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $(CHECK_RESULTS)/6_final.v > $(CHECK_DIR)/equiv/bad.v
+	python3 scripts/break_netlist.py $(CHECK_RESULTS)/6_final.v $(CHECK_DIR)/equiv/bad.v
 	@test "$$(diff $(CHECK_RESULTS)/6_final.v $(CHECK_DIR)/equiv/bad.v | grep -c '^>')" = 1 || \
 	    { echo "equiv-final-bad: no gate was changed"; exit 1; }
 	$(EQUIV_RUN) --expect-difference $(CHECK_DIR)/equiv/bad $(CHECK_DIR)/equiv/bad.v

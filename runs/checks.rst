@@ -159,9 +159,43 @@ equiv-final-bad        final netlist with its first AND2x2                not eq
 Any other ending of the proof, such as no answer or a refused input, fails
 ``equiv-final-bad`` as well as ``equiv-final``.
 
+Choice of the changed gate
+--------------------------
+
+Up to run 21 the bad case changed the first AND2x2 of the whole netlist. On
+run 22 (flow commit d8ffc4b) that gate, ``_092887_``, lies in logic whose
+change the proof could not bring to a port: the equivalence checker ended
+without an answer (its search used up at 757 s of the 900 s budget) both in
+CI and on this machine, so ``equiv-final-bad`` failed. A second try with the
+reset named in the job (``core_rst_n`` and ``cfg_rst_n`` low for 4 ticks)
+also ended without an answer, at 717 s. Whether that change can be seen at
+a port at all was not decided.
+
+Since then ``scripts/break_netlist.py`` changes the first AND2x2 whose output
+reaches an output port, directly or through one buffer, so that the change
+shows within a few cycles of reset. It fails if it cannot read the netlist
+or finds no such gate. On run 22:
+
+====================================== ==================================== ======================
+Changed gate                           Job                                  Result
+====================================== ==================================== ======================
+``_092887_``, first AND2x2             as committed                         no answer after 757 s
+``_092887_``, first AND2x2             reset named, held 4 ticks            no answer after 717 s
+``_100056_``, drives ``axi_arready``   as committed                         not equivalent, 130 s
+``output1632``, the ``axi_arready``    as committed                         not equivalent, 132 s
+port buffer, made an inverter
+``_100054_``, drives ``axi_rvalid``,   as committed (``make                 not equivalent, 117 s
+chosen by ``break_netlist.py``         equiv-final-bad``)
+====================================== ==================================== ======================
+
+The same job with the reset named proved the unchanged netlist of run 22
+equivalent in 25 s; the committed job names no reset, and so claims every
+power-up of the netlist, not only those after a reset.
+
 Not checked
 -----------
 
-Only the routed design of run 9 was checked. The clock report judges no
+Only the routed design of run 9 was checked, and the choice of the changed
+gate on run 22 alone. The clock report judges no
 skew, and the equivalence covers the func mode alone, with glitches and
 crossings left to sign-off.
