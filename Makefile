@@ -69,7 +69,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/c
 
 # Global routing and its repair
 route-global: $(RESULTS)/5_1_grt.odb
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/route.mk flow/route_layers.tcl flow/route_whole.tcl
 	$(ORFS) do-5_1_grt
 
 # Detailed routing and fill

@@ -22,3 +22,9 @@ dict for {bank places} [dict get $array banks] {
     create_blockage -soft -region [list [expr {$channel_lx - 2}] $channel_uy [expr {$channel_ux + 2}] [expr {$channel_uy + $mouth}]]
 }
 puts "macros: soft blockages over [dict size [dict get $array banks]] channel mouths"
+
+# Keep the mouth of the tap strip open too, where the strip's wires climb into the tracker band west of the
+# array
+set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+create_blockage -soft -region [list $core_lx $array_uy $array_lx [expr {$array_uy + $::env(CHANNEL_MOUTH)}]]
+puts [format "macros: soft blockage over the tap strip's mouth, x %.2f to %.2f um" $core_lx $array_lx]

@@ -3,6 +3,10 @@
 # Layers of signals and clock trunks
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export M6_ROUTING_ADJUSTMENT = 0.10
+# Route the repaired placement again as a whole, so that detailed routing follows guides without overflow.
+# Without timing, the routes of critical nets leave the crowded mouth of the tap strip free.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_whole.tcl
+export ROUTE_WHOLE_ARGS = -critical_nets_percentage 0
 
 # Hold repair on the routed wires, for the few paths that routing takes below zero
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
