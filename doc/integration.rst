@@ -164,7 +164,8 @@ View         Content
 ============ ==================================================================
 GDS          the routed block, with no shape on M8, M9 or their vias
 LEF          abstract with pins and obstructions on M1 to M7, supply pins on M7
-Liberty      timing models at the SS, TT and FF corners
+Liberty      timing models at the SS, TT and FF corners, in the func and shift
+             modes
 netlist      final Verilog, with the scan chains stitched
 SPEF         parasitics extracted from the routed block
 SDC          one file for each mode, func and shift
@@ -185,16 +186,20 @@ VIEWS_DIR=build/views_dev``. ``make check-views`` compares the views with the
 final DEF and netlist, and ``make check-views-bad`` shows it failing on
 damaged copies.
 
-======================== =====================================================
-File                     Content
-======================== =====================================================
-``redstart_dpc.lef``     macro of the die's size (201.042 by 250.29 um), with
-                         1,271 signal pins, the VDD and VSS straps on M7 as
-                         supply pins, and M1 to M7 obstructed over the die
-``redstart_dpc_SS.lib``  SS corner, 0.63 V, 100 C
-``redstart_dpc_TT.lib``  TT corner, 0.70 V, 25 C
-``redstart_dpc_FF.lib``  FF corner, 0.77 V, 0 C
-======================== =====================================================
+============================== ===============================================
+File                           Content
+============================== ===============================================
+``redstart_dpc.lef``           macro of the die's size (201.042 by 250.29
+                               um), with 1,271 signal pins, the VDD and VSS
+                               straps on M7 as supply pins, and M1 to M7
+                               obstructed over the die
+``redstart_dpc_SS.lib``        SS corner, 0.63 V, 100 C
+``redstart_dpc_TT.lib``        TT corner, 0.70 V, 25 C
+``redstart_dpc_FF.lib``        FF corner, 0.77 V, 0 C
+``redstart_dpc_shift_SS.lib``  shift mode, SS corner
+``redstart_dpc_shift_TT.lib``  shift mode, TT corner
+``redstart_dpc_shift_FF.lib``  shift mode, FF corner
+============================== ===============================================
 
 Each model is written in a session of its own, with only its corner's cells
 loaded and the wires of the routed design extracted. With several corners
@@ -218,16 +223,28 @@ period of core_clk, so you add your own at the chip.
 
 The models leave out the following:
 
-* Shift mode. The models time the functional mode only, with ``scan_mode``
-  and ``scan_en`` at 0, so ``scan_clk``, ``scan_mode`` and ``scan_en`` have
-  no arcs, and ``scan_in`` and ``scan_out`` are timed against ``core_clk``
-  with their functional budget of 213 ps.
+* Shift mode. The functional models hold ``scan_mode`` and ``scan_en`` at
+  0, so ``scan_clk``, ``scan_mode`` and ``scan_en`` have no arcs there, and
+  ``scan_in`` and ``scan_out`` are timed against ``core_clk`` with their
+  functional budget of 213 ps. The shift models below cover the chains.
 * The hold arcs of ``core_rst_n`` and ``cfg_rst_n``, whose hold check the
   functional constraints drop. Both have setup arcs.
 * The 28 input bits that the block does not use (among them
   ``req_addr[4:0]`` and ``snp_addr[5:0]``) and the tied outputs
   ``axi_bresp`` and ``axi_rresp``, which have no arcs. ``make check-views``
   lists them.
+
+The shift models are written the same way from
+``constraints/redstart_dpc.shift.sdc``, which the build copies to
+``redstart_dpc.views_shift.sdc`` without its ``set_driving_cell`` line.
+``scan_mode`` and ``scan_en`` are held at 1 there, so both clock muxes pass
+``scan_clk`` to every register, and every data port, ``scan_in`` and
+``scan_out`` among them, has its arcs to ``scan_clk``. ``core_clk``,
+``cfg_clk``, ``scan_mode`` and ``scan_en`` have none. Use them to time the
+scan chains at the chip: ``scan_in`` needs a hold of up to 486 ps after
+``scan_clk`` at the block's pin at SS, because the block's scan_clk tree is
+408 to 590 ps deep there, and ``scan_out[0]`` follows ``scan_clk`` by 701
+to 733 ps (run 23, ``runs/views.rst``).
 
 The SRAMs have a typical view only, which stands in at all three corners, so
 every arc on a path through an SRAM is an estimate. The wires are those of the

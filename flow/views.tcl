@@ -81,7 +81,7 @@ if {$bare > 0.01 * $net_count} {
     fail "$bare drivers have no parasitics"
 }
 
-# Time the functional mode on the built trees
+# Time the mode of the given constraints on the built trees
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
@@ -90,5 +90,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Write the model
-write_timing_model -library_name ${design}_$corner -cell_name $design $output
+# The functional models are named after the corner alone, the others after their mode and corner.
+set library ${design}_$corner
+if {[info exists ::env(VIEWS_MODE)] && $::env(VIEWS_MODE) ne "func"} {
+    set library ${design}_$::env(VIEWS_MODE)_$corner
+}
+write_timing_model -library_name $library -cell_name $design $output
 written $output

@@ -200,3 +200,53 @@ Arc                                       SS         TT         FF
 ``axi_awvalid`` setup to ``cfg_clk``      -40.7 ps   -53.0 ps   -57.1 ps
 ``axi_rvalid`` from ``cfg_clk``, late     652.2 ps   456.8 ps   349.1 ps
 ========================================= ========== ========== ==========
+
+Views of run 23, with the shift-mode models
+-------------------------------------------
+
+From commit 2954af1 on, ``make views`` also writes a timing model of the
+shift mode at each corner, from the shift constraints less their
+``set_driving_cell`` line, each in a session of its own, and ``make
+check-views`` checks them with ``scan_clk`` as the only clock. On the routed
+design of run 23 (``build/flow``, flow files of commit 2954af1) ``make
+views check-views`` took 74 s for all seven views and both checks, and
+passed with 61 checks on the functional models and 58 on the shift models;
+``make check-views-bad`` took 7 s and passed, the shift check failing on the
+functional models renamed as shift models (``FAIL: SS: scan_clk is no clock
+pin``). Each session left 327 of 135,441 drivers without parasitics. The
+session slacks, in ps:
+
+====== ================ ================ ================ ================
+Corner func setup       func hold        shift setup      shift hold
+====== ================ ================ ================ ================
+SS     +22.0            -14.3            +6,541.0         -20.6
+TT     +144.5           -8.1             +6,672.1         -12.7
+FF     +171.0           -7.5             +6,743.2         -9.9
+====== ================ ================ ================ ================
+
+The hold misses are the sessions' own: their constraints give the inputs no
+driver, so an input's edge arrives with no slew and no driver delay. The
+worst, in shift mode at SS, is ``dat_fil_poison[1]`` into
+``u_tap_fil.input_poison[1]``, whose data arrives at 545.6 ps against a
+required 566.3 ps. Sign-off
+times these ports with the constraints' driver and passes hold at every
+corner in both modes (+0.46 ps worst, at FF). The models carry the hold
+each input needs at the block's pin, for the chip's own drivers. Arcs of
+the shift models, the worse of rise and fall at the smallest slews and
+load:
+
+========================================= ========== ========== ==========
+Arc                                       SS         TT         FF
+========================================= ========== ========== ==========
+``scan_in[0]`` hold to ``scan_clk``       436.8 ps   327.5 ps   264.1 ps
+``scan_in[0]`` setup to ``scan_clk``      -321.2 ps  -244.8 ps  -197.8 ps
+``scan_out[0]`` from ``scan_clk``, early  700.5 ps   498.7 ps   383.8 ps
+``scan_out[0]`` from ``scan_clk``, late   733.1 ps   521.3 ps   400.7 ps
+hold arcs to ``scan_clk``, 1,179          320.2 to   247.2 to   199.5 to
+                                          486.1 ps   352.6 ps   277.9 ps
+``scan_clk`` tree, min to max             407.5 to   300.5 to   240.5 to
+                                          590.0 ps   436.9 ps   354.0 ps
+========================================= ========== ========== ==========
+
+Every clock-to-output and clock tree delay of the shift model at TT is 0.70
+to 0.74 times that at SS, and at FF 0.52 to 0.60 times.

@@ -312,6 +312,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final Verilog netlist of the block")
     parser.add_argument("--tech-lef", required=True, help="technology LEF that the abstract is read with")
     parser.add_argument("--lef", required=True, help="LEF abstract")
+    parser.add_argument("--library", help="library names before the corner, the design's name if not given")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE",
                         help="model of one corner, from the slowest corner to the fastest")
     parser.add_argument("--clock", nargs="+", action="extend", default=[],
@@ -408,8 +409,9 @@ def main():
         models[corner] = model
         print(f"check_views: {corner}: library {model['library']}, {model['voltage']} V, {model['temperature']} C, "
               f"{len(model['pins'])} pins")
-        report(model["library"] == f"{args.design}_{corner}", f"{corner}: library name is {args.design}_{corner}",
-               f"{corner}: library name is {model['library']}, not {args.design}_{corner}")
+        library = f"{args.library or args.design}_{corner}"
+        report(model["library"] == library, f"{corner}: library name is {library}",
+               f"{corner}: library name is {model['library']}, not {library}")
         lib_pins = model["pins"]
         none_of(set(signals) - set(lib_pins), f"{corner}: every one of the {len(signals)} signal ports is a pin",
                 f"{corner}: signal ports missing from the model")
