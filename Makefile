@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl fl
 
 .PHONY: final
 .PHONY: all stack synth floorplan place cts route-global route report-place report-ir picture check-floorplan \
-        check-floorplan-bad check-vt clean-flow
+        check-floorplan-bad check-vt check-overflow check-overflow-bad clean-flow
 all: place
 
 # Reduced metal stack
@@ -130,6 +130,31 @@ check-floorplan-bad: $(STACK_DONE)
 	    { echo "check-floorplan-bad: no failure for '$$expected'"; exit 1; }; \
 	    echo "check-floorplan-bad: failed as expected: $$expected"; \
 	done < $(FLOORPLAN_BAD)/expected.txt
+
+# No gcell edge over capacity after the last global route, the one whose guides detailed routing follows
+GRT_LOG = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base/5_1_grt.log
+check-overflow: $(RESULTS)/5_1_grt.odb
+	python3 scripts/check_overflow.py $(GRT_LOG)
+
+# The check must fail on a log whose last table shows one edge over capacity on M5, and on one whose last
+# whole route is followed by an incremental one
+OVERFLOW_BAD = $(BUILD_DIR)/tests/overflow_bad
+check-overflow-bad: $(RESULTS)/5_1_grt.odb
+	mkdir -p $(OVERFLOW_BAD)
+	awk '/Final congestion report/ {last = NR} {line[NR] = $$0} END {for (i = 1; i <= NR; i++) { \
+	    if (i > last && line[i] ~ /^(M5|Total) /) sub(/0 \/  0 \/  0$$/, "0 /  1 /  1", line[i]); print line[i] }}' \
+	    $(GRT_LOG) > $(OVERFLOW_BAD)/edge.log
+	@test "$$(diff $(GRT_LOG) $(OVERFLOW_BAD)/edge.log | grep -c '^>')" = 2 || \
+	    { echo "check-overflow-bad: the last table was not changed on two lines"; exit 1; }
+	{ cat $(GRT_LOG); echo "global_route -end_incremental"; } > $(OVERFLOW_BAD)/incremental.log
+	@for case in edge:"gcell edges over capacity" incremental:"an incremental route"; do \
+	    name=$${case%%:*}; expected=$${case#*:}; \
+	    if python3 scripts/check_overflow.py $(OVERFLOW_BAD)/$$name.log > $(OVERFLOW_BAD)/$$name.out 2>&1; then \
+	        echo "check-overflow-bad: the check passed the $$name case"; exit 1; fi; \
+	    grep -q "FAIL: .*$$expected" $(OVERFLOW_BAD)/$$name.out || \
+	        { cat $(OVERFLOW_BAD)/$$name.out; echo "check-overflow-bad: no failure '$$expected' in the $$name case"; exit 1; }; \
+	    echo "check-overflow-bad: $$name case failed as expected: $$(cat $(OVERFLOW_BAD)/$$name.out)"; \
+	done
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

@@ -32,6 +32,8 @@ step flow-final make final report-place
 step floorplan make check-floorplan
 step slvt-share make check-vt
 step floorplan-bad make check-floorplan-bad
+step overflow make check-overflow
+step overflow-bad make check-overflow-bad
 step signoff-early signoff run signoff/redstart_dpc.toml --early "$PLACED"
 step scan-flush make scan-flush
 step scan-flush-bad make scan-flush-bad
