@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, and rows MC-1 to MC-7 by the Murphi message model (``runs/models.rst``). Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, and rows MC-1 to MC-8 by the Murphi message model (``runs/models.rst``). Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -273,3 +273,14 @@ A cover marked pending is named but not yet run.
      - An ordering rule for the slice in :doc:`integration`: no such merge,
        and a timeout longer than the retry time.
      - Murphi message model (``formal/dpc_messages.m``), integration rule, no testbench case
+   * - MC-8
+     - A clean snoop compare of a line reaches the bank while newer dirty
+       data of that line waits in another entry for a copy-back write that
+       received RetryAck, and is compared with older stored data: a false
+       flag.
+     - serious
+     - Open, not decided: hold or drop such a compare while another entry
+       holds data of its line, or an integration rule on when the slice
+       presents a copy-back write.
+     - Murphi run ``messages_four`` (fails, listed miss); no testbench case,
+       and whether the RTL flags it was not checked

@@ -38,20 +38,21 @@ run() {
     grep -q "^  $constant : $value;" "$source" || fail "$name: no constant $constant in $model"
   done
 
+  local run_threads=${RUN_THREADS:-$threads} run_limit=${RUN_LIMIT:-$limit}
   echo "run_models: $name: generating and compiling"
-  rumur --threads "$threads" --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1 \
+  rumur --threads "$run_threads" --output "$build/$name.c" "$source" > "$build/$name.rumur.log" 2>&1 \
     || fail "$name: rumur failed, see $build/$name.rumur.log"
   cc -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread > "$build/$name.cc.log" 2>&1 \
     || fail "$name: compile failed, see $build/$name.cc.log"
 
-  echo "run_models: $name: checking (limit ${limit} s)"
-  timeout "$limit" "$build/$name" > "$log" 2>&1
+  echo "run_models: $name: checking (limit ${run_limit} s, ${run_threads} threads)"
+  timeout "$run_limit" "$build/$name" > "$log" 2>&1
   status=$?
   local explored
   explored=$(grep -E '^[[:space:]]+[0-9]+ states, [0-9]+ rules fired in [0-9]+s\.' "$log" | tail -n 1 | sed 's/^[[:space:]]*//')
 
   if [ "$status" -eq 124 ]; then
-    echo "FAIL $name: no verdict within ${limit} s"
+    echo "FAIL $name: no verdict within ${run_limit} s"
     failures=$((failures + 1))
     return
   fi
@@ -87,6 +88,8 @@ only=${1:-all}
 if [ "$only" = all ] || [ "$only" = messages ]; then
   run messages dpc_messages.m pass
   run messages_snoops_first dpc_messages.m pass TRANSACTION_LIMIT=4 OPENING_SNOOPS=2
+  # Four transactions in any order: a known miss, which stops on a false flag (runs/models.rst, MC-8)
+  RUN_THREADS=4 RUN_LIMIT=3600 run messages_four dpc_messages.m pass TRANSACTION_LIMIT=4
 fi
 if [ "$only" = all ] || [ "$only" = pipeline ]; then
   run pipeline dpc_bank_pipeline.m pass

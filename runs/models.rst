@@ -196,6 +196,36 @@ M-7 A write merged into a fill that got RetryAck
   Test: a retried fill with the same key and no write. RETRIED is 1, X is
   invalidated and then stored from the retry, and no flag rises.
 
+M-8 A clean compare ahead of newer dirty data held in another entry (open)
+  Found by the run ``messages_four`` (four transactions in any order, no
+  opening cut, 4 threads), added to ``make model`` after the record above.
+  Cycle 1: ``snp_`` S1 of X with key K, answered with dirty data, takes
+  entry 1. Cycles 2 and 3: S1's two beats (value A); the line goes to the
+  bank queue, which does not drain yet. Cycle 4: ``snp_`` S2 of X with key
+  K again (S1 is finished), dirty data, takes entry 1. Cycle 5: ``req_`` a
+  copy-back write W of X that receives RetryAck, so no data follows; it
+  attaches to S2's entry. Cycles 5 and 6: S2's beats (value B, the newest);
+  entry 1 now holds the whole line but waits for W's key. Cycle 7: ``snp_``
+  S3 of X with another key, clean data, takes entry 0, since a snoop does
+  not attach to a snoop entry. Cycles 8 and 9: S3's beats (value B); entry
+  0 completes and its clean compare enters the bank queue behind S1's line,
+  which the bank stores in cycle 9. The bank then compares S3's B with the
+  stored A and flags (``clean half differs from the stored signature
+  (false flag)``). S2's B is still in entry 1, waiting for W.
+
+  The run stopped on this error after 1,099 s, with 64,941,535 states
+  explored and 231,500,196 rules fired (at commit 2954af1, by hand with the
+  model's constants set as in ``run_models.sh``; peak memory 3.8 GB). Through
+``formal/run_models.sh messages`` at the same commit it stopped on the same
+error after 765 s, with 42,760,457 states; the count depends on thread
+timing. It is
+  not decided: a compare could wait, or be dropped, while another entry
+  holds data of its line that has not reached the bank; or the integration
+  rules could keep the slice from presenting a copy-back write that can
+  still receive RetryAck. Whether the RTL flags this sequence was not
+  checked: no testbench case drives it. ``make model`` now ends with this
+  run failing, as a listed miss.
+
 Two earlier findings are now stated in the specification: a key hit on an
 entry that completes in the same cycle retires the line and counts nothing
 (the model writes the request into the freed entry, and the specification
@@ -254,10 +284,11 @@ What went unchecked
 
 Queues of 4 lines (bank) and 8 lines (lost updates) and more than two
 entries were not checked, because the message model then ran past five
-minutes. Four new transactions were checked only when the first two are
-snoops answered without data. A run of the model of commit dd62f8c with
-four transactions and no such opening, started by hand on two threads, was
-stopped after 1,500 s with 47.5 million states explored and 4.9 million
+minutes. Four new transactions pass only when the first two are snoops
+answered without data; with no such opening the run stops on M-8, so the
+rest of that space is unchecked. Earlier, a run of the model of commit
+dd62f8c with four transactions and no such opening, started by hand on two
+threads, was stopped after 1,500 s with 47.5 million states explored and 4.9 million
 still queued. Poison, epochs, fill conflicts,
 cancelled data, counters and the fault log are outside both models. The
 pipeline model takes one line a cycle with a queue of 2 lines. A queue of 3
