@@ -29,6 +29,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 20  signoff_second.rst GDS            (c)                           5        0            9dc870c
 21  shift_and_grid.rst GDS            +37.1 ps  0           (b)               0            07199dd
 22  shift_and_grid.rst GDS            +28.7 ps  0           +2.9 ps  2        0   37,230   d8ffc4b
+23  route_edges.rst    GDS            +24.6 ps  0           +0.5 ps  0        0   37,408   2954af1
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -48,9 +49,12 @@ run, recorded in ``signoff_second.rst``. Runs 11, 14 and 19 are described
 in ``shift_and_grid.rst`` only.
 
 The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
-``redstart_dpc_final.png`` the routed design of run 22. The overflow of runs
+``redstart_dpc_final.png`` the routed design of run 23. The overflow of runs
 20 and 22 is the number of global-route edges left one track above their
 adjusted capacity, each with free tracks. Run 22's hold is the worst over
 both modes and all corners; its whole sign-off run, which passed, is
-recorded in ``signoff_third.rst``. The hand-off views are recorded in
-``views.rst``.
+recorded in ``signoff_third.rst``. Run 23 ends global routing with no
+edge over capacity (``route_edges.rst``); its slack is sign-off's of the
+routed design, setup in the func mode at SS and hold the worst over both
+modes and all corners, and its whole sign-off run is recorded in
+``signoff_fourth.rst``. The hand-off views are recorded in ``views.rst``.

@@ -170,7 +170,9 @@ routing leaves no violation. Three tries to clear them (trials m, n and t)
 each moved the last edges elsewhere. Trial t came closest, with one edge,
 and was not taken into the flow, because it came after run 22 had started
 its whole sign-off run; a fix of this kind changes the layout that the
-record describes.
+record describes. Run 23 cleared the edges with a soft blockage over the
+strip's mouth, as trial t had, and a whole route after the repairs
+(``route_edges.rst``).
 
 The static drop at 10.8 um (run 13, ``signoff run ... --only
 ir,structure,crossings`` at commit 7a8c3da) was 2.38% on VDD and 2.28% on
