@@ -26,7 +26,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 16  shift_and_grid.rst GDS            +23.5 ps  0           (b)               0            e712011
 17  shift_and_grid.rst GDS            +21.6 ps  0           (b)               0            92391aa
 18  shift_and_grid.rst GDS            -59.8 ps  -117.9 ps   +5.9 ps           0            e3e65b0
-20  signoff_second.rst GDS            (c)                           5        0            9dc870c
+20  signoff_second.rst GDS            (c)                            5        0            9dc870c
 21  shift_and_grid.rst GDS            +37.1 ps  0           (b)               0            07199dd
 22  shift_and_grid.rst GDS            +28.7 ps  0           +2.9 ps  2        0   37,230   d8ffc4b
 23  route_edges.rst    GDS            +24.6 ps  0           +0.5 ps  0        0   37,408   2954af1

@@ -184,8 +184,8 @@ Changed gate                           Job                                  Resu
 ``_100056_``, drives ``axi_arready``   as committed                         not equivalent, 130 s
 ``output1632``, the ``axi_arready``    as committed                         not equivalent, 132 s
 port buffer, made an inverter
-``_100054_``, drives ``axi_rvalid``,   as committed (``make                 not equivalent, 117 s
-chosen by ``break_netlist.py``         equiv-final-bad``)
+``_100054_``, drives ``axi_rvalid``,   as committed, by the make target     not equivalent, 117 s
+chosen by ``break_netlist.py``
 ====================================== ==================================== ======================
 
 The same job with the reset named proved the unchanged netlist of run 22

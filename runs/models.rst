@@ -215,11 +215,10 @@ M-8 A clean compare ahead of newer dirty data held in another entry (open)
 
   The run stopped on this error after 1,099 s, with 64,941,535 states
   explored and 231,500,196 rules fired (at commit 2954af1, by hand with the
-  model's constants set as in ``run_models.sh``; peak memory 3.8 GB). Through
-``formal/run_models.sh messages`` at the same commit it stopped on the same
-error after 765 s, with 42,760,457 states; the count depends on thread
-timing. It is
-  not decided: a compare could wait, or be dropped, while another entry
+  model's constants set as in ``run_models.sh``; peak memory 3.8 GB).
+  Through ``formal/run_models.sh messages`` at the same commit it stopped on
+  the same error after 765 s, with 42,760,457 states; the count depends on
+  thread timing. It is not decided: a compare could wait, or be dropped, while another entry
   holds data of its line that has not reached the bank; or the integration
   rules could keep the slice from presenting a copy-back write that can
   still receive RetryAck. Whether the RTL flags this sequence was not
