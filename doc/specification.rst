@@ -358,19 +358,41 @@ Outline
 ~~~~~~~
 
 The core is a rectangle with height to width 1.25:1, the long side on the
-west, sized for 66% utilization. Utilization counts the standard cells of the
-synthesized netlist, before the scan swap, plus the macros, over the core
-area, and the floorplan check in CI measures it the same way. The macros take
+west. It was sized once for 66% utilization from the RTL freeze netlist, the
+one of run 23, and its outline is fixed from then on. Utilization counts the
+standard cells of the synthesized netlist, before the scan swap, plus the
+macros, over the core area. The macros take
 
   16 x (16.72 x 42.0 + 8.93 x 42.0) = 16 x 1,077.3 = 17,236.8 um2.
 
-With A the synthesized cell area, the core area is (A + 17,236.8) / 0.66,
-its width is the square root of that area over 1.25, and its height is 1.25
-times the width. The planned 85,000 cells are estimated at 12,000 um2 (about
-0.14 um2 a cell), which gives a core of 44,298 um2, about 188.3 um wide and
-235.3 um tall, with the macros at 39%. The scan swap then adds about
-1,600 um2, so placement starts near 70%. The measured cell area and outline
-are recorded in ``runs/README.rst``.
+The freeze netlist has 14,687.8 um2 of cells, so the core needs
+(14,687.8 + 17,236.8) / 0.66 = 48,370.6 um2. Its width, the square root of
+that area over 1.25, is 196.714 um, which is rounded up to whole sites of
+0.054 um. Its height, 1.25 times the width, is rounded to the nearest whole
+row of 0.27 um. This gives 3,643 sites and 911 rows. The die adds a margin of
+2.16 um (eight rows) on every side.
+
+===== ========== =========== ========== =================
+Box   Width (um) Height (um) Area (um2) Height over width
+===== ========== =========== ========== =================
+Core  196.722    245.970     48,387.7   1.2503
+Die   201.042    250.290     50,318.8   1.2450
+===== ========== =========== ========== =================
+
+The freeze netlist fills 65.98% of this core. After the scan swap and the
+floorplan's timing repair its cells take 16,508.6 um2, so placement starts
+at 69.7%. The plan's estimate of 12,000 um2 of cells gave a core of about
+188.3 x 235.3 um, and the region and pin figures below still rest on that
+estimate.
+
+The layout settings give the core's width and height and the margin
+(``FLOOR_CORE_WIDTH``, ``FLOOR_CORE_HEIGHT`` and ``FLOOR_MARGIN``). The
+floorplan snaps a value that is off the site or row grid and warns. Every
+later netlist is placed into this outline, and the floorplan step and the
+floorplan check report the utilization that results without holding it to a
+figure. The check in CI fails when the die or the core differs from the
+settings by one database unit (1 nm), so also after such a snap, or when
+either departs from 1.25:1 by more than 1%.
 
 Bank array
 ~~~~~~~~~~

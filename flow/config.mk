@@ -26,7 +26,11 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export FLOOR_UTILIZATION = 0.66
+# The core keeps the size derived from the RTL freeze netlist at 66% utilization, whatever the netlist. Width
+# and height are whole sites (0.054 um) and rows (0.27 um). FLOOR_ASPECT is the ratio that the floorplan check
+# holds the outline to.
+export FLOOR_CORE_WIDTH = 196.722
+export FLOOR_CORE_HEIGHT = 245.97
 export FLOOR_ASPECT = 1.25
 export FLOOR_MARGIN = 2.16
 export TAP_STRIP = 18

@@ -1,4 +1,4 @@
-# Core size from the synthesized netlist
+# Fixed outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -15,24 +15,26 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization $::env(FLOOR_UTILIZATION)
-set aspect $::env(FLOOR_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f um2 at %.0f%%" \
-    $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 
-# Snap the core to whole sites and rows
+# Take the core from the settings, on whole sites and rows
+# The outline was fixed at RTL freeze and does not follow the netlist, so a later netlist moves only the
+# utilization.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} break
 }
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set width [expr {sqrt($core_area / $aspect)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set height [expr {round($aspect * $width / $row_height) * $row_height}]
-puts [format "floorplan: core %.3f x %.3f um, height over width %.4f, utilization %.2f%%" \
-    $width $height [expr {$height / $width}] [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set width_dbu [expr {round(double($::env(FLOOR_CORE_WIDTH)) * $dbu / $site_width) * $site_width}]
+set height_dbu [expr {round(double($::env(FLOOR_CORE_HEIGHT)) * $dbu / $row_height) * $row_height}]
+if {$width_dbu != round($::env(FLOOR_CORE_WIDTH) * $dbu) || $height_dbu != round($::env(FLOOR_CORE_HEIGHT) * $dbu)} {
+    utl::warn FLW 4 [format "core %s x %s um is off the site and row grid, snapped to %.3f x %.3f um" \
+        $::env(FLOOR_CORE_WIDTH) $::env(FLOOR_CORE_HEIGHT) [expr {double($width_dbu) / $dbu}] [expr {double($height_dbu) / $dbu}]]
+}
+set width [expr {double($width_dbu) / $dbu}]
+set height [expr {double($height_dbu) / $dbu}]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, height over width %.4f, utilization %.2f%%" \
+    $cell_area $macro_area $width $height [expr {$height / $width}] [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
 # Leave room for the bank array and the tap strip
 set signature [$block findInst "g_bank\[0\].u_bank.u_signature.u_ram"]
@@ -51,7 +53,10 @@ if {$height < $array_height + 20} {
 }
 
 # Die and core
-set margin $::env(FLOOR_MARGIN)
-set ::env(DIE_AREA) [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]]
-set ::env(CORE_AREA) [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+set margin_dbu [expr {round($::env(FLOOR_MARGIN) * $dbu)}]
+set die_width [expr {$width_dbu + 2 * $margin_dbu}]
+set die_height [expr {$height_dbu + 2 * $margin_dbu}]
+set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" [expr {double($margin_dbu) / $dbu}] [expr {double($margin_dbu) / $dbu}] \
+    [expr {double($margin_dbu + $width_dbu) / $dbu}] [expr {double($margin_dbu + $height_dbu) / $dbu}]]
 puts "floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

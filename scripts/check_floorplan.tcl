@@ -39,7 +39,7 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-foreach name {FLOOR_UTILIZATION FLOOR_ASPECT MAX_ROUTING_LAYER BANK_CHANNEL MACRO_HALO} {
+foreach name {FLOOR_CORE_WIDTH FLOOR_CORE_HEIGHT FLOOR_MARGIN FLOOR_ASPECT MAX_ROUTING_LAYER BANK_CHANNEL MACRO_HALO} {
     if {![dict exists $settings $name]} {
         fail "$config_file sets no $name"
     }
@@ -73,7 +73,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 puts "check_floorplan: $def_file"
 
-# Utilization at the floorplan, 66% within half a point
+# Utilization that results in the fixed outline
+# It is reported and held to no figure, because the outline is fixed while the netlist may change.
 set macros {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -84,11 +85,33 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set target [expr {100.0 * [dict get $settings FLOOR_UTILIZATION]}]
-if {abs($utilization - $target) > 0.5} {
-    fail [format "utilization %.2f%% is not within 0.5 of %.0f%%" $utilization $target]
-} else {
-    pass [format "utilization %.2f%% (%.1f um2 cells and %.1f um2 macros over %.1f um2)" $utilization $cell_area $macro_area $core_area]
+puts [format "note utilization %.2f%% (%.1f um2 cells and %.1f um2 macros over %.1f um2)" $utilization $cell_area $macro_area $core_area]
+
+# Die and core against the layout settings, to the database unit
+proc microns {box} {
+    global dbu
+    set values {}
+    foreach value $box {
+        lappend values [format %.3f [expr {$value / $dbu}]]
+    }
+    return [join $values " "]
+}
+
+if {[dict exists $settings FLOOR_CORE_WIDTH] && [dict exists $settings FLOOR_CORE_HEIGHT] && [dict exists $settings FLOOR_MARGIN]} {
+    set margin [expr {round([dict get $settings FLOOR_MARGIN] * $dbu)}]
+    set core_width [expr {round([dict get $settings FLOOR_CORE_WIDTH] * $dbu)}]
+    set core_height [expr {round([dict get $settings FLOOR_CORE_HEIGHT] * $dbu)}]
+    set wanted [dict create \
+        die [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+        core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]]
+    foreach {name box} [list die $die core $core] {
+        set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$found ne [dict get $wanted $name]} {
+            fail "$name [microns $found] um differs from the fixed outline [microns [dict get $wanted $name]] um"
+        } else {
+            pass [format "%s %.3f x %.3f um, the fixed outline" $name [expr {[$box dx] / $dbu}] [expr {[$box dy] / $dbu}]]
+        }
+    }
 }
 
 # Outline 1.25:1, long side west, within 1%
@@ -98,7 +121,7 @@ foreach {name box} [list die $die core $core] {
     if {abs($ratio / $aspect - 1) > 0.01} {
         fail [format "%s height over width is %.4f, not %.2f" $name $ratio $aspect]
     } else {
-        pass [format "%s %.3f x %.3f um, height over width %.4f" $name [expr {[$box dx] / $dbu}] [expr {[$box dy] / $dbu}] $ratio]
+        pass [format "%s height over width %.4f" $name $ratio]
     }
 }
 
