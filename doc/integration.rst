@@ -40,11 +40,16 @@ for fills, copy-backs and writes, and snoops. A key presented late turns the
 transaction's beats into orphans, which are counted and not checked. Hold
 ``scan_mode`` and ``scan_en`` at 0 in functional operation.
 
-Two orderings must be kept by the slice, because the tracker cannot make them
-safe. When the slice merges a partial write with a fill of the same line,
+Three orderings must be kept by the slice, because the tracker cannot make
+them safe. When the slice merges a partial write with a fill of the same line,
 present the fill's key before the write's key. Never merge a write into a
 fill that received RetryAck, and set CONFIG.TIMEOUT_EXP so that the timeout
 (at least two tick periods) is longer than the slice's longest retry time.
+When a node's copy-back of a line races a snoop of that line to the same
+node, present the copy-back's key only after the snoop's last data beat, or
+after its data-less response. A copy-back that the snoop has cancelled
+(CopyBackWrData with Resp I) would otherwise outrank the snoop's data in the
+entry they share, and the snoop's newer data would never reach the bank.
 
 After a core reset the banks sweep their 256 indices, and the taps are ignored
 until STATUS.READY is set. Traffic in that time is neither checked nor

@@ -231,9 +231,15 @@ PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
    live entry, the whole entry is replaced by the new request and RETRIED
    increments. If the entry completes in the same cycle, its line retires
    normally and nothing is counted. If that entry completes and stays live
-   for its snoop key (see `Timeouts`_), a ``snp_`` key hit on the snoop key
-   takes it as a new snoop entry with nothing counted, and a ``req_`` key hit
-   on the first key is ignored, so ``req_`` goes on to steps 2 and 3.
+   for its second key (see `Line assembly`_), a key hit on that second key
+   takes the entry as a new entry with nothing counted. A ``req_`` key hit
+   on the first key is ignored when the beat that completes the entry is
+   that key's last, so ``req_`` goes on to steps 2 and 3. Any other key hit
+   on the first key in that cycle replaces the entry: the line still
+   retires, and the second key is dropped as a replaced transaction, so
+   RETRIED increments and the line becomes a lost update. The line takes its
+   retire port before the lost update enters the lost-update queue, so the
+   bank stores the line first and then invalidates it.
 2. Line hit. Otherwise, if the line address equals that of a live, incomplete
    entry whose second key is free, the new key becomes that entry's second
    key. Among several such entries the lowest-numbered takes it. A snoop
@@ -288,13 +294,29 @@ When both keys write the same half in the same cycle, the higher-ranked beat
 is kept.
 
 An entry is complete when every half that its keys expect is present (both
-halves if its keys expect none, as for a snoop), and every half that a write
-key expects holds a beat of at least that key's rank, either its own or one
-that outranks it. So a write key waits for its own halves when only fill data
-stands in them, while a newer write or a snoop that supplies one of its halves
-completes the line with it. A complete entry is freed
-at once and its line is retired. A beat that matches no live entry is an
-orphan and increments ORPHAN.
+halves if its keys expect none, as for a snoop), and, when the first key is a
+write and the second a fill, every half that the write expects holds the
+write's own beat. So a write key waits for its own halves when only fill data
+from memory stands in them. A complete entry is freed at once and its line is
+retired. A beat that matches no live entry is an orphan and increments
+ORPHAN.
+
+A second key that is a snoop or a write never holds back the line that it
+attached to, and the line never drops that key's later halves. The key's data
+may come much later, or never (a write that the slice answered with RetryAck,
+a snoop answered without data), and meanwhile the line is the newest data
+that the bank could compare a clean snoop or fill against. When the entry
+completes and its second key, a snoop or a write, has halves still to come,
+the completed line is retired at once, with the halves that the key has
+written so far. The entry stays live for that key alone, with no half
+present, an age of zero and only the halves that the key has not yet written
+still expected (both for a snoop that has sent none). Those halves are
+assembled and retired as a line of their own, after the first in the same
+bank queue, so the bank stores them over the line's. A key that never sends
+them expires alone (see `Timeouts`_), and its line becomes a lost update,
+while the completed line has already been stored. A fill second key is never
+kept, because memory data must not be stored over newer data: its later
+beats are orphans.
 
 A line whose present halves are all cancelled is dropped at completion and
 increments CANCELLED. Other lines go to their bank, where each half is handled
@@ -319,12 +341,13 @@ An entry is marked split in these cases:
   can return changed data.
 - A fill or snoop key attaches as the second key to an entry that already
   holds a half, written by a beat presented no later than the cycle before
-  the request. A write key does not mark the entry, because the entry waits
-  for the write's own halves.
+  the request. A write key does not mark the entry, because its own halves
+  either outrank the line's in the entry or reach the bank after the line,
+  as a line of their own.
 
 An entry whose last beat was presented in the cycle before the request, or
 earlier, has been freed by then and marks nothing, unless it stays live for
-its snoop key. An entry kept for its snoop key keeps its mark, and an entry
+its second key. An entry kept for its second key keeps its mark, and an entry
 kept for a key that attached in its completion cycle starts unmarked.
 
 Bank operations
@@ -401,11 +424,13 @@ a cycle is not freed by expiry in that cycle. The phase of the tick and of
 the epoch follows a free-running cycle count, so write CONFIG before traffic
 when a test depends on them.
 
-When an entry completes while its second key is a snoop that has delivered
-no half, the completed line is retired and the entry stays live for the snoop
-key alone, with no half present and an age of zero, as after an attachment in
-the completion cycle. Dirty data that the snooped node returns later is then
-assembled and stored.
+When an entry completes while its second key is a snoop or a write with
+halves still to come, the completed line is retired and the entry stays live
+for that key alone, with no half present and an age of zero, as after an
+attachment in the completion cycle (see `Line assembly`_). Data that the key
+sends later is then assembled and stored. An entry kept for a snoop is a
+snoop entry and expires after two ticks, and one kept for a write after
+three.
 
 Lost updates
 ~~~~~~~~~~~~
@@ -575,6 +600,9 @@ Last free entry wanted by ``req_`` and ``snp_``   ``req_`` takes it, ``snp_`` re
 Attachment in the completion cycle                Entry kept for the new key
 ``snp_`` key hits the entry ``req_`` would take   ``snp_`` replaces it, ``req_`` goes on without it
 Key hit on an entry kept for its snoop            ``snp_`` renews it, ``req_`` goes on without it
+Line completes before its second key's halves     Line retired, entry kept for the key's halves
+First key reused by its last beat's completion    ``req_`` goes on without the entry
+Other first-key hit as the entry is kept          Entry replaced, second key lost, RETRIED
 Replace or reclaim and a beat into one entry      Request takes the entry, beat dropped
 Two live entries of one line                      Both marked split, line stored unknown
 Fill or snoop key attached after a half           Entry marked split, line stored unknown

@@ -122,15 +122,17 @@ only reaches the registered decisions, while a second pick would have put it
 on the key load of every entry.
 
 A ``req_`` key hit on an entry that completes in the same cycle and stays
-live for its snoop key must not replace it. R1 cannot wait for T2's
+live for its second key must not replace it. R1 cannot wait for T2's
 completion, so it relies on the key contract instead. A key that comes back
-while a beat of that key is at T1 can only follow that key's last beat, which
-completes the entry. R1 therefore ignores the key hit when the request's key
-equals that of the T1 beat on its tap and the entry's second key is a snoop
-that has written no half and has no beat at T1. The compare of the request
-with the T1 beats is between registers, and the snoop's beat is T2's own
-match of the second key. Both run beside the key compare, so they add one
-gate to the key hit and nothing to the pick.
+while a beat of that key is at T1 can only follow that key's last beat, after
+which the first key's halves are present. R1 therefore ignores the key hit
+when the request's key equals that of the T1 beat on its tap, the entry's
+second key is a snoop or a write with halves still to come after the T1
+beats, and the halves present, the first key's own and the second key's T1
+beat together cover every half the entry awaits. The compare of the request
+with the T1 beats is between registers, and the second key's beat is T2's own
+match of that key. Both run beside the key compare, so they add a few gates
+to the key hit and nothing to the pick.
 
 Match and merge
 ~~~~~~~~~~~~~~~
@@ -155,11 +157,22 @@ Completion and retire
 
 An entry completes in the cycle in which its last awaited half is written.
 It awaits every half that its keys expect (both halves when they expect none,
-as for a snoop), and every half that a write key expects must hold a beat of
-at least that key's rank. The entry is freed at the edge that completes it. If
-a request attaches to the entry in that same cycle, or if the entry's second
-key is a snoop that has delivered no half, the entry stays live for that key
-alone, with no half present, and the completed line is still retired.
+as for a snoop), and when a write first key has a fill second key, every half
+that the write expects must hold the write's own beat. The entry is freed at
+the edge that completes it. If a request attaches to the entry in that same
+cycle, or if the entry's second key is a snoop or a write with halves still
+to come, the entry stays live for that key alone, with no half present, and
+the completed line is still retired. A key kept so awaits only the halves it
+has not written: the second key's two expected-half bits sit outside its key
+clock gate and take those halves at the completing edge. A request that
+replaces the entry through its first key at that edge drops the kept key, so
+the entry registers the drop and the tracker sends the line to the lost-update
+queue even though it retires.
+
+A second key does not hold back its line (finding MC-8 of the design review).
+A copy-back write that the slice answers with RetryAck sends no data, and a
+line held for it would keep newer data from the bank while a later clean
+snoop of the line was compared against older stored data.
 
 The retire port of the lowest-numbered tap whose beat completed the entry
 takes the line. In T3 each retire port reads its entry through the registered
