@@ -296,7 +296,6 @@ class Key:
     srcid: int
     request_class: str
     expect: frozenset
-    arrived: set = dataclasses.field(default_factory=set)
 
     def same(self, kind, txnid, srcid):
         return self.kind == kind and self.txnid == txnid and self.srcid == srcid
@@ -326,8 +325,10 @@ class Entry:
 
     # Kept for one key after its line retired: that key alone, with no half and no further key
     @classmethod
-    def kept_for(cls, key, la):
-        fresh = Key(key.kind, key.txnid, key.srcid, key.request_class, key.expect)
+    def kept_for(cls, key, la, expect=None):
+        if expect is None:
+            expect = key.expect
+        fresh = Key(key.kind, key.txnid, key.srcid, key.request_class, frozenset(expect))
         return cls([fresh, None], la, [None, None], 0, True)
 
     # A snoop entry keeps that role only while no request has attached to it
@@ -347,14 +348,12 @@ class Entry:
         if any(self.halves[h] is None for h in expect):
             return False
 
-        # A write key's half may be supplied by a beat that outranks it, never by fill data below it
-        for k, key in enumerate(self.keys):
-            if key is None or key.kind != WRITE:
-                continue
-            for h in key.expect:
-                owner = self.halves[h].owner
-                if owner != k and self.rank(owner) < self.rank(k):
-                    return False
+        # A first write key waits for its own halves while the second key's fill data stands in them.
+        # A second write key never holds the line back.
+        first, second = self.keys
+        if first.kind == WRITE and second is not None and second.kind == FILL:
+            if any(self.halves[h].owner != 0 for h in first.expect):
+                return False
         return True
 
     # Fill data ranks below write and snoop data, and between equals the second key ranks higher
@@ -364,9 +363,18 @@ class Entry:
     def takes(self, k, current):
         return current is None or current.owner == k or self.rank(k) > self.rank(current.owner)
 
-    def snoop_waiting(self):
+    # Halves that a second snoop or write key has still to write, which outlive the completed line.
+    # A snoop counts both halves, and a fill second key is never kept.
+    def second_left(self):
         second = self.keys[1]
-        return second is not None and second.kind == SNOOP and not second.arrived
+        if second is None or second.kind == FILL:
+            return frozenset()
+        expect = second.expect or frozenset((0, 1))
+        return frozenset(h for h in expect if self.halves[h] is None or self.halves[h].owner != 1)
+
+    def first_key_is(self, request):
+        first = self.keys[0]
+        return first is not None and first.same(request.kind, request.txnid, request.srcid)
 
 
 @dataclasses.dataclass
@@ -861,6 +869,7 @@ class Model:
         tick = self.tick(now)
         counts = self.counts_at[now + 1]
         lost = []
+        dropped = []
         self.retired_copies = {}
 
         # Reclaim sees the halves present at the start of the cycle
@@ -869,6 +878,7 @@ class Model:
 
         # Match beats against the entries live at the start of the cycle
         written = {}
+        matched_keys = collections.defaultdict(set)
         for tap, beat in beats:
             kind = TAP_KIND[tap]
             cls = beat_class(tap, beat["opcode"], beat["resp"])
@@ -887,7 +897,7 @@ class Model:
             entry = self.tracker[number]
             half = (beat["dataid"] >> 1) & 1
             key = entry.keys[k]
-            key.arrived.add(half)
+            matched_keys[number].add(k)
             written.setdefault(number, []).append(tap)
             if not entry.takes(k, entry.halves[half]):
                 continue
@@ -903,12 +913,14 @@ class Model:
         req = next((r for source, r in requests if source == "req"), None)
         snp = next((r for source, r in requests if source == "snp"), None)
 
-        # An entry that completes with a snoop key that has sent nothing stays for that snoop
-        kept = {number for number in completing if self.tracker[number].snoop_waiting()}
+        # An entry that completes with a snoop or write second key that has halves still to write stays
+        # for that key. req_ passes over its first key only where a beat of that key completed it.
+        kept = {number for number in completing if self.tracker[number].second_left()}
+        last_beat = {number for number in kept if 0 in matched_keys[number]}
 
         # The snoop's key hit wins an entry that req_ would attach to or reclaim
         snp_hit = self.key_hit(snp) if snp else None
-        req_action = self.lookup(req, exclude=None, skip=snp_hit, kept=kept) if req else None
+        req_action = self.lookup(req, exclude=None, skip=snp_hit, kept=last_beat) if req else None
         snp_action = None
 
         # A snoop that would attach to the entry that req_ attaches to or replaces goes on without it
@@ -923,8 +935,8 @@ class Model:
         placed = []
         req_entry = None
         if req_action:
-            req_entry = self.place(req, req_action, None, completing, counts, lost, touched, attached,
-                                   had_half, skip=snp_hit)
+            req_entry = self.place(req, req_action, None, completing, counts, lost, dropped, touched, attached,
+                                   had_half, skip=snp_hit, kept=kept)
             if req_entry is not None:
                 placed.append((req, req_entry))
         if snp_action:
@@ -936,21 +948,23 @@ class Model:
                 else:
                     snp_action = self.lookup(snp, exclude=None)
             if snp_action[0] != "join":
-                snp_entry = self.place(snp, snp_action, req_entry, completing, counts, lost, touched, attached,
-                                       had_half)
+                snp_entry = self.place(snp, snp_action, req_entry, completing, counts, lost, dropped, touched,
+                                       attached, had_half, kept=kept)
                 if snp_entry is not None:
                     placed.append((snp, snp_entry))
 
         # Retire completed entries
-        # An entry whose second key is a snoop that has sent nothing stays live for that snoop
+        # An entry whose snoop or write second key has halves still to write stays live for those halves
         for number, port in sorted(completing.items()):
             entry = self.retired_copy(number)
             self.note("entry %d completes on port %d la %09X" % (number, port, entry.la))
             if number not in touched:
-                if entry.snoop_waiting():
-                    self.tracker[number] = Entry.kept_for(entry.keys[1], entry.la)
+                left = entry.second_left()
+                if left:
+                    self.tracker[number] = Entry.kept_for(entry.keys[1], entry.la, left)
                     self.tracker[number].split = entry.split
                     touched.add(number)
+                    self.note("entry %d kept for %s halves %s" % (number, entry.keys[1].kind, sorted(left)))
                 else:
                     self.tracker[number] = None
             self.retire(entry, port, now, counts)
@@ -978,6 +992,12 @@ class Model:
             self.note("lost la %09X" % la)
             self.lost_limbo[now + self.variant.lost_push_delay].append(la)
 
+        # Push the line of a dropped second key one cycle late. The line takes its retire port first,
+        # so the bank stores it before the invalidation arrives.
+        for la in dropped:
+            self.note("lost la %09X" % la)
+            self.lost_limbo[now + 1 + self.variant.lost_push_delay].append(la)
+
     def key_hit(self, request):
         for number, entry in enumerate(self.tracker):
             if entry is None:
@@ -987,10 +1007,12 @@ class Model:
                     return number
         return None
 
-    # A key hit on the entry that req_ replaces, or on an entry kept for its snoop, is passed over
+    # A key hit on the entry that req_ replaces is passed over, and so is a req_ hit on the first key
+    # of an entry that a beat of that key completes while it stays for its second key
     def lookup(self, request, exclude, skip=None, kept=()):
         hit = self.key_hit(request)
-        if hit is not None and hit != exclude and not (request.kind != SNOOP and hit in kept):
+        passed = request.kind != SNOOP and hit in kept and self.tracker[hit].first_key_is(request)
+        if hit is not None and hit != exclude and not passed:
             return ("replace", hit)
         for number, entry in enumerate(self.tracker):
             if entry is None or entry.closed or entry.la != request.la or entry.keys[1] is not None:
@@ -1019,18 +1041,24 @@ class Model:
                 entry.split = True
                 other.split = True
 
-    def place(self, request, action, req_entry, completing, counts, lost, touched, attached, had_half,
-              skip=None):
+    def place(self, request, action, req_entry, completing, counts, lost, dropped, touched, attached, had_half,
+              skip=None, kept=()):
         kind, number = action
 
         # A key hit replaces the whole entry, both keys. When that entry completes in the same
-        # cycle its line still retires, and neither RETRIED nor a lost update is counted.
+        # cycle its line still retires, and neither RETRIED nor a lost update is counted, unless
+        # the hit on the first key drops a second key that the entry was to be kept for.
         if kind == "replace":
+            entry = self.tracker[number]
             if number not in completing:
                 counts["RETRIED"] += 1
-                lost.append(self.tracker[number].la)
+                lost.append(entry.la)
             else:
-                self.retired_copies[number] = self.tracker[number]
+                self.retired_copies[number] = entry
+                if number in kept and entry.first_key_is(request):
+                    self.note("entry %d drops its kept %s key" % (number, entry.keys[1].kind))
+                    counts["RETRIED"] += 1
+                    dropped.append(entry.la)
             self.tracker[number] = Entry.start(request)
             touched.add(number)
             return number

@@ -680,9 +680,10 @@ def merges_cases(entries):
                     c.tap_beat(dpc.TAP_SNP, d0[1], snoop_key, 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_SC)
             c.next_cycle()
         c.idle(12)
-        c.comment("The line now holds the new half 0 and the compared half 1")
+        c.comment("The copy is split against the entry kept for the snoop's half 0, which expires without it")
         c.clean_copy(x, (0x408 + number, RN_B), (d1[0], d0[1]))
-        c.finish(counters=dict(LINES=3, FILLS=2))
+        c.idle(300)
+        c.finish(counters=dict(LINES=3, FILLS=2, SNOOP_NO_DATA=1))
         cases.append(c)
 
     c = Case("merge_request_and_snoop_same_cycle_join", entries)
@@ -696,7 +697,9 @@ def merges_cases(entries):
     c.tap_beat(dpc.TAP_FIL, d0[0], (0x0B1, MEMORY), 0, dpc.COMP_DATA)
     c.tap_beat(dpc.TAP_SNP, d0[1], (0x410, RN_A), 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_SC)
     c.next_cycle()
-    c.finish(counters=dict(LINES=2, FILLS=2))
+    c.comment("The entry kept for the snoop's half 0 expires without it")
+    c.idle(300)
+    c.finish(counters=dict(LINES=2, FILLS=2, SNOOP_NO_DATA=1))
     cases.append(c)
 
     c = Case("merge_request_and_snoop_attach_to_one_entry", entries)
@@ -727,13 +730,14 @@ def merges_cases(entries):
     c.finish(counters=dict(LINES=2, TAG_MISS=0))
     cases.append(c)
 
+    # A fill line that completes first retires at once, and the write's halves follow as a line of their own
     owner_arrangements = [
-        ("fill_first", [[("fill", 0)], [("fill", 1)], [("write", 0)], [("write", 1)]], 0),
-        ("write_first", [[("write", 0)], [("write", 1)], [("fill", 0)], [("fill", 1)]], 2),
-        ("same_cycle", [[("fill", 0), ("write", 0)], [("fill", 1), ("write", 1)]], 0),
-        ("interleaved", [[("write", 1)], [("fill", 1)], [("fill", 0)], [("write", 0)]], 0),
+        ("fill_first", [[("fill", 0)], [("fill", 1)], [("write", 0)], [("write", 1)]], 0, 3, 1),
+        ("write_first", [[("write", 0)], [("write", 1)], [("fill", 0)], [("fill", 1)]], 2, 2, 0),
+        ("same_cycle", [[("fill", 0), ("write", 0)], [("fill", 1), ("write", 1)]], 0, 2, 0),
+        ("interleaved", [[("write", 1)], [("fill", 1)], [("fill", 0)], [("write", 0)]], 0, 3, 1),
     ]
-    for number, (name, schedule, orphans) in enumerate(owner_arrangements):
+    for number, (name, schedule, orphans, lines, fills) in enumerate(owner_arrangements):
         c = Case("owner_fill_with_full_write_attached_%s" % name, entries)
         x = Target(8 + number, 0xD0 + number, 0x02300 + number)
         df = line_data("owner %s fill" % name)
@@ -754,9 +758,9 @@ def merges_cases(entries):
                     c.tap_beat(dpc.TAP_WBK, dw[half], write_key, half, dpc.NON_COPY_BACK_WR_DATA)
             c.next_cycle()
         c.idle(12)
-        c.comment("The write's halves were kept")
+        c.comment("The bank holds the write's halves")
         c.clean_copy(x, (0x428 + number, RN_B), dw)
-        c.finish(counters=dict(LINES=2, ORPHAN=orphans))
+        c.finish(counters=dict(LINES=lines, FILLS=fills, ORPHAN=orphans))
         cases.append(c)
 
     c = Case("owner_snoop_entry_with_write_attached", entries)
@@ -776,14 +780,14 @@ def merges_cases(entries):
     c.next_cycle()
     c.tap_beat(dpc.TAP_WBK, dw[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
-    c.comment("Late snoop half 1, then the write's half 1 completes the entry")
+    c.comment("Late snoop half 1 completes the line, and the write's half 1 follows as a line of its own")
     c.tap_beat(dpc.TAP_SNP, ds[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
     c.tap_beat(dpc.TAP_WBK, dw[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
     c.idle(12)
     c.clean_copy(x, (0x432, RN_B), dw)
-    c.finish(counters=dict(LINES=3, FILLS=1))
+    c.finish(counters=dict(LINES=4, FILLS=1))
     cases.append(c)
 
     for number, (name, second) in enumerate((("snoop", "snoop"), ("write", "write"))):
@@ -904,7 +908,9 @@ def merges_cases(entries):
     c.idle(4)
     c.tap_beat(dpc.TAP_WBK, flip(d0, 1, 9)[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
     c.next_cycle()
-    c.finish(counters=dict(LINES=2, FILLS=1, ORPHAN=1))
+    c.comment("The entry kept for the snoop's half 0 expires without it")
+    c.idle(300)
+    c.finish(counters=dict(LINES=2, FILLS=1, ORPHAN=1, SNOOP_NO_DATA=1))
     cases.append(c)
 
     owner_write_arrangements = [
@@ -937,6 +943,455 @@ def merges_cases(entries):
         c.comment("The entry waited for the write's halves and kept them")
         c.clean_copy(x, (0x460 + number, RN_B), dw)
         c.finish(counters=dict(LINES=2, ORPHAN=orphans))
+        cases.append(c)
+
+    return cases
+
+
+# Retire ahead of a second key (MC-8)
+
+SNP_SHARED = 0x01
+SNP_UNIQUE = 0x07
+
+
+def dirty_snoop_beats(c, key, data):
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_SNP, data[half], key, half, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        c.next_cycle()
+
+
+def snoop_then_write_attached(c, x, snoop_key, write_key, old, new, opcode=dpc.WRITE_BACK_FULL,
+                              size=dpc.LINE_SIZE, offset=0):
+    c.comment("Dirty snoop S1 of X, its beats on the two cycles after the snoop")
+    c.tap_snp(SNP_SHARED, x, snoop_key)
+    c.next_cycle()
+    dirty_snoop_beats(c, snoop_key, old)
+    c.comment("Dirty snoop S2 of X with the same key, in the cycle S1's entry completes")
+    c.tap_snp(SNP_SHARED, x, snoop_key)
+    c.next_cycle()
+    c.comment("Write W of X attaches to S2's entry as S2's first beat arrives")
+    c.tap_req(opcode, x, write_key, size, offset)
+    c.tap_beat(dpc.TAP_SNP, new[0], snoop_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+
+
+def clean_snoop(c, x, key, data):
+    c.tap_snp(SNP_SHARED, x, key)
+    c.next_cycle()
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_SNP, data[half], key, half, dpc.SNP_RESP_DATA, dpc.RESP_SC)
+        c.next_cycle()
+
+
+def copy_back_beats(c, key, data, halves=(0, 1)):
+    for half in halves:
+        c.tap_beat(dpc.TAP_WBK, data[half], key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        c.next_cycle()
+
+
+def retire_cases(entries):
+    cases = []
+    snoop_key = (0x900, RN_A)
+    clean_key = (0x901, RN_B)
+    write_key = (0x910, RN_C)
+
+    # Cycle order of the message model's trace: S1 in cycle 1, its beats in 2 and 3, S2 in 4, W and
+    # S2's beats in 5 and 6, S3 in 7 and its beats in 8 and 9. W received RetryAck and sends nothing.
+    c = Case("retire_early_clean_snoop_behind_retried_copy_back", entries)
+    x = Target(9, 0x90, 0x09000)
+    a = line_data("retire early value A")
+    b = line_data("retire early value B")
+    c.set_config(timeout_exp=4)
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.comment("S2's line retires, and clean snoop S3 of X (value B) takes another entry")
+    clean_snoop(c, x, clean_key, b)
+    c.comment("S3 is marked split against the entry kept for W, which then expires")
+    c.idle(100)
+    c.finish(counters=dict(LINES=3, TIMEOUT=1))
+    cases.append(c)
+
+    for number, (name, compared) in enumerate((("write_matches", "write"), ("snoop_data_flags", "snoop"))):
+        c = Case("retire_early_copy_back_data_later_clean_snoop_of_%s" % name, entries)
+        x = Target(10 + number, 0x92 + number, 0x09100 + number)
+        a = line_data("retire later %s A" % name)
+        b = line_data("retire later %s B" % name)
+        w = line_data("retire later %s W" % name)
+        snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+        c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        c.next_cycle()
+        c.comment("S2's line retires, and W's two beats follow as a line of their own")
+        c.idle(6)
+        copy_back_beats(c, write_key, w)
+        c.idle(12)
+        if compared == "write":
+            c.comment("A clean snoop of W's value matches")
+            clean_snoop(c, x, clean_key, w)
+            c.finish(counters=dict(LINES=4))
+        else:
+            c.comment("A clean snoop of S2's value differs from W's stored line")
+            clean_snoop(c, x, clean_key, b)
+            c.finish(counters=dict(LINES=4, MISMATCH=1), flags=(1, 0),
+                     logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_SNP, x, clean_key[0])])
+        cases.append(c)
+
+    c = Case("retire_early_copy_back_half_0_before_line_half_1_later", entries)
+    x = Target(12, 0x94, 0x09200)
+    a = line_data("retire half 0 A")
+    b = line_data("retire half 0 B")
+    w = line_data("retire half 0 W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.comment("W's half 0 outranks S2's, and S2's half 1 completes the line")
+    copy_back_beats(c, write_key, w, halves=(0,))
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.comment("The entry waits for W's half 1 alone, which retires as a line of one half")
+    c.idle(6)
+    copy_back_beats(c, write_key, w, halves=(1,))
+    c.idle(12)
+    clean_snoop(c, x, clean_key, w)
+    c.finish(counters=dict(LINES=4))
+    cases.append(c)
+
+    c = Case("retire_early_copy_back_half_0_in_completion_cycle", entries)
+    x = Target(11, 0x95, 0x09280)
+    a = line_data("retire same cycle A")
+    b = line_data("retire same cycle B")
+    w = line_data("retire same cycle W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.comment("W's half 0 arrives with S2's half 1, which completes the line")
+    c.tap_beat(dpc.TAP_WBK, w[0], write_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.idle(6)
+    copy_back_beats(c, write_key, w, halves=(1,))
+    c.idle(12)
+    clean_snoop(c, x, clean_key, w)
+    c.finish(counters=dict(LINES=4))
+    cases.append(c)
+
+    c = Case("retire_early_partial_write_of_half_1_after_line", entries)
+    x = Target(10, 0x97, 0x09380)
+    a = line_data("retire partial A")
+    b = line_data("retire partial B")
+    w = line_data("retire partial W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b, dpc.WRITE_UNIQUE_PTL, 5, 0x20)
+    c.comment("A write of half 1 alone leaves S2's line to complete on S2's half 1")
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.idle(6)
+    c.tap_beat(dpc.TAP_WBK, w[1], write_key, 1, dpc.NON_COPY_BACK_WR_DATA)
+    c.next_cycle()
+    c.idle(12)
+    c.comment("The partial write leaves X unknown")
+    clean_snoop(c, x, clean_key, (b[0], w[1]))
+    c.finish(counters=dict(LINES=4, UNKNOWN_SIG=1))
+    cases.append(c)
+
+    c = Case("retire_early_copy_back_half_1_completes_line_before_snoop_half", entries)
+    x = Target(13, 0x96, 0x09300)
+    a = line_data("retire half 1 A")
+    b = line_data("retire half 1 B")
+    w = line_data("retire half 1 W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.comment("W's half 1 completes the line before S2's half 1, which then matches no key")
+    copy_back_beats(c, write_key, w, halves=(1,))
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.idle(6)
+    copy_back_beats(c, write_key, w, halves=(0,))
+    c.idle(12)
+    clean_snoop(c, x, clean_key, w)
+    c.finish(counters=dict(LINES=4, ORPHAN=1))
+    cases.append(c)
+
+    c = Case("retire_early_snoop_key_reused_as_line_completes", entries)
+    x = Target(13, 0x99, 0x09480)
+    z = Target(12, 0x9B, 0x09490)
+    a = line_data("retire snoop reuse A")
+    b = line_data("retire snoop reuse B")
+    d = line_data("retire snoop reuse D")
+    w = line_data("retire snoop reuse W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.comment("Snoop S4 of line Z reuses S2's key as S2's line completes, and W's key is dropped")
+    c.tap_snp(SNP_SHARED, z, snoop_key)
+    c.next_cycle()
+    dirty_snoop_beats(c, snoop_key, d)
+    c.idle(6)
+    c.comment("W's beats match no key")
+    copy_back_beats(c, write_key, w)
+    c.idle(12)
+    c.comment("S2's line is stored before X is invalidated, so a clean snoop of W's value misses")
+    clean_snoop(c, x, clean_key, w)
+    c.finish(counters=dict(LINES=4, RETRIED=1, ORPHAN=2, TAG_MISS=1))
+    cases.append(c)
+
+    c = Case("retire_early_write_key_retried_as_line_completes", entries)
+    x = Target(14, 0x9D, 0x094A0)
+    a = line_data("retire write retry A")
+    b = line_data("retire write retry B")
+    w = line_data("retire write retry W")
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.comment("W is retried with its own key as S2's line completes, which replaces the entry and counts nothing")
+    c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+    c.next_cycle()
+    copy_back_beats(c, write_key, w)
+    c.finish(counters=dict(LINES=3))
+    cases.append(c)
+
+    c = Case("retire_early_fill_completes_before_copy_back", entries)
+    x = Target(14, 0x98, 0x09400)
+    f = line_data("retire fill F")
+    w = line_data("retire fill W")
+    fill_key = (0x1A0, MEMORY)
+    c.comment("A fill of X with copy-back W attached before its data")
+    c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+    c.next_cycle()
+    c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+    c.next_cycle()
+    c.idle(1)
+    c.comment("The fill's line retires and is stored clean, W's line follows")
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_FIL, f[half], fill_key, half, dpc.COMP_DATA)
+        c.next_cycle()
+    c.idle(6)
+    copy_back_beats(c, write_key, w)
+    c.idle(12)
+    clean_snoop(c, x, clean_key, w)
+    c.finish(counters=dict(LINES=3, FILLS=1))
+    cases.append(c)
+
+    c = Case("retire_early_retried_copy_back_expires_alone", entries)
+    x = Target(15, 0x9A, 0x09500)
+    a = line_data("retire expires A")
+    b = line_data("retire expires B")
+    c.set_config(timeout_exp=4)
+    snoop_then_write_attached(c, x, snoop_key, write_key, a, b)
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.comment("S2's line is stored, then W expires alone and X becomes a lost update")
+    c.idle(100)
+    c.comment("A clean snoop of S2's value finds X invalidated")
+    clean_snoop(c, x, clean_key, b)
+    c.finish(counters=dict(LINES=3, TIMEOUT=1, TAG_MISS=1))
+    cases.append(c)
+
+    for number, name in enumerate(("other_line", "same_line")):
+        c = Case("retire_early_fill_key_reused_on_%s_as_line_completes" % name, entries)
+        x = Target(number, 0x9C + number, 0x09600 + number)
+        y = Target(2 + number, 0x9E + number, 0x09700 + number) if name == "other_line" else x
+        f = line_data("retire reuse %s F" % name)
+        g = line_data("retire reuse %s G" % name)
+        w = line_data("retire reuse %s W" % name)
+        fill_key = (0x1A1 + number, MEMORY)
+        c.comment("A fill of X with copy-back W attached before its data")
+        c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+        c.next_cycle()
+        c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+        c.next_cycle()
+        c.idle(1)
+        for half in (0, 1):
+            c.tap_beat(dpc.TAP_FIL, f[half], fill_key, half, dpc.COMP_DATA)
+            c.next_cycle()
+        c.comment("A new fill reuses the fill key in the cycle the line completes and W's entry stays")
+        c.tap_req(dpc.READ_NO_SNP, y, fill_key)
+        c.next_cycle()
+        for half in (0, 1):
+            c.tap_beat(dpc.TAP_FIL, g[half], fill_key, half, dpc.COMP_DATA)
+            c.next_cycle()
+        c.idle(6)
+        copy_back_beats(c, write_key, w)
+        c.idle(12)
+        clean_snoop(c, x, clean_key, w)
+        if name == "other_line":
+            c.finish(counters=dict(LINES=4, FILLS=2))
+        else:
+            c.comment("The new fill and W's entry held X together, so X is stored unknown")
+            c.finish(counters=dict(LINES=4, FILLS=1, UNKNOWN_SIG=1))
+        cases.append(c)
+
+    # The first key's beat leaves the line short of the second key's half, so a reuse of that key
+    # in the beat's own cycle is a plain key hit
+    c = Case("retire_early_one_half_write_key_reused_before_line_completes", entries)
+    x = Target(3, 0xA0, 0x09800)
+    y = Target(4, 0xA1, 0x09810)
+    a = line_data("reuse before completion A")
+    p = line_data("reuse before completion P")
+    v = line_data("reuse before completion Y")
+    partial_key = (0x920, RN_C)
+    copy_back_key = (0x921, RN_A)
+    c.fill(x, (0x1B0, MEMORY), a)
+    c.idle(12)
+    c.comment("A write of half 0 alone, then a copy-back of X that never sends data attaches")
+    c.tap_req(dpc.WRITE_UNIQUE_PTL, x, partial_key, 5, 0x00)
+    c.next_cycle()
+    c.tap_req(dpc.WRITE_BACK_FULL, x, copy_back_key)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, p[0], partial_key, 0, dpc.NON_COPY_BACK_WR_DATA)
+    c.next_cycle()
+    c.comment("A full write of Y reuses the partial write's key in the cycle its beat is written")
+    c.tap_req(dpc.WRITE_NO_SNP_FULL, y, partial_key)
+    c.next_cycle()
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_WBK, v[half], partial_key, half, dpc.NON_COPY_BACK_WR_DATA)
+        c.next_cycle()
+    c.idle(12)
+    c.comment("Y is stored whole, and X was invalidated")
+    c.clean_copy(y, clean_key, v)
+    c.idle(12)
+    c.clean_copy(x, (0x902, RN_B), a)
+    c.finish(counters=dict(LINES=4, FILLS=1, RETRIED=1, TAG_MISS=1))
+    cases.append(c)
+
+    c = Case("retire_early_snoop_key_reused_as_line_completes_for_full_write", entries)
+    x = Target(5, 0xA2, 0x09820)
+    z = Target(6, 0xA3, 0x09830)
+    a = line_data("snoop reuse full write A")
+    b = line_data("snoop reuse full write B")
+    d = line_data("snoop reuse full write D")
+    e = line_data("snoop reuse full write E")
+    full_key = (0x922, RN_C)
+    c.fill(x, (0x1B1, MEMORY), a)
+    c.idle(12)
+    c.comment("A full write of X attaches to a snoop of X before the snoop's dirty data")
+    c.tap_snp(SNP_UNIQUE, x, snoop_key)
+    c.next_cycle()
+    c.tap_req(dpc.WRITE_UNIQUE_FULL, x, full_key)
+    c.next_cycle()
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_SNP, b[half], snoop_key, half, dpc.SNP_RESP_DATA, dpc.RESP_I_PD)
+        c.next_cycle()
+    c.comment("A snoop of Z reuses the snoop key as the line completes, which drops the write's key")
+    c.tap_snp(SNP_UNIQUE, z, snoop_key)
+    c.next_cycle()
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_SNP, e[half], snoop_key, half, dpc.SNP_RESP_DATA, dpc.RESP_I_PD)
+        c.next_cycle()
+    c.idle(6)
+    c.comment("The write's beats match no key")
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_WBK, d[half], full_key, half, dpc.NON_COPY_BACK_WR_DATA)
+        c.next_cycle()
+    c.idle(12)
+    c.comment("X's line is stored and then invalidated, so a clean copy of the write's value misses")
+    c.clean_copy(x, clean_key, d)
+    c.finish(counters=dict(LINES=4, FILLS=1, RETRIED=1, ORPHAN=2, TAG_MISS=1))
+    cases.append(c)
+
+    c = Case("retire_early_write_key_reused_as_line_completes_over_poison", entries)
+    x = Target(7, 0xA4, 0x09840)
+    z = Target(8, 0xA5, 0x09850)
+    a = line_data("write reuse poison A")
+    p = line_data("write reuse poison P")
+    d = line_data("write reuse poison D")
+    v = line_data("write reuse poison Z")
+    partial_key = (0x923, RN_C)
+    full_key = (0x924, RN_A)
+    c.comment("X is stored with poison 0xF in half 0")
+    c.fill(x, (0x1B2, MEMORY), a, poison=(0xF, 0))
+    c.idle(12)
+    c.comment("A write of half 0 alone, then a full write of X attaches before the first write's beat")
+    c.tap_req(dpc.WRITE_UNIQUE_PTL, x, partial_key, 5, 0x00)
+    c.next_cycle()
+    c.tap_req(dpc.WRITE_UNIQUE_FULL, x, full_key)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_WBK, p[0], partial_key, 0, dpc.NON_COPY_BACK_WR_DATA)
+    c.next_cycle()
+    c.idle(2)
+    c.comment("The full write's half 1 completes the line, kept for the full write's half 0")
+    c.tap_beat(dpc.TAP_WBK, d[1], full_key, 1, dpc.NON_COPY_BACK_WR_DATA)
+    c.next_cycle()
+    c.comment("A full write of Z reuses the first write's key as the line completes")
+    c.tap_req(dpc.WRITE_NO_SNP_FULL, z, partial_key)
+    c.next_cycle()
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_WBK, v[half], partial_key, half, dpc.NON_COPY_BACK_WR_DATA)
+        c.next_cycle()
+    c.idle(6)
+    c.comment("The full write's half 0 matches no key")
+    c.tap_beat(dpc.TAP_WBK, d[0], full_key, 0, dpc.NON_COPY_BACK_WR_DATA)
+    c.next_cycle()
+    c.idle(12)
+    c.comment("X was stored with its poison and then invalidated, so a clean copy without poison misses")
+    c.clean_copy(x, clean_key, d)
+    c.finish(counters=dict(LINES=4, FILLS=1, RETRIED=1, ORPHAN=1, TAG_MISS=1))
+    cases.append(c)
+
+    c = Case("retire_early_snoop_half_1_after_fill_completes_stored_alone", entries)
+    x = Target(9, 0xA6, 0x09860)
+    a = line_data("snoop half after fill A")
+    f = line_data("snoop half after fill F")
+    b = line_data("snoop half after fill B")
+    fill_key = (0x1B4, MEMORY)
+    c.fill(x, (0x1B3, MEMORY), a)
+    c.idle(12)
+    c.comment("A fill of X, and a snoop of X that attaches before any data")
+    c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+    c.next_cycle()
+    c.tap_snp(SNP_SHARED, x, snoop_key)
+    c.next_cycle()
+    c.comment("The snoop's half 0 outranks the fill's, and the fill's half 1 completes the line")
+    c.tap_beat(dpc.TAP_FIL, f[0], fill_key, 0, dpc.COMP_DATA)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_SNP, b[0], snoop_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_FIL, f[1], fill_key, 1, dpc.COMP_DATA)
+    c.next_cycle()
+    c.comment("The snoop's half 1 goes to the entry kept for it and is stored as a line of its own")
+    c.tap_beat(dpc.TAP_SNP, b[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+    c.next_cycle()
+    c.idle(12)
+    c.clean_copy(x, clean_key, b)
+    c.finish(counters=dict(LINES=4, FILLS=2))
+    cases.append(c)
+
+    # The slice must present a copy-back key only after the racing snoop's last beat. Presented
+    # before the snoop's data, the cancelled half 0 outranks the snoop's half 0, which never
+    # reaches the bank, so a clean copy of the snoop's value is flagged.
+    for number, order in enumerate(("before_snoop_data_breaks_integration_rule", "after_snoop_data")):
+        c = Case("retire_early_cancelled_copy_back_key_%s" % order, entries)
+        x = Target(10 + number, 0xA8 + number, 0x09880 + number)
+        a = line_data("cancelled copy-back %s A" % order)
+        b = line_data("cancelled copy-back %s B" % order)
+        w = line_data("cancelled copy-back %s W" % order)
+        copy_back_key = (0x925 + number, RN_A)
+        c.fill(x, (0x1B5 + number, MEMORY), a)
+        c.idle(12)
+        c.comment("A snoop of X to node N races a copy-back of X from N")
+        c.tap_snp(SNP_UNIQUE, x, snoop_key)
+        c.next_cycle()
+        if number == 0:
+            c.tap_req(dpc.WRITE_BACK_FULL, x, copy_back_key)
+            c.next_cycle()
+            c.tap_beat(dpc.TAP_WBK, w[0], copy_back_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_I)
+            c.next_cycle()
+        for half in (0, 1):
+            c.tap_beat(dpc.TAP_SNP, b[half], snoop_key, half, dpc.SNP_RESP_DATA, dpc.RESP_I_PD)
+            c.next_cycle()
+        if number == 0:
+            c.comment("Only the snoop's half 1 retires beside the cancelled half, and the kept copy-back is cancelled")
+            c.tap_beat(dpc.TAP_WBK, w[1], copy_back_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_I)
+            c.next_cycle()
+        else:
+            c.comment("The copy-back's key follows the snoop's last beat, and both its halves are cancelled")
+            c.tap_req(dpc.WRITE_BACK_FULL, x, copy_back_key)
+            c.next_cycle()
+            for half in (0, 1):
+                c.tap_beat(dpc.TAP_WBK, w[half], copy_back_key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_I)
+                c.next_cycle()
+        c.idle(12)
+        c.clean_copy(x, clean_key, b)
+        if number == 0:
+            c.comment("X holds the fill's half 0, so the clean copy of the snoop's value differs")
+            c.finish(counters=dict(LINES=3, FILLS=1, CANCELLED=1, MISMATCH=1), flags=(1, 0),
+                     logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, x, clean_key[0])])
+        else:
+            c.finish(counters=dict(LINES=3, FILLS=1, CANCELLED=1))
         cases.append(c)
 
     return cases
@@ -2009,9 +2464,9 @@ def collisions_cases(entries):
     c.tap_beat(dpc.TAP_SNP, ds[1], key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
     c.idle(20)
-    c.comment("The snoop's half 1 was an orphan, and X is stored unknown")
+    c.comment("The snoop's half 1 followed as a line of its own, and X is stored unknown")
     c.clean_copy(x, (0x50C, RN_B), ds)
-    c.finish(counters=dict(LINES=3, FILLS=1, ORPHAN=1, UNKNOWN_SIG=1))
+    c.finish(counters=dict(LINES=4, FILLS=1, UNKNOWN_SIG=1))
     cases.append(c)
 
     return cases
@@ -2020,6 +2475,7 @@ def collisions_cases(entries):
 GROUPS = [
     ("classes", classes_cases),
     ("merges", merges_cases),
+    ("retire", retire_cases),
     ("tracker", tracker_cases),
     ("lost", lost_cases),
     ("bank", bank_cases),

@@ -308,7 +308,8 @@ class PipelineTest(unittest.TestCase):
         self.beat(dpc.TAP_SNP, 0xF0, 8, 6, 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_SC)
         self.driver.next_cycle()
         self.driver.idle(12)
-        self.assertFalse(any(self.model.tracker))
+        kept = [(entry.keys[0].kind, entry.keys[0].expect) for entry in self.model.tracker if entry is not None]
+        self.assertEqual(kept, [(dpc.SNOOP, {0})])
         self.assertEqual((self.model.counters["LINES"], self.model.counters["TAG_MISS"]), (1, 1))
 
     def test_newer_key_wins_between_equal_ranks(self):
@@ -597,7 +598,8 @@ class CollisionTest(unittest.TestCase):
         self.step(3)
         self.assertFalse(any(entry.split for entry in self.model.tracker if entry is not None))
 
-    # MC-5: a snoop key attached after the fill's half has arrived makes the line unknown
+    # MC-5: a snoop key attached after the fill's half has arrived makes the line unknown, and its
+    # half 1 after completion follows as a line of its own
     def test_snoop_attached_after_data_makes_line_unknown(self):
         snoop_data = (0xB1, 0xB2)
         self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
@@ -610,10 +612,10 @@ class CollisionTest(unittest.TestCase):
             self.step()
         self.driver.idle(20)
         self.clean_copy(self.x, (0x22, 5), snoop_data)
-        self.assertEqual(self.counters("ORPHAN", "UNKNOWN_SIG", "MISMATCH"), (1, 1, 0))
+        self.assertEqual(self.counters("ORPHAN", "LINES", "UNKNOWN_SIG", "MISMATCH"), (0, 3, 1, 0))
         self.assertFalse(self.model.data_flag)
 
-    # MC-5: a write key attached after data waits for its own halves and leaves the line known
+    # MC-5: a write key attached after data leaves the line known
     def test_write_attached_after_data_not_split(self):
         self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
         self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
@@ -621,6 +623,190 @@ class CollisionTest(unittest.TestCase):
         self.driver.tap_req(dpc.WRITE_UNIQUE_FULL, 6, self.x, 0x21, 5)
         self.step(2)
         self.assertFalse(self.model.tracker[0].split)
+
+
+    def snoop_with_write_attached(self, snoop_key, write_key, data):
+        self.driver.tap_snp(0x01, self.x, *snoop_key)
+        self.step()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.x, *write_key)
+        self.beat(dpc.TAP_SNP, data[0], snoop_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step()
+
+    # MC-8: the line completes without the second write key, which keeps the entry with nothing present
+    def test_second_write_key_does_not_hold_back_line(self):
+        self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step(3)
+        entry = self.model.tracker[7]
+        self.assertEqual((entry.keys[0].kind, entry.keys[0].txnid, entry.keys[0].expect, entry.keys[1]),
+                         (dpc.WRITE, 0x21, {0, 1}, None))
+        self.assertEqual((entry.age, entry.closed, entry.no_half()), (0, True, True))
+        self.driver.idle(20)
+        stored = self.model.banks[4].array[0x10]
+        self.assertEqual((stored.signature, stored.state), ([dpc.signature(0x81), dpc.signature(0x82)], dpc.STATE_DIRTY))
+        self.assertEqual(self.counters("LINES", "TIMEOUT"), (1, 0))
+
+    # MC-8: a write half written before completion goes with the line, and the other half follows alone
+    def test_kept_write_awaits_only_its_unwritten_half(self):
+        self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+        self.beat(dpc.TAP_WBK, 0x91, (0x21, 5), 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        self.step()
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step(3)
+        self.assertEqual(self.model.tracker[7].keys[0].expect, {1})
+        self.driver.idle(20)
+        stored = self.model.banks[4].array[0x10]
+        self.assertEqual(stored.signature, [dpc.signature(0x91), dpc.signature(0x82)])
+        self.beat(dpc.TAP_WBK, 0x92, (0x21, 5), 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        self.step()
+        self.driver.idle(20)
+        self.assertFalse(any(self.model.tracker))
+        self.assertEqual(stored.signature, [dpc.signature(0x91), dpc.signature(0x92)])
+        self.assertEqual(self.counters("LINES", "ORPHAN"), (2, 0))
+
+    # MC-8: the entry kept for a write starts at age zero and expires on the third tick, unlike a snoop
+    def test_kept_write_expires_after_three_ticks(self):
+        period = 16
+        for offset in range(period):
+            with self.subTest(offset=offset):
+                model = dpc.Model(8, dpc.Variant(tick_offset=offset))
+                model.config = 4 | (20 << 8)
+                self.model, self.driver = model, dpc.Driver(model)
+                self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+                self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+                self.step()
+                completion = model.now + 1
+                while not model.counters["TIMEOUT"] and model.now < completion + 5 * period:
+                    self.step()
+                self.assertGreater(model.now - completion, 2 * period)
+                self.assertLessEqual(model.now - completion, 3 * period + 3)
+                self.assertEqual(self.counters("LINES", "SNOOP_NO_DATA"), (1, 0))
+
+    # MC-8: a snoop second key that sent one half when the line completed is kept for the other
+    def test_snoop_kept_for_its_unwritten_half(self):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.step()
+        self.driver.tap_snp(0x11, self.x, 0x31, 6)
+        self.step(2)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_UC_PD)
+        self.step(3)
+        entry = self.model.tracker[0]
+        self.assertEqual((entry.keys[0].kind, entry.keys[0].expect, entry.pure_snoop()), (dpc.SNOOP, {0}, True))
+        self.beat(dpc.TAP_SNP, 0x81, (0x31, 6), 0, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_UC_PD)
+        self.step()
+        self.beat(dpc.TAP_FIL, 0x62, (0x11, 0x40), 1, dpc.COMP_DATA)
+        self.step()
+        self.driver.idle(20)
+        self.assertEqual(self.model.banks[4].array[0x10].signature, [dpc.signature(0x81), dpc.signature(0x82)])
+        self.assertEqual(self.counters("LINES", "ORPHAN", "SNOOP_NO_DATA"), (2, 1, 0))
+
+    # MC-8: a snoop reusing the first key in the completion cycle drops the kept write as a retry
+    def test_snoop_reusing_first_key_drops_kept_write(self):
+        self.model.trace = []
+        self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step()
+        self.driver.tap_snp(0x01, self.y, 0x31, 6)
+        self.step(3)
+        self.assertEqual(self.live(), [(7, dpc.SNOOP, 0x31)])
+        self.assertEqual(self.model.tracker[7].la, dpc.line_address(self.y))
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, 0x91 + part, (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("RETRIED", "ORPHAN", "LINES"), (1, 2, 1))
+        self.assertIn("lost la %09X" % dpc.line_address(self.x), [text.split(" ", 1)[1] for text in self.model.trace])
+
+    # MC-8: the line of a dropped second key reaches the bank before its invalidation, in every variant
+    def test_dropped_second_key_line_stored_before_invalidation(self):
+        for variant in gen_cases.variants():
+            with self.subTest(variant=variant.name):
+                self.model = dpc.Model(8, variant)
+                self.driver = dpc.Driver(self.model)
+                self.model.trace = []
+                self.fill(self.x, (0x11, 0x40), (0x61, 0x62))
+                self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+                self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+                self.step()
+                self.driver.tap_snp(0x01, self.y, 0x31, 6)
+                self.step()
+                self.driver.idle(40)
+                decided = [text.split(" ", 1)[1] for text in self.model.trace if " B2 la " in text]
+                x_la = "la %09X" % dpc.line_address(self.x)
+                order = [text.split("[", 1)[1].split("]", 1)[0] for text in decided if x_la in text]
+                self.assertEqual(order, ["'fill', 'fill'", "'dirty', 'dirty'", "None, None"])
+                self.assertEqual(self.model.banks[4].array[0x10].state, dpc.INVALID)
+                self.assertEqual(self.counters("RETRIED", "LINES"), (1, 2))
+
+    # MC-8: req_ reusing the first key is passed over only where that key's beat completes the entry
+    def test_request_reusing_first_key_after_second_key_completes_replaces(self):
+        self.model.trace = []
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.step()
+        self.driver.tap_snp(0x11, self.x, 0x31, 6)
+        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+        self.step(2)
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_UC_PD)
+        self.step()
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.y, 0x11, 0x40)
+        self.step(3)
+        self.assertEqual(self.live(), [(0, dpc.FILL, 0x11)])
+        self.assertEqual(self.model.tracker[0].la, dpc.line_address(self.y))
+        self.driver.idle(20)
+        self.assertEqual(self.counters("RETRIED", "LINES"), (1, 1))
+        self.assertIn("lost la %09X" % dpc.line_address(self.x), [text.split(" ", 1)[1] for text in self.model.trace])
+
+    # MC-8: the counterexample of the message model gives no flag
+    def test_clean_snoop_behind_retried_copy_back_not_flagged(self):
+        self.driver.tap_snp(0x01, self.x, 0x31, 6)
+        self.step()
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, 0xA1 + part, (0x31, 6), part, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+            self.step()
+        self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0xB1, 0xB2))
+        self.beat(dpc.TAP_SNP, 0xB2, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step()
+        self.driver.tap_snp(0x01, self.x, 0x32, 7)
+        self.step()
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, 0xB1 + part, (0x32, 7), part, dpc.SNP_RESP_DATA, dpc.RESP_SC)
+            self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("LINES", "MISMATCH", "RETRIED"), (3, 0, 0))
+        self.assertFalse(self.model.data_flag)
+
+    # MC-8: req_ reusing the first key as the entry is kept for a write goes on to allocation
+    def test_request_reusing_first_key_of_entry_kept_for_write_allocates(self):
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
+        self.step()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.x, 0x21, 5)
+        self.step()
+        for part in (0, 1):
+            self.beat(dpc.TAP_FIL, 0x61 + part, (0x11, 0x40), part, dpc.COMP_DATA)
+            self.step()
+        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.y, 0x11, 0x40)
+        self.step(3)
+        self.assertEqual(self.live(), [(0, dpc.WRITE, 0x21), (1, dpc.FILL, 0x11)])
+        for part in (0, 1):
+            self.beat(dpc.TAP_FIL, 0x71 + part, (0x11, 0x40), part, dpc.COMP_DATA)
+            self.beat(dpc.TAP_WBK, 0x91 + part, (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+            self.step()
+        self.driver.idle(30)
+        self.assertEqual(self.counters("RETRIED", "ORPHAN", "LINES", "FILLS"), (0, 0, 3, 2))
+        self.assertEqual(self.model.banks[4].array[0x10].signature, [dpc.signature(0x91), dpc.signature(0x92)])
+
+    # MC-8: a req_ hit on the write key itself in the completion cycle still replaces, counting nothing
+    def test_request_reusing_write_key_in_completion_cycle_replaces(self):
+        self.snoop_with_write_attached((0x31, 6), (0x21, 5), (0x81, 0x82))
+        self.beat(dpc.TAP_SNP, 0x82, (0x31, 6), 1, dpc.SNP_RESP_DATA, dpc.RESP_SC_PD)
+        self.step()
+        self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.y, 0x21, 5)
+        self.step(3)
+        self.assertEqual([(entry.la, entry.closed) for entry in self.model.tracker if entry is not None],
+                         [(dpc.line_address(self.y), False)])
+        self.driver.idle(20)
+        self.assertEqual(self.counters("RETRIED", "LINES"), (0, 1))
 
 
 class GeneratorTest(unittest.TestCase):

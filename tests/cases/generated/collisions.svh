@@ -433,7 +433,7 @@ task automatic case_snoop_attached_after_fill_half_stored_unknown();
   next_cycle();
   idle(20);
 
-  // The snoop's half 1 was an orphan, and X is stored unknown
+  // The snoop's half 1 followed as a line of its own, and X is stored unknown
   tap_req(7'h15, 3'd6, 40'h020102A200, 12'h50C, 11'h00A);
   tap_beat(1, 256'h3CACD05A55FD91179C68B2FAC1A477981C26FE200A0F198146ADFD22359E7E68, 32'hD9B20D1A, 4'h0, 12'h50C, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -443,7 +443,7 @@ task automatic case_snoop_attached_after_fill_half_stored_unknown();
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
   expect_log_empty("log empty");
-  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_LINES, 32'h00000004, "LINES");
   expect_reg(REG_FILLS, 32'h00000001, "FILLS");
   expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
   expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
@@ -451,7 +451,7 @@ task automatic case_snoop_attached_after_fill_half_stored_unknown();
   expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
   expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
   expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
-  expect_reg(REG_ORPHAN, 32'h00000001, "ORPHAN");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");

@@ -22,12 +22,13 @@ task automatic case_merge_fill_and_forwarded_snoop_same_cycle();
   next_cycle();
   idle(12);
 
-  // The line now holds the new half 0 and the compared half 1
+  // The copy is split against the entry kept for the snoop's half 0, which expires without it
   tap_req(7'h15, 3'd6, 40'h0080030300, 12'h408, 11'h00A);
   tap_beat(1, 256'h8F6D88C7586ECF4B459C5DB1B38A692B8231C71100FEA13B2C633472B78B2D95, 32'h2353985F, 4'h0, 12'h408, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
   tap_beat(1, 256'h01C75FC34CF0273936C57CBC9171183A800C10571C8448F6BF014EE1622C2B0C, 32'h37C74733, 4'h0, 12'h408, 11'h00A, 2'd2, 4'h2, 3'b001);
   next_cycle();
+  idle(300);
   idle(64);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
@@ -43,7 +44,7 @@ task automatic case_merge_fill_and_forwarded_snoop_same_cycle();
   expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
-  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
@@ -74,12 +75,13 @@ task automatic case_merge_fill_and_forwarded_snoop_fill_then_snoop();
   next_cycle();
   idle(12);
 
-  // The line now holds the new half 0 and the compared half 1
+  // The copy is split against the entry kept for the snoop's half 0, which expires without it
   tap_req(7'h15, 3'd6, 40'h0080070740, 12'h409, 11'h00A);
   tap_beat(1, 256'h9CCC829E7F61AD009BF4DBF32CF5EDFF5FCC16915215C75CD964F509EA6FFAF2, 32'hE137C136, 4'h0, 12'h409, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
   tap_beat(1, 256'hBD3BDB42CEB4B94B36F96CFE22C804734E10DF81FADE45903AC3B6141D031E6A, 32'hB5E89DDF, 4'h0, 12'h409, 11'h00A, 2'd2, 4'h2, 3'b001);
   next_cycle();
+  idle(300);
   idle(64);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
@@ -95,7 +97,7 @@ task automatic case_merge_fill_and_forwarded_snoop_fill_then_snoop();
   expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
-  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
@@ -126,12 +128,13 @@ task automatic case_merge_fill_and_forwarded_snoop_snoop_then_fill();
   next_cycle();
   idle(12);
 
-  // The line now holds the new half 0 and the compared half 1
+  // The copy is split against the entry kept for the snoop's half 0, which expires without it
   tap_req(7'h15, 3'd6, 40'h00800B0A80, 12'h40A, 11'h00A);
   tap_beat(1, 256'hBB317FDB6EDF6A90B46F2844FB8F8E784C52FB27F8A3A98D2B3C919FA7217BFE, 32'h93F317D6, 4'h0, 12'h40A, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
   tap_beat(1, 256'hF79730128C42D8962DCA8A711A365372C64EB485EB46F595CFB4F0A6850BE1AE, 32'h37D7EBF2, 4'h0, 12'h40A, 11'h00A, 2'd2, 4'h2, 3'b001);
   next_cycle();
+  idle(300);
   idle(64);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
@@ -147,7 +150,7 @@ task automatic case_merge_fill_and_forwarded_snoop_snoop_then_fill();
   expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
-  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
@@ -171,6 +174,9 @@ task automatic case_merge_request_and_snoop_same_cycle_join();
   tap_beat(0, 256'hFBB7848B9BD81951AA12C8A0AF902FD5D159224227C7C5CACD40EAE54316D444, 32'h74DCFB03, 4'h0, 12'h0B1, 11'h040, 2'd0, 4'h4, 3'b000);
   tap_beat(2, 256'h5507472CA581FD646342639298D9AE8AD6DE3AA9888F0901D5A275609972E92B, 32'hACE07A1D, 4'h0, 12'h410, 11'h005, 2'd2, 4'h6, 3'b001);
   next_cycle();
+
+  // The entry kept for the snoop's half 0 expires without it
+  idle(300);
   idle(64);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
@@ -186,7 +192,7 @@ task automatic case_merge_request_and_snoop_same_cycle_join();
   expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
-  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
@@ -261,7 +267,7 @@ task automatic case_owner_fill_with_full_write_attached_fill_first();
   next_cycle();
   idle(12);
 
-  // The write's halves were kept
+  // The bank holds the write's halves
   tap_req(7'h15, 3'd6, 40'h008C0381C0, 12'h428, 11'h00A);
   tap_beat(1, 256'hFB468413A1C7AEF63098AC66A6FFE808FB36F82DBD84E699F37F06E7A8195658, 32'h21BE5DB2, 4'h0, 12'h428, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -271,8 +277,8 @@ task automatic case_owner_fill_with_full_write_attached_fill_first();
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
   expect_log_empty("log empty");
-  expect_reg(REG_LINES, 32'h00000002, "LINES");
-  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
   expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
   expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
   expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
@@ -310,7 +316,7 @@ task automatic case_owner_fill_with_full_write_attached_write_first();
   next_cycle();
   idle(12);
 
-  // The write's halves were kept
+  // The bank holds the write's halves
   tap_req(7'h15, 3'd6, 40'h008C078580, 12'h429, 11'h00A);
   tap_beat(1, 256'h45CEF6C0CEB9B306EB0AF03AF9C1E6F7DB57A690F982E2A3CF8ECB0234706773, 32'h31F8BFC0, 4'h0, 12'h429, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -357,7 +363,7 @@ task automatic case_owner_fill_with_full_write_attached_same_cycle();
   next_cycle();
   idle(12);
 
-  // The write's halves were kept
+  // The bank holds the write's halves
   tap_req(7'h15, 3'd6, 40'h008C0B8940, 12'h42A, 11'h00A);
   tap_beat(1, 256'h6D45ABEC7DF5AA227A4F910FAA6B2840457C13854B2972E714442902A0B752A5, 32'h0F1A0BCD, 4'h0, 12'h42A, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -406,7 +412,7 @@ task automatic case_owner_fill_with_full_write_attached_interleaved();
   next_cycle();
   idle(12);
 
-  // The write's halves were kept
+  // The bank holds the write's halves
   tap_req(7'h15, 3'd6, 40'h008C0F8D00, 12'h42B, 11'h00A);
   tap_beat(1, 256'hE1790F5746ACAF830422757724BFE1816546C3D62799AB638EF24F0CF9FB8727, 32'hA65BAD9B, 4'h0, 12'h42B, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -416,8 +422,8 @@ task automatic case_owner_fill_with_full_write_attached_interleaved();
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
   expect_log_empty("log empty");
-  expect_reg(REG_LINES, 32'h00000002, "LINES");
-  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
   expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
   expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
   expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
@@ -454,7 +460,7 @@ task automatic case_owner_snoop_entry_with_write_attached();
   tap_beat(1, 256'h78CAB0B4232860614AB93FB28F19A0EF6A523985ACCC21C8AD65F4057453E0E8, 32'hD632AE5D, 4'h0, 12'h431, 11'h005, 2'd0, 4'h2, 3'b110);
   next_cycle();
 
-  // Late snoop half 1, then the write's half 1 completes the entry
+  // Late snoop half 1 completes the line, and the write's half 1 follows as a line of its own
   tap_beat(2, 256'h7C952A1B8F6C3AD507C9920A757E63D4FCD989D7B28BAD9704DCE7395C527AC4, 32'h56579C38, 4'h0, 12'h430, 11'h005, 2'd2, 4'h1, 3'b110);
   next_cycle();
   tap_beat(1, 256'h118DFA1FE9AEE53EFA19F988D245A70883627D15E7C3A3C285E0EA7C669FD59D, 32'hE0B82E0C, 4'h0, 12'h431, 11'h005, 2'd2, 4'h2, 3'b110);
@@ -469,7 +475,7 @@ task automatic case_owner_snoop_entry_with_write_attached();
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
   expect_log_empty("log empty");
-  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_LINES, 32'h00000004, "LINES");
   expect_reg(REG_FILLS, 32'h00000001, "FILLS");
   expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
   expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
@@ -713,6 +719,9 @@ task automatic case_copy_back_half_supplied_by_attached_snoop_completes();
   idle(4);
   tap_beat(1, 256'h4DBE018380FD97F3785269BCEEBADF97367BFC5CCF4BF613969E9319779126DB, 32'hC1A8FEA9, 4'h0, 12'h454, 11'h005, 2'd2, 4'h2, 3'b001);
   next_cycle();
+
+  // The entry kept for the snoop's half 0 expires without it
+  idle(300);
   idle(64);
   expect_flags(1'b0, 1'b0, "flags");
   expect_reg(REG_STATUS, 32'h00000001, "STATUS");
@@ -728,7 +737,7 @@ task automatic case_copy_back_half_supplied_by_attached_snoop_completes();
   expect_reg(REG_ORPHAN, 32'h00000001, "ORPHAN");
   expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
   expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
-  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000001, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
   expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
