@@ -9,9 +9,12 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_whole.tcl
 export ROUTE_WHOLE_ARGS = -critical_nets_percentage 0
 
 # Hold repair on the routed wires, for the few paths that routing takes below zero
+# The repair times an extraction made as sign-off makes it, in OpenROAD. Its margins are the 2 ps that sign-off
+# is to find and the 1.6 ps by which the repair's session read a tap input better than sign-off, rounded up.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_eco.tcl
-export ECO_HOLD_MARGIN = 2
+export ECO_EXTRACT_EXE ?= openroad
+export ECO_HOLD_MARGIN = 4
 # Shift-mode input paths below this hold margin get slower threshold cells where setup has room
-export ECO_SHIFT_HOLD_MARGIN = 1
+export ECO_SHIFT_HOLD_MARGIN = 4
 export ECO_SWAP_SETUP_KEEP = 25
 export ECO_SHIFT_ROUNDS = 6

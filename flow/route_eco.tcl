@@ -1,16 +1,53 @@
 # Hold repair on the routed design
 
 set block [ord::get_db_block]
+set ::clock_tree_built 1
+
+# Extract the routed wires as sign-off does
+# The router's own extraction finds 13% more wire capacitance than OpenRCX with the same rules, and on it the
+# repair read the worst scan paths at the fast corner up to 3 ps better than sign-off (run 23). OpenRCX
+# therefore extracts a DEF of the routed design here, with the via resistances of the platform's RC settings,
+# which the technology LEF lacks.
+set routed_def $::env(OBJECTS_DIR)/5_2_route_eco.def
+set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+write_def $routed_def
+set commands [lmap lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {list read_lef $lef}]
+lappend commands [list read_def $routed_def]
+set rc_settings [open $::env(SET_RC_TCL)]
+set vias [regexp -all -inline {set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_settings]]
+close $rc_settings
+if {![llength $vias]} {
+    error "route_eco: $::env(SET_RC_TCL) gives no via resistance"
+}
+foreach {-> via kilohms} $vias {
+    lappend commands "\[\[ord::get_db_tech\] findLayer $via\] setResistance [format %g [expr {1000 * $kilohms}]]"
+}
+lappend commands "define_process_corner -ext_model_index 0 X" \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] [list write_spef $spef]
+file delete $spef
+puts "route_eco: extracting [file tail $routed_def] into [file tail $spef]"
+exec $::env(ECO_EXTRACT_EXE) -no_splash -no_init -threads $::env(NUM_CORES) \
+    << "if {\[catch {\n[join $commands \n]\n} error\]} {\n    puts \"Error: \$error\"\n    exit 1\n}\nexit\n" \
+    > $::env(LOG_DIR)/5_2_route_extract.log 2>@1
+if {![file exists $spef]} {
+    error "route_eco: no $spef, see $::env(LOG_DIR)/5_2_route_extract.log"
+}
+
+# Read the extraction for each corner
+# ASAP7 has one set of rules, so both corners read the same file.
+proc read_extraction {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
 
 # Time the routed wires with the flow's own constraints
-set ::clock_tree_built 1
+# The constraints come between two reads of the extraction, as at sign-off, so that the port delays count from
+# registers chosen on the extracted tree.
+read_extraction $spef
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
-
-# Bring the extraction to the timer through a SPEF, without which it would time estimated wires
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-read_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+read_extraction $spef
 report_worst_slack -min -digits 1
 
 # Note each cell and its master, to find what repair adds or resizes
@@ -20,7 +57,9 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold in the functional mode
-# Timed on the extracted wires, the input paths read within 3 ps of sign-off at the fast corner (run 22).
+# Timed so, hold at the fast corner read within 0.2 ps of sign-off between registers, but up to 1.6 ps better
+# on the tap inputs and 0.8 ps better at the write data of one SRAM (run 23 and its trials). The margins cover
+# that.
 foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 5 -endpoint_path_count 1] {
     puts [format "route_eco: functional input path to %s, hold slack %.1f ps" \
               [get_full_name [get_property $path endpoint]] [get_property $path slack]]

@@ -85,3 +85,32 @@ equiv-final-bad: $(EQUIV_INPUTS) scripts/break_netlist.py
 	@test "$$(diff $(CHECK_RESULTS)/6_final.v $(CHECK_DIR)/equiv/bad.v | grep -c '^>')" = 1 || \
 	    { echo "equiv-final-bad: no gate was changed"; exit 1; }
 	$(EQUIV_RUN) --expect-difference $(CHECK_DIR)/equiv/bad $(CHECK_DIR)/equiv/bad.v
+
+.PHONY: report-banks report-timing-ends
+
+# Where each bank's registers lie against its own channel, and the M6 wires of its SRAM nets over the other
+# columns of the array
+BANKS_DIR = $(BUILD_DIR)/banks
+BANKS_DEF ?= $(CHECK_RESULTS)/6_final.def
+report-banks:
+	mkdir -p $(BANKS_DIR)
+	$(PYTHON_EXE) scripts/measure_banks.py --def $(BANKS_DEF) --lef $(STACK_DIR)/lef/*.lef \
+	    --output $(BANKS_DIR)/$(notdir $(abspath $(FLOW_DIR))).tsv
+
+# Worst setup and hold ends of the routed design in one mode, with both corners in one session as the routed
+# repair times them, beside the figures of a sign-off run when TIMING_ENDS_SIGNOFF names its folder
+TIMING_ENDS_MODE ?= func
+TIMING_ENDS_SPEF ?= $(CHECK_RESULTS)/6_final.spef
+TIMING_ENDS_ORDER ?= signoff
+TIMING_ENDS_SIGNOFF ?=
+TIMING_ENDS_DIR = $(CHECK_DIR)/timing_ends
+report-timing-ends:
+	@test -n "$(RUN_REPORT_TIMING_ENDS)" || { echo "report-timing-ends: the tool set-up gives no RUN_REPORT_TIMING_ENDS"; exit 1; }
+	mkdir -p $(TIMING_ENDS_DIR)
+	REPORT_DB=$(CHECK_RESULTS)/6_final.odb REPORT_SDC=$(FLOW_SDC) REPORT_MODE=$(TIMING_ENDS_MODE) \
+	REPORT_SHIFT_SETUP=$(if $(filter shift,$(TIMING_ENDS_MODE)),1,0) REPORT_ORDER=$(TIMING_ENDS_ORDER) \
+	REPORT_SPEF="$(TIMING_ENDS_SPEF)" REPORT_SIGNOFF=$(TIMING_ENDS_SIGNOFF) \
+	REPORT_OUTPUT=$(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).tsv \
+	    $(RUN_REPORT_TIMING_ENDS) > $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt 2>&1 || \
+	    { tail -20 $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt; exit 1; }
+	@grep -v "^read \|^generated-by\|^\[" $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt
