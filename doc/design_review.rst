@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, and rows MC-1 to MC-8 by the Murphi message model (``runs/models.rst``). Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-8 by the Murphi message model (``runs/models.rst``), and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -277,10 +277,61 @@ A cover marked pending is named but not yet run.
      - A clean snoop compare of a line reaches the bank while newer dirty
        data of that line waits in another entry for a copy-back write that
        received RetryAck, and is compared with older stored data: a false
-       flag.
+       flag. The RTL before the fix flags it (MISMATCH 1, ``flt_data_err``).
      - serious
-     - Open, not decided: hold or drop such a compare while another entry
-       holds data of its line, or an integration rule on when the slice
-       presents a copy-back write.
-     - Murphi run ``messages_four`` (fails, listed miss); no testbench case,
-       and whether the RTL flags it was not checked
+     - A second key never holds back its line. The completed line retires at
+       once, and the entry stays for the snoop or write second key alone,
+       awaiting only the halves that key still owes.
+     - case ``retire_early_clean_snoop_behind_retried_copy_back`` and the
+       other ``retire_early_*`` cases, ``merge`` (copy-back on a snoop
+       entry), Murphi run ``messages_four`` (``runs/models.rst``),
+       ``runs/retire_early.rst``
+   * - RR-1
+     - With the fix, a ``req_`` key hit on the first key was passed over
+       whenever a second write key still owed halves, even when the first
+       key's beat did not complete the entry, so two entries of different
+       lines completed on one retire port and merged into one corrupt line.
+     - serious
+     - The hit is passed over only when the present halves, the first key's
+       own and the second key's beat together cover the entry.
+     - case ``retire_early_one_half_write_key_reused_before_line_completes``
+   * - RR-2
+     - With the fix, a hit on the first key in the completion cycle replaced
+       an entry that was to be kept for its second key, and the line's retire
+       suppressed the lost update, so the second key's data was never stored
+       nor the line invalidated: a false flag later.
+     - serious
+     - The entry registers the dropped key, RETRIED increments, and the line
+       goes to the lost-update queue after it retires. A hit on the kept key
+       itself renews the entry with nothing counted.
+     - cases ``retire_early_snoop_key_reused_as_line_completes_for_full_write``,
+       ``retire_early_write_key_reused_as_line_completes_over_poison``,
+       ``retire_early_write_key_retried_as_line_completes``
+   * - RR-3
+     - A snoop attached to a fill whose halves interleaved with the fill's
+       lost its second half when the fill completed the entry, so a later
+       clean copy of the snoop's data flagged. Found before the fix too.
+     - serious
+     - Covered by the fix: a snoop second key with a half still to come
+       keeps the entry.
+     - case ``retire_early_snoop_half_1_after_fill_completes_stored_alone``,
+       ``merge`` (fill half 0, snoop half 0, fill half 1, snoop half 1)
+   * - RR-4
+     - A copy-back cancelled by a racing snoop of the same node
+       (CopyBackWrData with Resp I) that arrives before the snoop's data
+       outranks it in their shared entry, so the snoop's half never reaches
+       the bank and a later clean copy flags. Found before the fix too.
+     - serious
+     - An ordering rule for the slice in :doc:`integration`: present such a
+       copy-back's key only after the snoop's last data beat.
+     - cases ``retire_early_cancelled_copy_back_key_after_snoop_data`` (no
+       flag) and
+       ``retire_early_cancelled_copy_back_key_before_snoop_data_breaks_integration_rule``
+       (flags, as the rule predicts)
+   * - RR-5
+     - A one-half first write (WriteUniquePtl) with a second write that never
+       sends data waits for the other half until it expires, so its line is
+       never compared. Split marks keep this from a false flag.
+     - minor
+     - Open. The cost is one lost check and a TIMEOUT count per such pair.
+     - none

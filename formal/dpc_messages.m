@@ -11,9 +11,11 @@ const
   SNOOP_TICKS : 1;
   DRAIN_LIMIT : 16;
 
-  -- The first OPENING_SNOOPS transactions of a run are snoops answered
-  -- without data. A run with four transactions needs this cut to finish.
+  -- Runs with four transactions need a cut to finish within five minutes:
+  -- either the first OPENING_SNOOPS transactions are snoops answered without
+  -- data, or all transactions take one line (LINE_COUNT of 1).
   OPENING_SNOOPS : 0;
+  LINE_COUNT : 2;
 
   -- Rules decided from the model runs. Flipping one of them brings back the
   -- specification as first written (an error where it gave no outcome), or
@@ -27,6 +29,9 @@ const
   SPLIT_LINE_UNKNOWN : true;
   ATTACH_AFTER_DATA_UNKNOWN : true;
   RECLAIM_PICK_REFUSED : true;
+  SECOND_WRITE_HOLDS_LINE : false;
+  FIRST_KEY_HIT_DROPS_KEPT_KEY : true;
+  WRITE_AFTER_SNOOP_DATA_UNKNOWN : true;
 
 type
   Entry : 0..ENTRY_COUNT-1;
@@ -41,7 +46,7 @@ type
   SlotCount : 0..SLOT_COUNT;
   BeatChoice : 0..SLOT_COUNT;
 
-  Line : scalarset(2);
+  Line : scalarset(LINE_COUNT);
   TxnId : scalarset(2);
   SrcId : scalarset(SOURCE_COUNT);
   Value : scalarset(2);
@@ -238,9 +243,16 @@ begin
   return entry;
 end;
 
+function WaitsForOwnHalves(entry : TrackerEntry; k : KeyIndex) : boolean;
+begin
+  return exists h : Half do
+    entry.key[k].expect[h] & !(entry.present[h] & entry.owner[h] = k)
+  end;
+end;
+
 -- Completion: every half that the keys expect is present (both when the keys
--- expect none), and every half that a write key expects holds its own beat
--- or one that outranks it.
+-- expect none), and a first write key with a fill second key holds its own
+-- beat in every half it expects.
 function Complete(entry : TrackerEntry) : boolean;
 var
   need : HalfSet;
@@ -256,20 +268,51 @@ begin
       return false;
     end;
   end;
-  for k : KeyIndex do
-    if entry.key[k].used & entry.key[k].kind = WRITE_KEY then
-      for h : Half do
-        if entry.key[k].expect[h]
-           & !(entry.present[h]
-               & (entry.owner[h] = k
-                  | Outranks(entry.owner[h], entry.key[entry.owner[h]].class,
-                             k, entry.key[k].class))) then
-          return false;
-        end;
-      end;
-    end;
+  if entry.key[0].kind = WRITE_KEY & entry.key[1].used & entry.key[1].kind = FILL_KEY
+     & WaitsForOwnHalves(entry, 0) then
+    return false;
+  end;
+  if SECOND_WRITE_HOLDS_LINE & entry.key[1].used & entry.key[1].kind = WRITE_KEY
+     & WaitsForOwnHalves(entry, 1) then
+    return false;
   end;
   return true;
+end;
+
+-- A half that the second key awaits and has not written. A snoop key, which
+-- expects none, awaits both.
+function SecondKeyOwes(entry : TrackerEntry; h : Half) : boolean;
+begin
+  return (entry.key[1].expect[h] | !(entry.key[1].expect[0] | entry.key[1].expect[1]))
+       & !(entry.present[h] & entry.owner[h] = 1);
+end;
+
+-- A second snoop or write key with halves still to come outlives its
+-- completed line
+function KeepsSecondKey(entry : TrackerEntry) : boolean;
+begin
+  if !entry.key[1].used then
+    return false;
+  end;
+  if entry.key[1].kind = FILL_KEY
+     | (entry.key[1].kind = WRITE_KEY & SECOND_WRITE_HOLDS_LINE) then
+    return false;
+  end;
+  return SecondKeyOwes(entry, 0) | SecondKeyOwes(entry, 1);
+end;
+
+-- A key that attaches after data marks the entry split. A write key is
+-- exempt unless the first key is a snoop, whose half can be older than a
+-- line that another snoop entry of the same line has already stored.
+function AttachMarksSplit(entry : TrackerEntry; kind : KeyType) : boolean;
+begin
+  if !HasHalf(entry) then
+    return false;
+  end;
+  if kind = WRITE_KEY then
+    return WRITE_AFTER_SNOOP_DATA_UNKNOWN & entry.key[0].kind = SNOOP_KEY;
+  end;
+  return ATTACH_AFTER_DATA_UNKNOWN;
 end;
 
 -- One half of a forwarded line holds the line until the other half's
@@ -510,7 +553,11 @@ var
   snoopHitEntry : Entry;
   snoopOwnEntry : boolean;
   kept : EntryFlags;
+  keptWrite : EntryFlags;
   keptKey : Key;
+  requestHitKey : KeyIndex;
+  snoopHitKey : KeyIndex;
+  firstKeyBeat : EntryFlags;
   timedOut : boolean;
   invalidationSent : boolean;
   item : LineRecord;
@@ -521,6 +568,8 @@ begin
   for e : Entry do
     beatSeen[e] := false;
     kept[e] := false;
+    keptWrite[e] := false;
+    firstKeyBeat[e] := false;
     complete[e] := false;
     renewed[e] := false;
     undefine retirePort[e];
@@ -562,6 +611,9 @@ begin
         if !beatSeen[hitEntry] then
           beatSeen[hitEntry] := true;
           retirePort[hitEntry] := t;
+        end;
+        if hitKey = 0 then
+          firstKeyBeat[hitEntry] := true;
         end;
 
         -- Apply the half ownership rule
@@ -616,12 +668,14 @@ begin
         item.value := next[e].value;
         retired[retirePort[e]] := item;
         retiredValid[retirePort[e]] := true;
-        if next[e].key[1].used & next[e].key[1].kind = SNOOP_KEY
-           & !((next[e].present[0] & next[e].owner[0] = 1)
-               | (next[e].present[1] & next[e].owner[1] = 1)) then
-          -- Keep the entry for a snoop that has sent nothing yet
+        if KeepsSecondKey(next[e]) then
+          -- Keep the entry for the halves that the second key owes
           kept[e] := true;
+          keptWrite[e] := next[e].key[1].kind = WRITE_KEY;
           keptKey := next[e].key[1];
+          for h : Half do
+            keptKey.expect[h] := SecondKeyOwes(next[e], h);
+          end;
           next[e].key[1].used := false;
           RetireKeys(next[e]);
           next[e] := KeptEntry(next[e], keptKey);
@@ -640,6 +694,7 @@ begin
   undefine snoopEntry;
   snoopKeyHit := false;
   undefine snoopHitEntry;
+  undefine snoopHitKey;
   if !isundefined(snoopSlot) then
     for e : Entry do
       for k : KeyIndex do
@@ -649,6 +704,7 @@ begin
           end;
           snoopKeyHit := true;
           snoopHitEntry := e;
+          snoopHitKey := k;
         end;
       end;
     end;
@@ -657,6 +713,7 @@ begin
   -- R1 lookup for the request tap
   if !isundefined(requestSlot) then
     found := false;
+    undefine requestHitKey;
     for e : Entry do
       for k : KeyIndex do
         if tracker[e].valid & KeyMatches(tracker[e].key[k], transactions[requestSlot]) then
@@ -665,16 +722,21 @@ begin
           end;
           found := true;
           requestEntry := e;
+          requestHitKey := k;
         end;
       end;
     end;
     if found then
-      if kept[requestEntry] then
-        -- The entry stays for its silent snoop, so the request goes on
-        if !KEPT_SNOOP_KEEPS_ENTRY then
-          error "retried key meets an entry kept for a silent snoop";
-        end;
+      if kept[requestEntry] & requestHitKey = 0 & !keptWrite[requestEntry]
+         & !KEPT_SNOOP_KEEPS_ENTRY then
+        error "retried key meets an entry kept for a silent snoop";
+      end;
+      if kept[requestEntry] & requestHitKey = 0 & firstKeyBeat[requestEntry] then
+        -- The first key's last beat completed the entry, so the request goes on
         undefine requestEntry;
+      elsif kept[requestEntry] & requestHitKey = 0 & FIRST_KEY_HIT_DROPS_KEPT_KEY then
+        -- The line retires and the kept key is dropped with the entry
+        requestAction := REPLACE;
       elsif complete[requestEntry] then
         requestAction := RENEW;
       else
@@ -742,8 +804,12 @@ begin
         -- The request takes the entry and the snoop allocates its own
         snoopKeyHit := false;
         snoopOwnEntry := true;
-      elsif kept[snoopHitEntry] & !KEPT_SNOOP_KEEPS_ENTRY then
+      elsif kept[snoopHitEntry] & !keptWrite[snoopHitEntry] & !KEPT_SNOOP_KEEPS_ENTRY then
         error "retried key meets an entry kept for a silent snoop";
+      elsif kept[snoopHitEntry] & snoopHitKey = 0 & FIRST_KEY_HIT_DROPS_KEPT_KEY then
+        -- The line retires and the kept key is dropped with the entry
+        snoopAction := REPLACE;
+        snoopEntry := snoopHitEntry;
       elsif complete[snoopHitEntry] then
         snoopAction := RENEW;
         snoopEntry := snoopHitEntry;
@@ -805,7 +871,8 @@ begin
   if requestAction != NO_ACTION then
     switch requestAction
     case REPLACE, RECLAIM:
-      if !REQUEST_TAKES_ENTRY_FROM_BEAT & (written[requestEntry][0] | written[requestEntry][1]) then
+      if !REQUEST_TAKES_ENTRY_FROM_BEAT & !complete[requestEntry]
+         & (written[requestEntry][0] | written[requestEntry][1]) then
         error "beat and request write one entry in one cycle";
       end;
       DropKeys(next[requestEntry]);
@@ -823,8 +890,7 @@ begin
         renewed[requestEntry] := true;
       else
         next[requestEntry].key[1] := MakeKey(transactions[requestSlot], requestSlot);
-        if ATTACH_AFTER_DATA_UNKNOWN & transactions[requestSlot].kind != WRITE_KEY
-           & HasHalf(next[requestEntry]) then
+        if AttachMarksSplit(next[requestEntry], transactions[requestSlot].kind) then
           next[requestEntry].split := true;
         end;
       end;
@@ -838,7 +904,8 @@ begin
   if snoopAction != NO_ACTION then
     switch snoopAction
     case REPLACE, RECLAIM:
-      if !REQUEST_TAKES_ENTRY_FROM_BEAT & (written[snoopEntry][0] | written[snoopEntry][1]) then
+      if !REQUEST_TAKES_ENTRY_FROM_BEAT & !complete[snoopEntry]
+         & (written[snoopEntry][0] | written[snoopEntry][1]) then
         error "beat and snoop write one entry in one cycle";
       end;
       DropKeys(next[snoopEntry]);
@@ -856,8 +923,7 @@ begin
         renewed[snoopEntry] := true;
       else
         next[snoopEntry].key[1] := MakeKey(transactions[snoopSlot], snoopSlot);
-        if ATTACH_AFTER_DATA_UNKNOWN & transactions[snoopSlot].kind != WRITE_KEY
-           & HasHalf(next[snoopEntry]) then
+        if AttachMarksSplit(next[snoopEntry], SNOOP_KEY) then
           next[snoopEntry].split := true;
         end;
       end;

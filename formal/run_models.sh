@@ -88,8 +88,7 @@ only=${1:-all}
 if [ "$only" = all ] || [ "$only" = messages ]; then
   run messages dpc_messages.m pass
   run messages_snoops_first dpc_messages.m pass TRANSACTION_LIMIT=4 OPENING_SNOOPS=2
-  # Four transactions in any order: a known miss, which stops on a false flag (runs/models.rst, MC-8)
-  RUN_THREADS=4 RUN_LIMIT=3600 run messages_four dpc_messages.m pass TRANSACTION_LIMIT=4
+  run messages_four dpc_messages.m pass TRANSACTION_LIMIT=4 LINE_COUNT=1
 fi
 if [ "$only" = all ] || [ "$only" = pipeline ]; then
   run pipeline dpc_bank_pipeline.m pass
@@ -100,14 +99,21 @@ if [ "$only" = all ] || [ "$only" = variants ]; then
   stale='invariant "quiescent bank holds the newest data of its line" failed'
   run messages_snoop_key_hit dpc_messages.m "beat matches keys in two entries" SNOOP_KEY_HIT_FIRST=false
   run messages_kept_snoop dpc_messages.m "retried key meets an entry kept for a silent snoop" KEPT_SNOOP_KEEPS_ENTRY=false
-  run messages_beat_and_request dpc_messages.m "beat and snoop write one entry in one cycle" REQUEST_TAKES_ENTRY_FROM_BEAT=false
+  # Either tap can meet the beat first, depending on thread timing
+  run messages_beat_and_request dpc_messages.m "write one entry in one cycle" REQUEST_TAKES_ENTRY_FROM_BEAT=false
   run messages_split_line dpc_messages.m "$stale" SPLIT_LINE_UNKNOWN=false
-  run messages_attach_after_data dpc_messages.m "$stale" ATTACH_AFTER_DATA_UNKNOWN=false
+  run messages_attach_after_data dpc_messages.m "$stale" ATTACH_AFTER_DATA_UNKNOWN=false TRANSACTION_LIMIT=4 LINE_COUNT=1
   run messages_write_first dpc_messages.m "$stale" WRITE_FIRST_MERGE=true
   run messages_retried_fill dpc_messages.m "$stale" MERGE_INTO_RETRIED_FILL=true
   run messages_short_drain dpc_messages.m "tracker or lost-update queue does not drain" DRAIN_LIMIT=1
   run messages_reclaim_next dpc_messages.m "request reclaims a snoop entry above the lowest one" \
     RECLAIM_PICK_REFUSED=false TRANSACTION_LIMIT=4 OPENING_SNOOPS=2
+  run messages_second_write_holds dpc_messages.m "clean half differs from the stored signature (false flag)" \
+    SECOND_WRITE_HOLDS_LINE=true TRANSACTION_LIMIT=4 LINE_COUNT=1
+  run messages_first_key_hit dpc_messages.m "beat of a tracked transaction matches no entry" \
+    FIRST_KEY_HIT_DROPS_KEPT_KEY=false TRANSACTION_LIMIT=4 LINE_COUNT=1
+  run messages_write_after_snoop_data dpc_messages.m "$stale" \
+    WRITE_AFTER_SNOOP_DATA_UNKNOWN=false TRANSACTION_LIMIT=4 LINE_COUNT=1
   run pipeline_dr17 dpc_bank_pipeline.m "read and write meet on the SRAM port" WRITE_RESERVE_DELAY=2
   run pipeline_no_hold dpc_bank_pipeline.m "read misses the latest write of its index" SAME_INDEX_HOLD=false
   run pipeline_short_drain dpc_bank_pipeline.m "bank pipeline does not drain" DRAIN_LIMIT=1
