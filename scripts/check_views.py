@@ -378,6 +378,11 @@ def main():
                 "every LEF pin has the DEF's direction", "LEF pins with another direction than in the DEF")
         none_of({name for name in supplies if name in pins and pins[name]["use"] != def_pins[name]["use"]},
                 f"supply pins {', '.join(sorted(supplies))} have the DEF's USE", "supply pins with another USE")
+        lef_signals = {name: pin["direction"] for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")}
+        none_of({name for name in set(lef_signals) | set(netlist_ports)
+                 if lef_signals.get(name) != netlist_ports.get(name)},
+                f"the netlist's {len(netlist_ports)} ports equal the LEF's signal pins in name and direction",
+                "ports of the netlist and the LEF differ")
         none_of({name for name, pin in pins.items() if pin["shapes"] == 0}, "every LEF pin has shapes",
                 "LEF pins without shapes")
         none_of({name for name, pin in pins.items() if pin["outside"]}, "every pin shape lies inside the macro",

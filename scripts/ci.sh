@@ -117,7 +117,7 @@ netlist_lane() {
     after_flow scan-flush-bad "${checks_make[@]}" scan-flush-bad
     after_flow reset-unknowns "${checks_make[@]}" xcheck
     step reset-unknowns-bad "${checks_make[@]}" xcheck-bad
-    after_flow views "${checks_make[@]}" views check-views
+    after_flow views "${checks_make[@]}" handoff check-views
     after_flow views-bad "${checks_make[@]}" check-views-bad
 }
 

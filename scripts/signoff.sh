@@ -159,7 +159,7 @@ build_steps() {
     step stack "$first" "${build_make[@]}" stack
     step synthesis stack "${build_make[@]}" synth
     step layout synthesis "${build_make[@]}" "${layout_targets[@]}"
-    step views layout "${build_make[@]}" views
+    step views layout "${build_make[@]}" handoff
 }
 
 signoff_lane() {
