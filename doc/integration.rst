@@ -162,19 +162,122 @@ first stages are kept off the chain ends.
 Views
 -----
 
-The Makefile builds every view from a clean checkout of the repository.
+The block is handed over as one folder of views, all taken from the final
+database of the layout flow (``6_final.*``). You build the folder and check
+it with::
 
-============ ==================================================================
-View         Content
-============ ==================================================================
-GDS          the routed block, with no shape on M8, M9 or their vias
-LEF          abstract with pins and obstructions on M1 to M7, supply pins on M7
-Liberty      timing models at the SS, TT and FF corners, in the func and shift
-             modes
-netlist      final Verilog, with the scan chains stitched
-SPEF         parasitics extracted from the routed block
-SDC          one file for each mode, func and shift
-============ ==================================================================
+    make handoff check-views
+
+The files go into ``handoff/`` of the flow folder (``FLOW_DIR``).
+``VIEWS_FLOW`` names another flow folder to read and ``HANDOFF_DIR``
+another folder to write, for example ``make handoff
+VIEWS_FLOW=build/flow_views``. The target only reads the flow's results and
+never starts a layout stage, even when a stage's inputs are newer than its
+results.
+
+=================================== ==========================================
+File                                Content
+=================================== ==========================================
+``redstart_dpc.gds``                the routed block on M1 to M7, the flow's
+                                    ``6_final.gds``
+``redstart_dpc.lef``                abstract with pins and obstructions on M1
+                                    to M7 and the supply pins on M7
+``redstart_dpc_CORNER.lib``         timing models of the func mode, with
+                                    CORNER SS, TT or FF
+``redstart_dpc_shift_CORNER.lib``   timing models of the shift mode
+``redstart_dpc.v``                  final netlist with the 16 scan chains
+                                    stitched, the flow's ``6_final.v``
+``redstart_dpc_slow.spef``          parasitics of the routed block at the slow
+                                    extraction corner
+``redstart_dpc_fast.spef``          parasitics at the fast extraction corner
+``redstart_dpc.func.sdc``           constraints of the func mode
+``redstart_dpc.shift.sdc``          constraints of the shift mode
+``manifest.json``                   size, SHA-256 checksum and make command
+                                    of every file above
+=================================== ==========================================
+
+The manifest also names the git commit of the checkout that wrote it. It
+sets ``dirty`` and lists the changed files when tracked files differed from
+that commit, and it names the source of every file that is a copy. Compare
+the checksums after each transfer.
+
+GDS
+~~~
+
+The GDS contains no layout of the SRAMs. The SRAMs have only a LEF abstract
+and a typical Liberty view, so the 16 ``fakeram_256x64`` and 16
+``fakeram7_256x34`` instances are references to empty cells of those
+names, placed as in the DEF. The block's wires end on the SRAM pins that the
+abstracts give. You must merge the SRAMs' own layouts under the same cell
+names before DRC and LVS of the chip. The GDS holds no shape on M8, M9 or
+their vias.
+
+SPEF
+~~~~
+
+Each SPEF is extracted from the final DEF by OpenRCX in OpenROAD, in a
+session of its own, with the rules file (``rcx_patterns.rules`` of the
+reduced stack) and the via resistances that sign-off uses. The via
+resistances come from the platform's RC set-up, because the technology LEF
+has none. ASAP7 has one set of extraction rules, so the slow and the fast
+file contain the same parasitics and differ only in their ``*DATE`` line.
+Read the slow file with the SS models or cells and the fast file with FF.
+Every net with wires in the DEF has a ``*D_NET``. The nets without one
+connect a single pin each and have no wires.
+
+The timing models are not written from these files. Their wires come from
+the layout tool's own extraction, as the next section describes.
+
+SDC
+~~~
+
+The two SDC files are the constraints that sign-off reads, unchanged. They
+set each port's budget against the mean clock arrival at the block's
+registers through ``at_mean_arrival`` and ``mean_clock_arrival`` of
+sign-off's helper ``/opt/signoff/sdc.tcl``. You need that file, or your own
+procedures of the same names, to read them. They also give every input a
+``BUFx4_ASAP7_75t_R`` driver and every output a 4 fF load, which the copies
+that the timing models are written from leave out.
+
+SRAM figures
+~~~~~~~~~~~~
+
+No port arc of the timing models passes through an SRAM. In the routed
+block no timing path runs from an input port to an SRAM pin, or from an SRAM
+to an output port. The SRAMs' typical view stands in at SS and FF, so the
+following figures of the SS and FF models are estimates:
+
+* the minimum period of ``core_clk`` (func) and ``scan_clk`` (shift),
+  wherever a path into or out of an SRAM sets it,
+* the clock tree paths, where the branches to the SRAMs' clock pins set
+  them, because those branches are loaded with the pins' typical
+  capacitance.
+
+Checks
+~~~~~~
+
+``make check-views`` reads the handed-over files and fails on any of the
+following. ``make check-views-bad`` shows each check failing on a damaged
+copy, and fails itself if a damaged copy passes.
+
+========= ================================== ==================================
+Check     Rule                               Damaged copy that must fail
+========= ================================== ==================================
+abstract  pins, size and layers against the  abstract without the pin
+          DEF                                ``flt_data_err``
+ports     netlist ports equal the LEF's      netlist with the port
+          signal pins in name and direction  ``flt_data_err`` renamed
+models    pins and arcs against the ports,   FF model that is the SS model
+          each corner faster than the one    renamed, empty TT model, shift
+          before                             models that are the func models
+                                             renamed
+SPEF      a ``*D_NET`` for every net with    slow SPEF without the ``*D_NET``
+          wires in the DEF                   of ``flt_data_err``
+SDC       each mode read on the netlist      func SDC that names
+          with no object missing and no      ``core_rst_n_missing``
+          warning
+GDS       no shape on M8, M9, V7, V8 or V9   GDS with one shape added on M8
+========= ================================== ==================================
 
 Abstract and timing models
 --------------------------

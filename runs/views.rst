@@ -250,3 +250,135 @@ hold arcs to ``scan_clk``, 1,179          320.2 to   247.2 to   199.5 to
 
 Every clock-to-output and clock tree delay of the shift model at TT is 0.70
 to 0.74 times that at SS, and at FF 0.52 to 0.60 times.
+
+Hand-off folder
+---------------
+
+From commit a4012fa on, ``make handoff`` gathers every view into
+``handoff/`` of the flow folder with a manifest, and ``make check-views``
+also checks the netlist's ports against the abstract, the SPEF against the
+DEF, each SDC on the netlist and the GDS's layers. It was run on a copy of a
+routed layout (``build/flow`` copied to ``build/flow_views`` once its
+``6_final.gds`` was written, at 00:03 UTC). That layout came from a working
+tree with uncommitted changes: its floorplan log shows a soft blockage along
+the bank array's west edge that no commit holds. Its figures therefore
+belong to no run of the table in ``README.rst``. The views and checks are
+those of commit a4012fa::
+
+    make -j2 handoff VIEWS_FLOW=build/flow_views
+    make check-views VIEWS_FLOW=build/flow_views
+    make check-views-bad VIEWS_FLOW=build/flow_views
+
+The machine carried other jobs at the same time (load about 10 on 15
+cores). Every session used four threads.
+
+=============================== ========= ============
+Target                          Time      Peak memory
+=============================== ========= ============
+``handoff``, from empty         151.8 s   1.4 GB
+one SPEF session alone          81.4 s    0.75 GB
+``check-views``                 21.6 s    0.44 GB
+``check-views-bad``             39.9 s    0.44 GB
+=============================== ========= ============
+
+The manifest (``manifest.json``) lists the files below, each with its make
+command, such as ``make VIEWS_FLOW=build/flow_views
+build/flow_views/handoff/redstart_dpc_slow.spef``, and gives commit a4012fa
+as dirty, since the checkout held uncommitted changes to other files.
+
+=============================== ============== ==================
+File                            Bytes          SHA-256, first 16
+=============================== ============== ==================
+``redstart_dpc.gds``            194,722,186    6cb4e3c93a54cc85
+``redstart_dpc.lef``            202,208        8ec493b56bbe4844
+``redstart_dpc_SS.lib``         3,513,092      84a42e3b1bbf08fa
+``redstart_dpc_TT.lib``         3,515,670      b1ebfbf9d368d3a5
+``redstart_dpc_FF.lib``         3,514,654      7a5a0d49e51f1832
+``redstart_dpc_shift_SS.lib``   3,504,140      948fab9f2bf4d8b2
+``redstart_dpc_shift_TT.lib``   3,512,851      c9ddf825f40ca5e1
+``redstart_dpc_shift_FF.lib``   3,508,210      b9c47d82e2c2ed4d
+``redstart_dpc.v``              17,407,241     64c7628dec6af282
+``redstart_dpc_slow.spef``      264,553,671    18b6743003c6c8c6
+``redstart_dpc_fast.spef``      264,553,671    b5dae76f7a56dfef
+``redstart_dpc.func.sdc``       4,022          eb4fadc4ef5d3b96
+``redstart_dpc.shift.sdc``      2,178          89a6457d533d1c0b
+=============================== ============== ==================
+
+A second run into the same folder, after it had been emptied, gave the same
+abstract and models byte for byte. The two SPEF files differ only in their
+``*DATE`` line, since ASAP7 has one set of extraction rules. Each holds
+136,358 ``*D_NET`` with 184.82 pF in all. The extraction runs on one
+thread (80 s of CPU time in the 81 s session). The GDS holds the 32 SRAMs as empty cells
+(``fakeram_256x64`` and ``fakeram7_256x34``, 16 instances each).
+
+The model sessions' own slacks, with the layout tool's extraction and the
+views' constraints (not sign-off figures), in ps:
+
+====== ================ ================ ================ ================
+Corner func setup       func hold        shift setup      shift hold
+====== ================ ================ ================ ================
+SS     +8.7             +9.8             +6,505.4         +9.8
+TT     +133.7           +8.7             +6,654.9         +4.7
+FF     +182.8           +3.2             +6,733.3         -1.1
+====== ================ ================ ================ ================
+
+Checks
+~~~~~~
+
+========================= ========================================================
+Check                     Result
+========================= ========================================================
+func models               PASS, 62 checks, among them ``the netlist's 1271 ports
+                          equal the LEF's signal pins in name and direction``
+shift models              PASS, 59 checks
+SPEF                      PASS: the DEF has 136,715 nets, 136,358 of them with
+                          wires, and both files annotate all of those. The 357
+                          nets without wires have one pin each.
+func SDC                  PASS: clocks cfg_clk and core_clk, no query without a
+                          match and no warning
+shift SDC                 PASS: clock scan_clk, no query without a match and no
+                          warning
+GDS layers                PASS: no shape on M8, M9, V7, V8 or V9, and M7 the
+                          highest metal with shapes (26,211 on 70/0)
+========================= ========================================================
+
+``make check-views-bad`` passed, because every damaged copy failed::
+
+    check-views-bad: pin case failed as expected: check_views: FAIL: DEF pins missing from the LEF: flt_data_err
+    check-views-bad: fast case failed as expected: check_views: FAIL: FF is not faster than SS on 228 of 228 ...
+    check-views-bad: empty case failed as expected: check_views: FAIL: .../empty/redstart_dpc_TT.lib is missing or empty
+    check-views-bad: shift case failed as expected: check_views: FAIL: SS: scan_clk is no clock pin
+    check-views-bad: port case failed as expected: check_views: FAIL: ports of the netlist and the LEF differ:
+        flt_data_err, flt_data_err_renamed
+    check-views-bad: dnet case failed as expected: check_spef: FAIL: .../dnet/redstart_dpc_slow.spef: routed nets
+        without a D_NET: flt_data_err
+    check-views-bad: sdc case failed as expected: check_sdc: FAIL: get_ports core_rst_n_missing found nothing
+    check-views-bad: gds case failed as expected: check_gds_layers: FAIL: M8 holds 1 shape on 80/0
+
+With the SDC check replaced by ``true`` on the command line
+(``RUN_CHECK_SDC=true``), the damaged constraints passed and the target
+failed with ``check-views-bad: the check passed the sdc case``, as it must.
+The SDC check also failed on constraints with an unknown command (``reading
+... stopped``), and it gave the same results in OpenROAD as in the layout
+tool.
+
+SRAMs in the models
+~~~~~~~~~~~~~~~~~~~
+
+A session of the layout tool by hand on this layout (SS cells, the slow
+SPEF, the views' functional constraints) found no timing path from an input
+port to an SRAM pin, and none from an SRAM to an output port, so no port arc
+of the models passes through an SRAM. Its worst setup path into an SRAM
+(``g_bank[11].u_bank.u_meta.u_ram/ce_in``, +29.2 ps) was 9.8 ps behind the
+worst path of core_clk, which touches no SRAM (``u_tap_fil.beat[58]`` into
+``u_tracker.split_pair_q``, +19.4 ps).
+
+Not checked
+~~~~~~~~~~~
+
+No chip-level flow read the folder. The SDC files were read only on the
+netlist without parasitics, so the mean clock arrivals that they compute
+there are not those of the routed block. Whether the models' minimum
+periods and clock tree paths at SS and FF are set by an SRAM path or branch
+was not traced, so they are treated as estimates. The handed-over SPEF was
+not compared with one written by sign-off on this layout.
