@@ -591,27 +591,168 @@ returns either the value from before the reset or its reset value.
 Where requests meet
 -------------------
 
-================================================= ====================================================
-Case                                              Outcome
-================================================= ====================================================
-``req_`` and ``snp_`` in one cycle, same line     Snoop joins the entry of ``req_``
-``req_`` and ``snp_`` attach to one entry         ``req_`` attaches, ``snp_`` allocates, both split
-Last free entry wanted by ``req_`` and ``snp_``   ``req_`` takes it, ``snp_`` reclaims or is refused
-Attachment in the completion cycle                Entry kept for the new key
-``snp_`` key hits the entry ``req_`` would take   ``snp_`` replaces it, ``req_`` goes on without it
-Key hit on an entry kept for its snoop            ``snp_`` renews it, ``req_`` goes on without it
-Line completes before its second key's halves     Line retired, entry kept for the key's halves
-First key reused by its last beat's completion    ``req_`` goes on without the entry
-Other first-key hit as the entry is kept          Entry replaced, second key lost, RETRIED
-Replace or reclaim and a beat into one entry      Request takes the entry, beat dropped
-Two live entries of one line                      Both marked split, line stored unknown
-Fill or snoop key attached after a half           Entry marked split, line stored unknown
-Two halves of a line in one cycle                 Both written, line completes
-First and second key write one half               Higher-ranked half is kept
-Two lines of one bank in one cycle                Queued in retire port order
-Same index as a line between read and write       Held until the write is done
-Log pop and new record in one cycle               Both taken
-Flag clear and set in one cycle                   Flag stays set
-Counter write and increment in one cycle          Written value kept
-Several events in one cycle                       All counted, one logged
-================================================= ====================================================
+The table gives the outcome wherever two requests can meet on one entry, line,
+queue or register. The last column names what shows it: a testbench run (with
+the step of the run in parentheses), a directed case of the ``cases`` run, or a
+model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Case
+     - Outcome
+     - Shown by
+   * - ``req_`` and ``snp_`` in one cycle, same line
+     - Snoop joins the entry of ``req_``
+     - ``merge``, ``merge_request_and_snoop_same_cycle_join``
+   * - ``req_`` and ``snp_`` attach to one entry
+     - ``req_`` attaches, ``snp_`` allocates, both split
+     - ``merge`` (REQ and SNP for one incomplete entry)
+   * - Last free entry wanted by ``req_`` and ``snp_``
+     - ``req_`` takes it, ``snp_`` reclaims or is refused
+     - Refused: ``loss`` (DR-8), ``tracker_full_req_and_snp_on_last_free_entry``.
+       Reclaims: ``loss`` (REQ takes the last free entry and SNP reclaims)
+   * - No free entry for ``req_`` or ``snp_``
+     - Lowest snoop entry to ``req_``, highest to ``snp_``
+     - ``loss`` (reclaimed snoop), ``snoop_reclaimed_then_dirty_data_orphaned``
+   * - No free or reclaimable entry
+     - Refused, TRACKER_FULL, line lost
+     - ``loss`` (DR-5), ``lost_tracker_full_write_then_clean_copy``,
+       ``lost_snoop_refused_then_dirty_data_then_clean_copy``
+   * - Line hit on several entries of one line
+     - Lowest-numbered entry takes the key
+     - ``request_joins_lowest_of_two_snoop_entries``
+   * - Snoops of one line to two nodes
+     - Own entries, not split against each other
+     - ``merge`` (two snooped nodes), ``request_joins_lowest_of_two_snoop_entries``
+   * - Attachment in the completion cycle
+     - Entry kept for the new key
+     - ``merge`` (second review case 4), ``attach_in_completion_cycle_snoop_kept``,
+       ``attach_in_completion_cycle_write_kept``,
+       ``attach_in_completion_cycle_entry_takes_no_further_key``
+   * - ``snp_`` key hits the entry ``req_`` would take
+     - ``snp_`` replaces it, ``req_`` goes on without it
+     - ``snoop_key_hit_wins_entry_that_request_would_join``,
+       ``snoop_key_hit_wins_entry_that_request_would_reclaim``,
+       ``messages_snoop_key_hit``, ``messages_reclaim_next``
+   * - Key of a live entry reused by its type
+     - Entry replaced, RETRIED, line lost
+     - ``retry`` (DR-6), ``retry_key_reused_on_another_line``
+   * - Equal TxnID and SrcID of two types
+     - Separate transactions
+     - ``retry`` (second review case 5), ``copy_back_and_snoop_same_key_told_apart``
+   * - Key hit on an entry that completes alone
+     - Line retired, request takes the entry, no count
+     - ``retry`` (key back in the completion cycle)
+   * - Key hit on an entry kept for its snoop
+     - ``snp_`` renews it, ``req_`` goes on without it
+     - ``snoop_key_reused_on_entry_kept_for_silent_snoop``, ``messages_kept_snoop``
+   * - Key hit on the write an entry is kept for
+     - ``req_`` renews it, nothing counted
+     - ``retire_early_write_key_retried_as_line_completes``
+   * - Line completes before its second key's halves
+     - Line retired, entry kept for the key's halves
+     - ``merge`` (MC-8, IR-1), ``retire_early_fill_completes_before_copy_back``,
+       ``retire_early_copy_back_data_later_clean_snoop_of_write_matches``,
+       ``messages_second_write_holds``, ``messages_four``
+   * - First key reused by its last beat's completion
+     - ``req_`` goes on without the entry
+     - ``retry`` (MC-8: fill key reused),
+       ``retire_early_fill_key_reused_on_other_line_as_line_completes``,
+       ``retire_early_fill_key_reused_on_same_line_as_line_completes``
+   * - Other first-key hit as the entry is kept
+     - Entry replaced, second key lost, RETRIED
+     - ``retire_early_snoop_key_reused_as_line_completes``,
+       ``retire_early_write_key_reused_as_line_completes_over_poison``,
+       ``messages_first_key_hit``
+   * - Line of a dropped second key and its retire
+     - Line stored first, then invalidated
+     - ``retire_early_snoop_key_reused_as_line_completes_for_full_write``
+   * - Replace or reclaim and a beat into one entry
+     - Request takes the entry, beat dropped
+     - ``loss`` (reclaim of a snoop entry and its first beat), ``replace_drops_beat_written_in_same_cycle``,
+       ``messages_beat_and_request``
+   * - Two live entries of one line
+     - Both marked split, line stored unknown
+     - ``merge`` (third request for a line), ``line_in_two_entries_stored_unknown``,
+       ``messages_split_line``
+   * - Fill or snoop key attached after a half
+     - Entry marked split, line stored unknown
+     - Snoop: ``merge`` (second review case 4),
+       ``snoop_attached_after_fill_half_stored_unknown``.
+       Fill: ``messages_attach_after_data`` alone
+   * - Two halves of a line in one cycle
+     - Both written, line completes
+     - ``merge``, ``fault``, ``merge_fill_and_forwarded_snoop_same_cycle``
+   * - First and second key write one half
+     - Higher-ranked half is kept
+     - ``merge`` (half ranks), ``owner_fill_with_full_write_attached_same_cycle``,
+       ``owner_full_write_with_fill_attached_same_cycle``
+   * - Beats on two taps complete one entry
+     - Retire port of the lower tap
+     - ``fault`` (halves on two taps in one cycle)
+   * - Two lines of one bank in one cycle
+     - Queued in retire port order
+     - ``fault``, ``bank_two_lines_one_cycle_in_port_order``
+   * - Same index as a line between read and write
+     - Held until the write is done
+     - ``loss`` (DR-17), ``bank_same_index_hold_sees_previous_store``,
+       ``bank_write_slot_back_to_back_lines``, ``pipeline_no_hold``, ``pipeline_dr17``
+   * - Line and a full bank queue
+     - QUEUE_FULL, line lost unless all halves clean
+     - ``loss`` (bank queue full), ``bank_queue_full_clean_lines_counted``,
+       ``lost_bank_queue_full_dirty_line_then_clean_copy``
+   * - Lost update and three busy retire ports
+     - Sent on an idle port, no clean compare of its bank
+     - ``lost_update_pending_skips_clean_compare``,
+       ``lost_invalidation_in_b1_skips_clean_compare_0_ahead`` (and 1, 2),
+       ``lost_invalidation_in_bank_queue_skips_clean_compare_0`` (and 1, 2)
+   * - Invalidation and a full bank queue
+     - Back to the lost-update queue, not counted
+     - Not shown
+   * - Lost update and a full lost-update queue
+     - LOST_OVERFLOW, no clean compare until REARM
+     - ``loss`` (lost-update overflow), ``lost_overflow_suspends_compares_until_rearm``
+   * - Several entries expired in one cycle
+     - One freed each cycle, lowest first
+     - ``retry`` (timeouts), ``timeout_after_three_ticks_lowest_first``
+   * - Completion and expiry of one entry
+     - Line completes, no timeout
+     - ``retry`` (last beat against the expiry)
+   * - Replacement or attachment and expiry
+     - Not freed by expiry in that cycle
+     - Not shown
+   * - REARM and a beat or request
+     - Counted before the REARM, then ignored until READY
+     - ``loss`` (REARM against a DataCheck error)
+   * - REARM and a line on its way to the bank
+     - Processed before the sweep, or dropped uncounted
+     - ``loss`` (REARM against a line)
+   * - Log pop and new record in one cycle
+     - Both taken
+     - ``regs`` (DR-12: log pops, pop of a full log)
+   * - Flag clear and set in one cycle
+     - Flag stays set
+     - ``regs`` (DR-12: flag clears), ``flags_cleared_one_at_a_time``
+   * - Counter write and increment in one cycle
+     - Written value kept
+     - ``regs`` (counter write against an increment)
+   * - Several events in one cycle
+     - All counted, one logged
+     - ``fault`` (three DataCheck errors),
+       ``parity_on_orphan_beats_of_every_tap_same_cycle``,
+       ``log_order_parity_before_bank_event_same_cycle``,
+       ``log_order_lower_bank_first_same_cycle``, ``log_order_mismatch_before_poison_one_line``
+   * - ``cfg_rst_n`` and a register transfer
+     - Abandoned, a LOG1 read without R pops nothing
+     - ``reset`` (cfg reset in each cycle of a register transfer)
+   * - ``core_rst_n`` and a register read
+     - Completes with the old or the reset value
+     - ``reset`` (core reset in each cycle of a register transfer)
+   * - ``core_rst_n`` and a request to ``core_clk``
+     - Dropped when it arrives during the reset
+     - ``reset`` (counter write against a core reset)
+   * - ``cfg_rst_n`` and a request to ``core_clk``
+     - No request made or lost by the reset
+     - ``reset`` (counter write against a cfg reset)
