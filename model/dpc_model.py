@@ -1074,8 +1074,10 @@ class Model:
                 entry.keys[1] = key
                 attached.add(number)
 
-                # A fill or snoop key that joins after data has arrived may complete the line with older data
-                if request.kind != WRITE and not entry.no_half():
+                # A key that joins after data has arrived may complete the line with older data. A write key
+                # does so only behind a snoop's half, which can be older than a line another snoop has stored.
+                may_be_older = request.kind != WRITE or entry.keys[0].kind == SNOOP
+                if may_be_older and not entry.no_half():
                     self.note("entry %d split by a %s key after data" % (number, request.kind))
                     entry.split = True
             return number

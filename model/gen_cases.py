@@ -786,8 +786,9 @@ def merges_cases(entries):
     c.tap_beat(dpc.TAP_WBK, dw[1], write_key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
     c.next_cycle()
     c.idle(12)
+    c.comment("The copy-back attached after the snoop's half 0, so X is stored unknown")
     c.clean_copy(x, (0x432, RN_B), dw)
-    c.finish(counters=dict(LINES=4, FILLS=1))
+    c.finish(counters=dict(LINES=4, FILLS=1, UNKNOWN_SIG=1))
     cases.append(c)
 
     for number, (name, second) in enumerate((("snoop", "snoop"), ("write", "write"))):
@@ -952,6 +953,7 @@ def merges_cases(entries):
 
 SNP_SHARED = 0x01
 SNP_UNIQUE = 0x07
+SNP_SHARED_FWD = 0x11
 
 
 def dirty_snoop_beats(c, key, data):
@@ -1392,6 +1394,75 @@ def retire_cases(entries):
                      logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, x, clean_key[0])])
         else:
             c.finish(counters=dict(LINES=3, FILLS=1, CANCELLED=1))
+        cases.append(c)
+
+    # Cycle order of the message model's trace M-10: F in cycle 1 and its half 0 in 2, S in 8 and its
+    # forwarded half 1 in 9, S2 and its beats in 11 and 12, W in 14 and its beats in 15 and 16. F's
+    # entry expires in between, and S's older half waits in S's own entry.
+    c = Case("retire_early_copy_back_after_stale_snoop_half_stored_unknown", entries)
+    x = Target(14, 0xAA, 0x098A0)
+    a = line_data("stale snoop half A")
+    b = line_data("stale snoop half B")
+    f = line_data("stale snoop half F")
+    fill_key = (0x1B7, MEMORY)
+    newer_key = (0x902, RN_B)
+    c.set_config(timeout_exp=4)
+    c.comment("Fill F of X, whose half 1 a snoop is to forward, sends half 0 and expires")
+    c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_FIL, f[0], fill_key, 0, dpc.COMP_DATA)
+    c.next_cycle()
+    c.idle(80)
+    c.comment("Snoop S of X forwards its older half 1 alone, which waits in S's entry")
+    c.tap_snp(SNP_SHARED_FWD, x, snoop_key)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_SNP, a[1], snoop_key, 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.idle(1)
+    c.comment("Snoop S2 of X takes an entry of its own, and its newer dirty line is stored")
+    c.snoop(SNP_SHARED, x, newer_key, b, resp=dpc.RESP_UC_PD)
+    c.idle(1)
+    c.comment("Clean copy-back W of X attaches to S's entry after S's half, which marks it split")
+    c.tap_req(dpc.WRITE_EVICT_FULL, x, write_key)
+    c.next_cycle()
+    c.comment("W's half 0 completes the line, and W's half 1 follows as a line of its own")
+    for half in (0, 1):
+        c.tap_beat(dpc.TAP_WBK, b[half], write_key, half, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+        c.next_cycle()
+    c.idle(12)
+    c.comment("X is stored unknown, so a clean copy of the newest data is not compared")
+    c.clean_copy(x, clean_key, b)
+    c.finish(counters=dict(LINES=4, TIMEOUT=1, UNKNOWN_SIG=1))
+    cases.append(c)
+
+    # A write key after a fill's or a write's half leaves the line known. The first key's line
+    # retires when it completes, and the write's own line follows.
+    firsts = (("fill", dpc.READ_NO_SNP, dpc.TAP_FIL, dpc.COMP_DATA),
+              ("write", dpc.WRITE_UNIQUE_FULL, dpc.TAP_WBK, dpc.NON_COPY_BACK_WR_DATA))
+    for number, (name, opcode, tap, data_opcode) in enumerate(firsts):
+        c = Case("retire_early_copy_back_after_%s_half_stored_known" % name, entries)
+        x = Target(15 - number, 0xAB + number, 0x098B0 + number)
+        d = line_data("copy-back after %s half D" % name)
+        w = line_data("copy-back after %s half W" % name)
+        first_key = (0x1B8, MEMORY) if name == "fill" else (0x926, RN_A)
+        c.comment("The first key of X sends its half 0")
+        c.tap_req(opcode, x, first_key)
+        c.tap_beat(tap, d[0], first_key, 0, data_opcode)
+        c.next_cycle()
+        c.idle(2)
+        c.comment("Copy-back W of X attaches after that half and leaves the entry unmarked")
+        c.tap_req(dpc.WRITE_BACK_FULL, x, write_key)
+        c.next_cycle()
+        c.idle(1)
+        c.comment("The first key's half 1 completes its line, and W's line follows")
+        c.tap_beat(tap, d[1], first_key, 1, data_opcode)
+        c.next_cycle()
+        c.idle(6)
+        copy_back_beats(c, write_key, w)
+        c.idle(12)
+        c.comment("X is known, so a clean copy of W's value is compared and matches")
+        c.clean_copy(x, clean_key, w)
+        c.finish(counters=dict(LINES=3, FILLS=1 if name == "fill" else 0))
         cases.append(c)
 
     return cases

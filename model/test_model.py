@@ -615,14 +615,58 @@ class CollisionTest(unittest.TestCase):
         self.assertEqual(self.counters("ORPHAN", "LINES", "UNKNOWN_SIG", "MISMATCH"), (0, 3, 1, 0))
         self.assertFalse(self.model.data_flag)
 
-    # MC-5: a write key attached after data leaves the line known
-    def test_write_attached_after_data_not_split(self):
-        self.driver.tap_req(dpc.READ_NO_SNP, 6, self.x, 0x11, 0x40)
-        self.beat(dpc.TAP_FIL, 0x61, (0x11, 0x40), 0, dpc.COMP_DATA)
+    # MC-5 and MC-10: a write key attached after a fill's or a write's half leaves the line known
+    def test_write_attached_after_fill_or_write_half_not_split(self):
+        firsts = (("fill", dpc.READ_NO_SNP, dpc.TAP_FIL, dpc.COMP_DATA),
+                  ("write", dpc.WRITE_UNIQUE_FULL, dpc.TAP_WBK, dpc.NON_COPY_BACK_WR_DATA))
+        for name, opcode, tap, data_opcode in firsts:
+            with self.subTest(first=name):
+                self.model = dpc.Model(8)
+                self.driver = dpc.Driver(self.model)
+                self.driver.tap_req(opcode, 6, self.x, 0x11, 0x40)
+                self.beat(tap, 0x61, (0x11, 0x40), 0, data_opcode)
+                self.step(3)
+                self.driver.tap_req(dpc.WRITE_BACK_FULL, 6, self.x, 0x21, 5)
+                self.step(2)
+                entry = self.model.tracker[0]
+                self.assertEqual((entry.keys[1].kind, entry.split), (dpc.WRITE, False))
+                self.beat(tap, 0x62, (0x11, 0x40), 1, data_opcode)
+                self.step()
+                for part in (0, 1):
+                    self.beat(dpc.TAP_WBK, 0x91 + part, (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+                    self.step()
+                self.driver.idle(20)
+                self.assertEqual(self.model.banks[4].array[0x10].state, dpc.STATE_DIRTY)
+                self.clean_copy(self.x, (0x22, 5), (0x91, 0x92))
+                self.assertEqual(self.counters("LINES", "UNKNOWN_SIG", "MISMATCH"), (3, 0, 0))
+                self.assertFalse(self.model.data_flag)
+
+    # MC-10: a copy-back attached after a snoop's older half, while a newer snoop's line is already
+    # stored, makes the line unknown
+    def test_write_attached_after_snoop_half_makes_line_unknown(self):
+        older = (0xA1, 0xA2)
+        newer = (0xB1, 0xB2)
+        self.driver.tap_snp(0x11, self.x, 0x31, 6)
+        self.beat(dpc.TAP_SNP, older[1], (0x31, 6), 1, dpc.SNP_RESP_DATA_FWDED, dpc.RESP_UC_PD)
         self.step(3)
-        self.driver.tap_req(dpc.WRITE_UNIQUE_FULL, 6, self.x, 0x21, 5)
+        self.driver.tap_snp(0x01, self.x, 0x32, 7)
+        for part in (0, 1):
+            self.beat(dpc.TAP_SNP, newer[part], (0x32, 7), part, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+            self.step()
         self.step(2)
-        self.assertFalse(self.model.tracker[0].split)
+        self.assertEqual(self.model.banks[4].array[0x10].signature, [dpc.signature(h) for h in newer])
+        self.driver.tap_req(dpc.WRITE_EVICT_FULL, 6, self.x, 0x21, 5)
+        self.step(2)
+        entry = self.model.tracker[7]
+        self.assertEqual((entry.keys[0].kind, entry.keys[1].kind, entry.split), (dpc.SNOOP, dpc.WRITE, True))
+        for part in (0, 1):
+            self.beat(dpc.TAP_WBK, newer[part], (0x21, 5), part, dpc.COPY_BACK_WR_DATA, dpc.RESP_SC)
+            self.step()
+        self.driver.idle(20)
+        self.assertEqual(self.model.banks[4].array[0x10].state, dpc.UNKNOWN)
+        self.clean_copy(self.x, (0x22, 5), newer)
+        self.assertEqual(self.counters("LINES", "UNKNOWN_SIG", "MISMATCH", "ORPHAN"), (4, 1, 0, 0))
+        self.assertFalse(self.model.data_flag)
 
 
     def snoop_with_write_attached(self, snoop_key, write_key, data):

@@ -466,6 +466,8 @@ task automatic case_owner_snoop_entry_with_write_attached();
   tap_beat(1, 256'h118DFA1FE9AEE53EFA19F988D245A70883627D15E7C3A3C285E0EA7C669FD59D, 32'hE0B82E0C, 4'h0, 12'h431, 11'h005, 2'd2, 4'h2, 3'b110);
   next_cycle();
   idle(12);
+
+  // The copy-back attached after the snoop's half 0, so X is stored unknown
   tap_req(7'h15, 3'd6, 40'h00900262C0, 12'h432, 11'h00A);
   tap_beat(1, 256'h78CAB0B4232860614AB93FB28F19A0EF6A523985ACCC21C8AD65F4057453E0E8, 32'hD632AE5D, 4'h0, 12'h432, 11'h00A, 2'd0, 4'h2, 3'b001);
   next_cycle();
@@ -489,7 +491,7 @@ task automatic case_owner_snoop_entry_with_write_attached();
   expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
   expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
   expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
-  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
   expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
   expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");

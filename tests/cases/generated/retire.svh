@@ -1125,6 +1125,181 @@ task automatic case_retire_early_cancelled_copy_back_key_after_snoop_data();
   expect_reg(REG_CANCELLED, 32'h00000001, "CANCELLED");
 endtask
 
+task automatic case_retire_early_copy_back_after_stale_snoop_half_stored_unknown();
+  start_case("retire_early_copy_back_after_stale_snoop_half_stored_unknown");
+  reg_write(REG_CONFIG, 32'h00001404);
+
+  // Fill F of X, whose half 1 a snoop is to forward, sends half 0 and expires
+  tap_req(7'h04, 3'd6, 40'h02628081C0, 12'h1B7, 11'h040);
+  next_cycle();
+  tap_beat(0, 256'hB1FD9B2916018161C9DF6376C7E7C3702C35CC4B9CC054E5C358993EFC26593D, 32'h82A67CAA, 4'h0, 12'h1B7, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  idle(80);
+
+  // Snoop S of X forwards its older half 1 alone, which waits in S's entry
+  tap_snp(5'h11, 40'h02628081C0, 12'h900, 11'h005);
+  next_cycle();
+  tap_beat(2, 256'h32A4BD35165245ABC9CFB728C5091841F00786A984D81B9A5612E2F668CADA2A, 32'h30FF9FF4, 4'h0, 12'h900, 11'h005, 2'd2, 4'h6, 3'b110);
+  next_cycle();
+  idle(1);
+
+  // Snoop S2 of X takes an entry of its own, and its newer dirty line is stored
+  tap_snp(5'h01, 40'h02628081C0, 12'h902, 11'h00A);
+  tap_beat(2, 256'hEFB70CB2190BE92404B52A33609185030F3A04CD2F494DF54714840BCCAAE6A0, 32'h7119C3ED, 4'h0, 12'h902, 11'h00A, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(2, 256'h674EB3E69372F7CDB5DB7D5B4BF4895E90C64D235E3BD6108A194A9206974665, 32'h4C68E009, 4'h0, 12'h902, 11'h00A, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  idle(1);
+
+  // Clean copy-back W of X attaches to S's entry after S's half, which marks it split
+  tap_req(7'h15, 3'd6, 40'h02628081C0, 12'h910, 11'h013);
+  next_cycle();
+
+  // W's half 0 completes the line, and W's half 1 follows as a line of its own
+  tap_beat(1, 256'hEFB70CB2190BE92404B52A33609185030F3A04CD2F494DF54714840BCCAAE6A0, 32'h7119C3ED, 4'h0, 12'h910, 11'h013, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h674EB3E69372F7CDB5DB7D5B4BF4895E90C64D235E3BD6108A194A9206974665, 32'h4C68E009, 4'h0, 12'h910, 11'h013, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(12);
+
+  // X is stored unknown, so a clean copy of the newest data is not compared
+  tap_req(7'h15, 3'd6, 40'h02628081C0, 12'h901, 11'h00A);
+  tap_beat(1, 256'hEFB70CB2190BE92404B52A33609185030F3A04CD2F494DF54714840BCCAAE6A0, 32'h7119C3ED, 4'h0, 12'h901, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h674EB3E69372F7CDB5DB7D5B4BF4895E90C64D235E3BD6108A194A9206974665, 32'h4C68E009, 4'h0, 12'h901, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000004, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000001, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_retire_early_copy_back_after_fill_half_stored_known();
+  start_case("retire_early_copy_back_after_fill_half_stored_known");
+
+  // The first key of X sends its half 0
+  tap_req(7'h04, 3'd6, 40'h0262C081C0, 12'h1B8, 11'h040);
+  tap_beat(0, 256'h6CFA289B2048089DAA25936B75BDF11246E7B5A8F4F604293F60FA0C28713DD8, 32'hE4A544FD, 4'h0, 12'h1B8, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  idle(2);
+
+  // Copy-back W of X attaches after that half and leaves the entry unmarked
+  tap_req(7'h1B, 3'd6, 40'h0262C081C0, 12'h910, 11'h013);
+  next_cycle();
+  idle(1);
+
+  // The first key's half 1 completes its line, and W's line follows
+  tap_beat(0, 256'hF68DFA3EA466F4B2F64E194FF6DF3A11B2DDB8788DA982DDD369D1688F190629, 32'hE5CBFF62, 4'h0, 12'h1B8, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  idle(6);
+  tap_beat(1, 256'hA3953B61C55FDCB254D4F0595FBAFEDAADF0CCC711B57B603994799B45D0BDAD, 32'hCD786B82, 4'h0, 12'h910, 11'h013, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hB175CCA7E851AD73A2E8C78A7680AC16FFC9E18430389068E62F1466D2028BA5, 32'hA842FA3B, 4'h0, 12'h910, 11'h013, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(12);
+
+  // X is known, so a clean copy of W's value is compared and matches
+  tap_req(7'h15, 3'd6, 40'h0262C081C0, 12'h901, 11'h00A);
+  tap_beat(1, 256'hA3953B61C55FDCB254D4F0595FBAFEDAADF0CCC711B57B603994799B45D0BDAD, 32'hCD786B82, 4'h0, 12'h901, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'hB175CCA7E851AD73A2E8C78A7680AC16FFC9E18430389068E62F1466D2028BA5, 32'hA842FA3B, 4'h0, 12'h901, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_retire_early_copy_back_after_write_half_stored_known();
+  start_case("retire_early_copy_back_after_write_half_stored_known");
+
+  // The first key of X sends its half 0
+  tap_req(7'h19, 3'd6, 40'h0262C49C00, 12'h926, 11'h005);
+  tap_beat(1, 256'hC877D9F90C15E8C27B9C361D9BB450969478CC333DDAB64C092A2465A9A144EC, 32'h5AF770BA, 4'h0, 12'h926, 11'h005, 2'd0, 4'h3, 3'b000);
+  next_cycle();
+  idle(2);
+
+  // Copy-back W of X attaches after that half and leaves the entry unmarked
+  tap_req(7'h1B, 3'd6, 40'h0262C49C00, 12'h910, 11'h013);
+  next_cycle();
+  idle(1);
+
+  // The first key's half 1 completes its line, and W's line follows
+  tap_beat(1, 256'hB800B5DC578E4211A8DBB0A0F0E1C7B560097B065673B3CABEFE1E3014FFA0C5, 32'hC75CF9BF, 4'h0, 12'h926, 11'h005, 2'd2, 4'h3, 3'b000);
+  next_cycle();
+  idle(6);
+  tap_beat(1, 256'h3A64214E64D507FC7256600E8E37B205DF09997CC6D6FB1A203DEF37FDD3AA9F, 32'hB1EB6803, 4'h0, 12'h910, 11'h013, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h3ABC7380D55B35F688BA9BE37859CE757208AF5E1E88A6E21FBAF2284687BCF4, 32'h838CAF14, 4'h0, 12'h910, 11'h013, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(12);
+
+  // X is known, so a clean copy of W's value is compared and matches
+  tap_req(7'h15, 3'd6, 40'h0262C49C00, 12'h901, 11'h00A);
+  tap_beat(1, 256'h3A64214E64D507FC7256600E8E37B205DF09997CC6D6FB1A203DEF37FDD3AA9F, 32'hB1EB6803, 4'h0, 12'h901, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h3ABC7380D55B35F688BA9BE37859CE757208AF5E1E88A6E21FBAF2284687BCF4, 32'h838CAF14, 4'h0, 12'h901, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000000, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic run_generated_retire();
   case_retire_early_clean_snoop_behind_retried_copy_back();
   case_retire_early_copy_back_data_later_clean_snoop_of_write_matches();
@@ -1145,4 +1320,7 @@ task automatic run_generated_retire();
   case_retire_early_snoop_half_1_after_fill_completes_stored_alone();
   case_retire_early_cancelled_copy_back_key_before_snoop_data_breaks_integration_rule();
   case_retire_early_cancelled_copy_back_key_after_snoop_data();
+  case_retire_early_copy_back_after_stale_snoop_half_stored_unknown();
+  case_retire_early_copy_back_after_fill_half_stored_known();
+  case_retire_early_copy_back_after_write_half_stored_known();
 endtask
