@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-8 by the Murphi message model (``runs/models.rst``), and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -256,7 +256,8 @@ A cover marked pending is named but not yet run.
        complete the line with an older half.
      - serious
      - A fill or snoop key that attaches after a half has arrived marks the
-       entry split, so the line is stored unknown. A write key does not.
+       entry split, so the line is stored unknown. A write key does so only
+       behind a snoop first key (MC-10).
      - Murphi message model, reference model checks (``CollisionTest``),
        case ``snoop_attached_after_fill_half_stored_unknown``
    * - MC-6
@@ -286,6 +287,35 @@ A cover marked pending is named but not yet run.
        other ``retire_early_*`` cases, ``merge`` (copy-back on a snoop
        entry), Murphi run ``messages_four`` (``runs/models.rst``),
        ``runs/retire_early.rst``
+   * - MC-9
+     - A key hit on the first key, in the cycle in which the entry completes
+       and stays for a write second key, was read as a hit on a completing
+       entry that takes it and counts nothing. The write's key was lost
+       without a lost update, and its later half matched no entry.
+     - serious
+     - The hit replaces the entry. The line still retires, the kept key is
+       dropped, RETRIED increments and the line becomes a lost update that
+       reaches the bank after the line. A ``req_`` hit on a first key whose
+       own last beat completed the entry is ignored.
+     - the cases of RR-2, Murphi run ``messages_first_key_hit``
+       (``runs/models.rst``)
+   * - MC-10
+     - A clean copy-back attached to a snoop entry that held the snoop's
+       forwarded half, older than the line that a newer snoop had already
+       stored from its own entry. The write key did not mark the entry, so
+       the line retired with the older half stored as known, and the
+       copy-back's clean half 1 was compared against it. The RTL before the
+       fix flags it (MISMATCH 2, ``flt_data_err``).
+     - serious
+     - A write key that attaches after a half to an entry whose first key is
+       a snoop marks the entry split, so the line is stored unknown. Behind a
+       fill or write first key a write key still leaves the line known.
+     - cases ``retire_early_copy_back_after_stale_snoop_half_stored_unknown``,
+       ``retire_early_copy_back_after_fill_half_stored_known``,
+       ``retire_early_copy_back_after_write_half_stored_known`` and
+       ``owner_snoop_entry_with_write_attached``, reference model checks
+       (``CollisionTest``), Murphi run ``messages_write_after_snoop_data``
+       (``runs/models.rst``), ``runs/split_write.rst``
    * - RR-1
      - With the fix, a ``req_`` key hit on the first key was passed over
        whenever a second write key still owed halves, even when the first

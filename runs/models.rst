@@ -300,6 +300,8 @@ M-9 A first key reused as the entry is kept for a write
   nothing (``messages_first_key_hit``), the one-line run stops on the error
   above.
 
+  Test: the cases of review row RR-2 (``runs/retire_early.rst``).
+
 M-10 A write attached after stale snoop data
   Cycle 1: ``req_`` ReadNoSnp F of X whose half 1 a snoop is to forward. F's
   half 0 arrives in cycle 2, and F's entry then expires (X is a lost
@@ -321,11 +323,16 @@ M-10 A write attached after stale snoop data
   Decision taken by the model: a write key that attaches to an entry whose
   first key is a snoop and which already holds a half marks the entry split,
   as a fill or snoop key does. A write key that attaches after data to an
-  entry whose first key is a fill or write stays exempt. The specification
-  still exempts every write key, so it should take this reading or give
-  another outcome for the case. With the write exempt in every entry
+  entry whose first key is a fill or write stays exempt. The interface
+  specification and the RTL now take this reading (MC-10 of the design
+  review). With the write exempt in every entry
   (``messages_write_after_snoop_data``) the one-line run stops on the error
   above.
+
+  Test: the scenario in the message model's cycle order, with room in the
+  queue for W's half 1, then a clean copy of the newest data. UNKNOWN_SIG is
+  1 and no flag rises. The RTL before the change flags W's half 1 and the
+  clean copy (MISMATCH 2, ``flt_data_err``, ``runs/split_write.rst``).
 
 Two earlier findings are now stated in the specification: a key hit on an
 entry that completes in the same cycle retires the line and counts nothing
@@ -362,8 +369,8 @@ P-2 Same-index hold
 Decisions for the specification
 -------------------------------
 
-Besides the decisions of M-1 to M-9 and the reading of M-10, the models
-take these readings, which the specification should state:
+Besides the decisions of M-1 to M-10, the models take these readings, which
+the specification should state:
 
 - An entry that stays for a new key after completing keeps age zero and is
   closed to further keys, and a key that attaches to a live entry keeps that
