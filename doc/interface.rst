@@ -341,9 +341,13 @@ An entry is marked split in these cases:
   can return changed data.
 - A fill or snoop key attaches as the second key to an entry that already
   holds a half, written by a beat presented no later than the cycle before
-  the request. A write key does not mark the entry, because its own halves
-  either outrank the line's in the entry or reach the bank after the line,
-  as a line of their own.
+  the request.
+- A write key attaches in the same way to an entry whose first key is a
+  snoop. The snoop's half can be older than a line that another snoop entry
+  has already stored, and the line retires before the write's own halves.
+  A write key that attaches to an entry whose first key is a fill or a write
+  does not mark it, because the first key's halves are the newest of the
+  line and the write's own halves reach the bank after them.
 
 An entry whose last beat was presented in the cycle before the request, or
 earlier, has been freed by then and marks nothing, unless it stays live for
@@ -682,6 +686,10 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Snoop: ``merge`` (second review case 4),
        ``snoop_attached_after_fill_half_stored_unknown``.
        Fill: ``messages_attach_after_data`` alone
+   * - Write key attached after a snoop's half
+     - Entry marked split, line stored unknown
+     - ``retire_early_copy_back_after_stale_snoop_half_stored_unknown``,
+       ``owner_snoop_entry_with_write_attached``, ``messages_write_after_snoop_data``
    * - Two halves of a line in one cycle
      - Both written, line completes
      - ``merge``, ``fault``, ``merge_fill_and_forwarded_snoop_same_cycle``
