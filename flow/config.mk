@@ -40,6 +40,7 @@ export BANK_CHANNEL = 12
 export BANK_ROW_GAP = 0.54
 export MACRO_HALO = 1.0
 export CHANNEL_MOUTH = 4.0
+export ARRAY_EDGE_STRIP = 4.0
 # The macros are placed by script, and the channels are narrower than the macro placer's default halo.
 export MACRO_PLACE_HALO = 0 0
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl

@@ -28,3 +28,8 @@ puts "macros: soft blockages over [dict size [dict get $array banks]] channel mo
 set core_lx [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 create_blockage -soft -region [list $core_lx $array_uy $array_lx [expr {$array_uy + $::env(CHANNEL_MOUTH)}]]
 puts [format "macros: soft blockage over the tap strip's mouth, x %.2f to %.2f um" $core_lx $array_lx]
+
+# Keep the array's west edge open too, where wires from the tracker climb to M6 to cross the SRAMs, and the
+# global router found the horizontal layers over their capacity with cells packed against the edge
+create_blockage -soft -region [list [expr {$array_lx - $::env(ARRAY_EDGE_STRIP)}] $array_ly $array_lx $array_uy]
+puts [format "macros: soft blockage along the array's west edge, %.1f um wide" $::env(ARRAY_EDGE_STRIP)]

@@ -18,3 +18,5 @@ export ECO_HOLD_MARGIN = 4
 export ECO_SHIFT_HOLD_MARGIN = 4
 export ECO_SWAP_SETUP_KEEP = 25
 export ECO_SHIFT_ROUNDS = 6
+# Functional input paths below this setup margin get faster threshold cells where shift-mode hold has room
+export ECO_INPUT_SETUP_MARGIN = 5

@@ -185,6 +185,56 @@ foreach {end slack cells} $left {
     puts [format "route_eco: left %s at %.1f ps" $end $slack]
 }
 
+# Input paths of the functional mode below the setup margin get faster threshold cells where shift-mode hold
+# keeps its margin. Hold repair pads the reset inputs for shift mode, and in run 25 that padding took
+# the core reset's one-period bound 1.3 ps below zero at sign-off.
+proc faster_master {name} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $name]} {
+            set faster [string range $name 0 end-[string length $from]]$to
+            if {[[ord::get_db] findMaster $faster] ne "NULL"} {
+                return $faster
+            }
+        }
+    }
+    return ""
+}
+
+proc shift_hold_at {pin} {
+    enter_shift
+    set slack [get_property [get_pins $pin] slack_min]
+    leave_shift
+    return $slack
+}
+
+set setup_swaps 0
+foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 100 -endpoint_path_count 1                   -slack_max $::env(ECO_INPUT_SETUP_MARGIN)] {
+    set end [get_full_name [get_property $path endpoint]]
+    puts [format "route_eco: functional input path to %s, setup slack %.1f ps" $end [get_property $path slack]]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set from [[$inst getMaster] getName]
+        set to [faster_master $from]
+        if {[$inst isDoNotTouch] || $to eq ""} continue
+        set setup [get_property [get_pins $end] slack_max]
+        if {$setup >= $::env(ECO_INPUT_SETUP_MARGIN)} break
+        replace_cell [$inst getName] $to
+        set after [get_property [get_pins $end] slack_max]
+        set hold [shift_hold_at $end]
+        if {$after <= $setup || $hold < $::env(ECO_SHIFT_HOLD_MARGIN)} {
+            replace_cell [$inst getName] $from
+            puts [format "route_eco: %s %s to %s left shift hold %.1f ps, taken back" [$inst getName] $from $to $hold]
+            continue
+        }
+        puts [format "route_eco: %s: %s %s to %s, setup %.1f to %.1f ps, shift hold %.1f ps" $end \
+                  [$inst getName] $from $to $setup $after $hold]
+        incr setup_swaps
+    }
+}
+puts "route_eco: $setup_swaps threshold swaps for functional input setup"
+
 # Find the new and resized cells
 set changed {}
 foreach inst [$block getInsts] {
