@@ -616,7 +616,7 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
    * - Last free entry wanted by ``req_`` and ``snp_``
      - ``req_`` takes it, ``snp_`` reclaims or is refused
      - Refused: ``loss`` (DR-8), ``tracker_full_req_and_snp_on_last_free_entry``.
-       Reclaims: ``loss`` with ``+open`` (REQ takes the last free entry and SNP reclaims)
+       Reclaims: ``loss`` (REQ takes the last free entry and SNP reclaims)
    * - No free entry for ``req_`` or ``snp_``
      - Lowest snoop entry to ``req_``, highest to ``snp_``
      - ``loss`` (reclaimed snoop), ``snoop_reclaimed_then_dirty_data_orphaned``
