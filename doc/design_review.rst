@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), row MC-11 by a testbench step written for the ordering map of :doc:`interface`, and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -316,6 +316,18 @@ A cover marked pending is named but not yet run.
        ``owner_snoop_entry_with_write_attached``, reference model checks
        (``CollisionTest``), Murphi run ``messages_write_after_snoop_data``
        (``runs/models.rst``), ``runs/split_write.rst``
+   * - MC-11
+     - When ``req_`` took the only free entry and ``snp_`` had to reclaim a
+       snoop entry in the same cycle, the tracker decided the reclaim and
+       counted SNOOP_NO_DATA for the reclaimed snoop, but loaded no entry
+       with the new snoop's key. The snoop was never placed, its beats came
+       back ORPHAN and the reclaimed line was not invalidated.
+     - serious
+     - The entries that ``snp_`` may reclaim are loaded whenever no entry is
+       free or ``req_`` may take the only free one, and their expiry waits
+       in that cycle too.
+     - ``loss`` (REQ takes the last free entry and SNP reclaims), which
+       failed on the RTL before the fix
    * - RR-1
      - With the fix, a ``req_`` key hit on the first key was passed over
        whenever a second write key still owed halves, even when the first
