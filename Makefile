@@ -136,13 +136,16 @@ GRT_LOG = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base/5_1_grt.log
 check-overflow: $(RESULTS)/5_1_grt.odb
 	python3 scripts/check_overflow.py $(GRT_LOG)
 
-# The check must fail on a log whose last table shows one edge over capacity on M5, and on one whose last
-# whole route is followed by an incremental one
+# The check must fail on a log whose last table shows one more edge over capacity on M5, and on one whose
+# last whole route is followed by an incremental one
 OVERFLOW_BAD = $(BUILD_DIR)/tests/overflow_bad
 check-overflow-bad: $(RESULTS)/5_1_grt.odb
 	mkdir -p $(OVERFLOW_BAD)
 	awk '/Final congestion report/ {last = NR} {line[NR] = $$0} END {for (i = 1; i <= NR; i++) { \
-	    if (i > last && line[i] ~ /^(M5|Total) /) sub(/0 \/  0 \/  0$$/, "0 /  1 /  1", line[i]); print line[i] }}' \
+	    if (i > last && line[i] ~ /^(M5|Total) / && match(line[i], /[0-9]+ \/ +[0-9]+ \/ +[0-9]+$$/)) { \
+	        split(substr(line[i], RSTART), count, / *\/ */); \
+	        line[i] = sprintf("%s%d / %2d / %2d", substr(line[i], 1, RSTART - 1), count[1], count[2] + 1, count[3] + 1) } \
+	    print line[i] }}' \
 	    $(GRT_LOG) > $(OVERFLOW_BAD)/edge.log
 	@test "$$(diff $(GRT_LOG) $(OVERFLOW_BAD)/edge.log | grep -c '^>')" = 2 || \
 	    { echo "check-overflow-bad: the last table was not changed on two lines"; exit 1; }

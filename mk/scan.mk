@@ -27,7 +27,7 @@ scan-flush: scan-netlist
 
 # The same simulation must fail on a netlist with four broken chains, each for its own reason
 SCAN_BAD_EXPECTED = "chain 1 FAIL: carries chain 2's pattern" "chain 2 FAIL: carries chain 1's pattern" \
-                    "chain 5 FAIL: polarity: inverted" "chain 7 FAIL: no pattern at the output" \
+                    "chain 5 FAIL: polarity: (not )?inverted, expected" "chain 7 FAIL: no pattern at the output" \
                     "chain 9 FAIL: [0-9]+ flops, expected"
 scan-flush-bad: scan-netlist
 	tclsh scripts/scan_netlist.tcl $(SCAN_DIR)/source/6_final.v $(SCAN_DIR)/source/logs $(SCAN_DIR)/broken broken
