@@ -9,6 +9,10 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
+The layout figures in these notes come from the final layout, run 27, which
+was built from commit 714c9ad. Its RTL is that of commit 1bf92ec. The
+measurements behind them are recorded in ``runs/final_layout.rst``.
+
 Clocks
 ------
 
@@ -22,13 +26,100 @@ cfg_clk    1.418 ns  core_clk divided by 2 outside the block, with its     func
 scan_clk   10.0 ns   shift clock, used only when ``scan_mode`` = 1          shift
 ========== ========= ===================================================== ======
 
-The block's constraints declare ``cfg_clk`` as a generated clock of
-``core_clk`` on its own port, divided by 2. Every path between the two domains
-is timed as synchronous, within one ``core_clk`` period, and no synchronizer
-sits between them. Inside the block both trees are built to the same
-insertion delay. Any skew between the two clock pins adds directly to those
-paths, so you must drive both from the same divider, match their latency to
-the pins and include the remaining skew in the chip's timing.
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each clock has a tree of its own inside the block, and the block's registers
+see the clock late by that tree's delay. The table gives the late arrival at
+the registers' clock pins, counted from the clock's pin with the 5% late
+derate of the constraints, as ``make report-clocks`` measured it on run 27
+(commit 714c9ad).
+
+========== ====== ============================ ============================
+Clock      Mode   SS: mean (min to max)        FF: mean (min to max)
+========== ====== ============================ ============================
+core_clk   func   330.9 ps (314.3 to 352.8)    210.5 ps (195.2 to 226.7)
+cfg_clk    func   332.7 ps (330.5 to 334.1)    200.8 ps (199.6 to 202.4)
+scan_clk   shift  388.6 ps (364.7 to 410.6)    237.7 ps (214.1 to 254.0)
+========== ====== ============================ ============================
+
+The SRAM clock pins are clocked ahead of their bank's registers, by 33.9 to
+94.4 ps at SS and 22.1 to 58.7 ps at FF (run 27), because the SRAM read
+needs the time.
+
+The port budgets below count from the mean clock arrival at the block's
+registers, which the constraints take midway between the early and the late
+arrival. In run 27 (commit 714c9ad) that is 306.6 ps for ``core_clk``, 312.0
+ps for ``cfg_clk`` and 360.9 ps for ``scan_clk`` at SS, and 196.1, 188.5 and
+221.7 ps at FF. Your clock tree must therefore deliver each clock to the
+block's pin early by about that delay, as for any sink with that insertion
+delay. The timing models carry the same trees as their clock tree paths (see
+`Abstract and timing models`_).
+
+cfg_clk against core_clk
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints declare ``cfg_clk`` as a generated clock of ``core_clk`` on
+its own port, divided by 2. No path joins the two ports inside the block, so
+the timer takes a rising edge of ``cfg_clk`` at its pin to coincide with
+every second rising edge of ``core_clk`` at its pin. Every path between the
+two domains is timed as synchronous, within one ``core_clk`` period, and no
+synchronizer sits between them. You must therefore drive both pins from the
+same divider and deliver them aligned.
+
+Any phase error between the two pins adds to the paths between the domains.
+A ``cfg_clk`` edge that arrives late takes its delay from the hold of the
+paths into ``cfg_clk`` and from the setup of the paths out of it, and an
+early edge takes it from the other two. A session of the layout tool on run
+27 (commit 714c9ad), with the flow's own extraction rather than sign-off's,
+found these worst slacks, in ps:
+
+============================ ========= ========= ========= =========
+Paths                        Setup SS  Hold SS   Setup FF  Hold FF
+============================ ========= ========= ========= =========
+``core_clk`` to ``cfg_clk``  79.6      43.2      325.5     23.2
+``cfg_clk`` to ``core_clk``  77.2      102.2     381.1     22.4
+============================ ========= ========= ========= =========
+
+The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 23 ps
+late or 22 ps early against ``core_clk``. Both limits are set at FF. The
+slacks already allow for the constraints' uncertainty (21 ps for setup and 8
+ps for hold), and the window is what remains for your skew between the two
+pins.
+
+scan_clk through the clock muxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scan_clk`` has no tree of its own. Each functional tree starts at a clock
+mux (``u_core_clock_mux`` and ``u_cfg_clock_mux``), which passes ``scan_clk``
+when ``scan_mode`` = 1. In shift mode ``scan_clk`` therefore runs through both
+functional trees. In run 27 ``scan_clk`` enters through a port buffer and
+splits. One branch reaches the core mux through one more BUFx12f, and the
+other reaches the cfg mux through a BUFx12f and four BUFx2 balance buffers.
+The flow adds these buffers after the trees are built, so that ``scan_clk``
+reaches the two muxes with about the offset that the functional clocks have.
+The ``cfg_clk`` tree serves only 153 registers and is shallow. The
+functional ``cfg_clk`` therefore passes three balance buffers ahead of its
+mux, which bring its registers level with those of ``core_clk``.
+
+Arrival at the mux inputs in run 27 (commit 714c9ad), from the clock's pin,
+with the flow's extraction:
+
+================================ ========== ==========
+Mux input                        SS         FF
+================================ ========== ==========
+``core_clk`` at the core mux     43.1 ps    31.9 ps
+``cfg_clk`` at the cfg mux       239.7 ps   143.4 ps
+``scan_clk`` at the core mux     103.8 ps   62.0 ps
+``scan_clk`` at the cfg mux      281.9 ps   163.0 ps
+================================ ========== ==========
+
+Between the two mux outputs ``scan_clk`` keeps 174.7 ps of the 197.8 ps that
+the functional clocks have at SS, and 99.1 of 111.6 ps at FF. The registers
+behind the ``cfg_clk`` root therefore receive ``scan_clk`` about 23 ps early
+at SS (``u_regs`` at a mean of 367.6 ps against 388.6 ps over all
+registers). You only deliver ``scan_clk`` to its pin, early by its mean
+arrival, and hold ``scan_mode`` steady while it runs.
 
 Taps
 ----
@@ -68,83 +159,173 @@ log. A cfg reset alone resets CONFIG and the AXI4-Lite slave and leaves the
 checking running. The AXI4-Lite slave holds its ready and valid outputs low
 while either reset is active, and takes transfers again within 4 ``cfg_clk``
 cycles after both have ended. :doc:`interface` gives the full effect of each
-reset.
+reset, and ``runs/reset_map.rst`` maps each of these rules to the testbench
+step that checks it.
+
+You need not time the reset pins against the clocks in functional operation.
+The functional constraints bound the path from each reset pin to the first
+stage of its synchronizer by one period of its own clock and check no hold
+there. In run 27 (commit 714c9ad) that path is a port buffer for
+``core_rst_n`` (127 ps at SS) and two inverters for ``cfg_rst_n`` (185 ps at
+SS), with the flow's extraction. In shift mode both resets are timed like every other input, against
+``scan_clk`` (see `Timing budgets`_). The four-state simulation (``make
+xcheck-netlist``) found every control output known in all 320 cycles after
+both resets on the netlist of run 27.
 
 Pins
 ----
 
-======= ====== ======= ========================================================
-Edge    Pins   Layers  Content
-======= ====== ======= ========================================================
-west    1,118  M4, M6  tap bands from north to south: ``dat_fil_``, ``req_``,
-                       ``dat_wbk_``, ``snp_``, ``dat_snp_``
-north   114    M5      ``flt_data_err``, ``flt_poison_err`` and the AXI4-Lite
-                       slave, at the north-east end of the edge
-south   39     M5      clocks and resets at the centre, ``scan_*`` either side
-======= ====== ======= ========================================================
+Every signal pin lies on the die edge. The table gives the pin centres of
+run 27 (commit 714c9ad) as the final DEF places them, in um from the die's
+south-west corner. The die is 201.042 by 250.29 um.
 
-The west bands follow the order of the cache slice's channels, so each tap
-bus can run straight across from the slice. The band lengths and pin pitches
-are derived in :doc:`specification`. The final pin positions are in the
-block's LEF abstract.
+======= ====== ============= ================ ==================================================
+Edge    Pins   Layers        Span             Content
+======= ====== ============= ================ ==================================================
+west    1,118  M4 (561),     y 2.3 to 248.0,  tap bands from north to south: ``dat_fil_`` (y
+               M6 (557)      0.220 um apart   176.7 to 248.0), ``req_`` (160.5 to 176.5),
+                                              ``dat_wbk_`` (89.0 to 160.2), ``snp_`` (73.8 to
+                                              88.7), ``dat_snp_`` (2.3 to 73.5)
+north   114    M5            x 144.4 to       ``flt_data_err`` and ``flt_poison_err`` at the
+                             198.6, 0.48 um   west end, then the AXI4-Lite channels AW, W, B,
+                             apart            AR and R
+south   39     M5            four groups at   ``scan_in`` and ``scan_out`` of chains 0 to 3 (x
+                             the bank         66.2 to 75.8), 4 to 7 (103.5 to 113.8), 8 to 11
+                             channels         (141.5 to 151.1) and 12 to 15 (179.1 to 188.7),
+                                              with clocks and resets in the second group (x
+                                              106.5 to 110.8)
+======= ====== ============= ================ ==================================================
+
+The west pins alternate between M4 and M6, so pins on one layer are 0.44 um
+apart. Within each data tap band every data byte sits beside its DataCheck
+bit, followed by the header fields. The west bands follow the order of the
+cache slice's channels, so each tap bus can run straight across from the
+slice. In the south group at x 106.5 to 110.8 the order from west to east is
+``core_rst_n``, ``scan_mode``, ``core_clk``, ``scan_clk``, ``cfg_clk``,
+``scan_en`` and ``cfg_rst_n``. The exact positions are in the block's LEF
+abstract.
 
 Timing budgets
 --------------
 
-These are the specification's budgets. Each delay is the part of the period
-that the chip may use outside the block, counted from the mean clock arrival
-at the block's registers.
+These are the specification's budgets as the constraints set them. Each delay
+is the part of the period that the chip may use outside the block, counted
+from the mean clock arrival at the block's registers (see `Clocks`_). Every
+minimum delay is 0.
 
-==================================== ====== ========= ========= ==============
-Ports                                Dir    Clock     func      shift
-==================================== ====== ========= ========= ==============
-``dat_fil_*``, ``dat_wbk_*``,        in     core_clk  320 ps    3.0 ns
+================================== ====== ========== ========== ==============
+Ports                              Dir    Clock      func       shift
+================================== ====== ========== ========== ==============
+``dat_fil_*``, ``dat_wbk_*``,      in     core_clk   320 ps     3.0 ns
 ``dat_snp_*``
-``req_*``, ``snp_*``                 in     core_clk  285 ps    3.0 ns
-``flt_*``                            out    core_clk  390 ps    3.0 ns
-``axi_*``                            in     cfg_clk   700 ps    3.0 ns
-``axi_*``                            out    cfg_clk   700 ps    3.0 ns
-==================================== ====== ========= ========= ==============
+``req_*``, ``snp_*``               in     core_clk   285 ps     3.0 ns
+``flt_*``                          out    core_clk   390 ps     3.0 ns
+``axi_*``                          in     cfg_clk    700 ps     3.0 ns
+``axi_*``                          out    cfg_clk    700 ps     3.0 ns
+``scan_in*``, ``scan_clk``         in     core_clk   213 ps     3.0 ns
+``scan_out*``                      out    core_clk   213 ps     3.0 ns
+``core_rst_n``                     in     core_clk   709 ps     3.0 ns
+``cfg_rst_n``                      in     cfg_clk    1,418 ps   3.0 ns
+``scan_mode``, ``scan_en``         in                held       held at 1
+                                                     at 0
+================================== ====== ========== ========== ==============
 
-In shift mode every port is timed against ``scan_clk``. Every input is timed
-with a BUFx4_ASAP7_75t_R driver and every output with a 4 fF load. The
-setup uncertainty is 21 ps and the hold uncertainty 8 ps, and 5% of OCV derate
-applies to cells and nets (10% on the SRAMs, which have a typical view only).
+In shift mode every port is timed against ``scan_clk``, and ``core_clk`` and
+``cfg_clk`` are data inputs with the same 3.0 ns. The reset figures of the
+func mode are the one-period bounds of `Resets`_, not budgets for the chip.
+The scan ports keep in func the share of the period that shift mode gives
+them. Every input is timed with a BUFx4_ASAP7_75t_R driver and every output
+with a 4 fF load. The setup uncertainty is 21 ps and the hold uncertainty 8
+ps, and 5% of OCV derate applies to cells and nets (10% on the SRAMs, which
+have a typical view only).
+
+When you read the block's constraints in a timer of your own, read the
+block's parasitics first and set the Tcl variable ``clock_tree_built`` to 1.
+The procedures of ``/opt/signoff/sdc.tcl`` then propagate the clocks and
+count each budget from the mean arrival at the registers. Without the variable the budgets count from the
+ideal clock edge at the pins, and the block's inputs then miss hold by
+about the insertion delay (-252.3 ps at SS on ``dat_fil_poison[2]`` in run
+27).
 
 Power
 -----
 
-The block's supply pins are its M7 straps, VDD and VSS, 0.544 um wide, one
-pair every 10.8 um across the full height of the block. Connect every strap.
-The block's power at SS is estimated at about 91 mW, 51.2 mW of it in the
-SRAMs at the specification's figures, which is about 145 mA on each rail at
-0.63 V. The measured figure is recorded in ``runs/README.rst``.
+The block's supply pins are its M7 straps, 18 for VDD and 19 for VSS in run
+27, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
+each net lies every 10.8 um across the block. Connect every strap.
+
+Two figures are given for the block's power at SS, and they count different
+things. The specification's estimate takes each ``fakeram_256x64`` at 2.0 mW,
+each ``fakeram7_256x34`` at 1.2 mW and the logic at about 40 mW. Sign-off
+(``signoff run signoff/redstart_dpc.toml --only power,ir`` on run 27, commit
+714c9ad) takes the Liberty power of every cell and SRAM of the final netlist,
+with its parasitics and the activity of the testbench's ``workload`` run, and
+adds the specification's 2.0 and 1.2 mW to each SRAM. Its IR drop check
+loads the grid with the same sum.
+
+==================================== ============== =====================
+Part                                 Specification  Sign-off, run 27
+==================================== ============== =====================
+16 x ``fakeram_256x64``              32.0 mW        62.9 + 32.0 mW
+16 x ``fakeram7_256x34``             19.2 mW        62.8 + 19.2 mW
+every other cell                     40 mW          35.9 mW
+total                                91.2 mW        212.8 mW
+current on each rail at 0.63 V       144.8 mA       337.7 mA
+==================================== ============== =====================
+
+Each SRAM draws 3.93 mW by its Liberty view, and 6.7 mW of the sign-off total
+is leakage. The SRAMs' part is an estimate, because they have a typical view
+only, and glitches are not counted, because the simulation has no cell
+delays. Plan the chip's supply for the sign-off figure, about 338 mA on each
+rail. It counts the SRAMs' Liberty power and the specification's figures
+together and errs on the high side.
 
 The specification's limit of 3% static drop on each rail (18.9 mV) is the
 block's own share. It is measured from the block's M7 pins to its cells, with
-every M7 strap fed along its whole length. The drop of the chip's grid up to
-those pins adds to it, so the chip must deliver the supply to the block's M7
-pins within what the SoC's budget leaves after the block's 3%.
+every M7 strap fed along its whole length. At the sign-off power above, run
+27 (commit 714c9ad) drops 2.36% on VDD (14.9 mV, at the meta SRAM of bank
+14) and 1.38% on VSS (8.7 mV, at the meta SRAM of bank 3). The drop of the
+chip's grid up to those pins adds to it, so the chip must deliver the supply
+to the block's M7 pins within what the SoC's budget leaves after the block's
+3%.
 
-The chip has no M8 or M9 either. Fed only at their north and south ends, the
-block's M7 straps would drop an estimated 0.18 V, so the chip must feed each
-strap at points along it. At the bank array's estimated current density
-(4.0 uA/um2), the drop along a strap between feed points counts in the chip's
-share as follows.
+The chip has no M8 or M9 either, and must feed each M7 strap at points
+along it. Fed only at its north and south ends, a strap would drop several
+hundred millivolts. The drop along a strap between two feed points counts in
+the chip's share. The table estimates it from the sign-off power of run 27,
+for a strap of 0.735 ohm/um (0.40 ohm a square at 0.544 um) that carries the
+current of the 10.8 um wide column around it. The bank array (x 48.3 to
+198.9 um, y 2.2 to 171.8 um) draws 11.4 uA/um2 on average. The worst strap is
+the VDD strap at x 160.8 um, which runs over the meta SRAMs of one bank
+column and carries the column's current as it lies along the strap.
 
-================================ ================
-Feed points on every M7 strap    Added drop
-================================ ================
-20 um apart                      1.6 mV (0.3%)
-30 um apart                      3.6 mV (0.6%)
-40 um apart                      6.4 mV (1.0%)
-================================ ================
+============================= ====================== ======================
+Feed points on every M7       Bank array average     Worst strap
+strap                         (11.4 uA/um2)          (x 160.8 um)
+============================= ====================== ======================
+20 um apart                   4.5 mV (0.7%)          8.1 mV (1.3%)
+30 um apart                   10.2 mV (1.6%)         17.6 mV (2.8%)
+40 um apart                   18.1 mV (2.9%)         30.8 mV (4.9%)
+============================= ====================== ======================
+
+These estimates leave out the M6 straps, which share the load between
+neighbouring M7 straps of one net, and are on the high side. No chip grid
+was analysed with the block.
 
 Scan
 ----
 
-The block has full scan in 16 chains of about equal length, from
-``scan_in[i]`` to ``scan_out[i]``. The SRAMs are not scanned.
+The block has full scan in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. In run 27 (commit 714c9ad) they hold 24,980 SDFH
+flip-flops: chains 3, 7, 11 and 15 hold 1,562 and the others 1,561. The SRAMs
+are not scanned.
+
+An SDFH cell drives QN, the inverse of SI, along the chain. A chain of odd
+length therefore returns its pattern inverted. Expect the chains of 1,561
+flip-flops to shift out the inverse of what you shifted in, and the chains of
+1,562 to shift it out unchanged. One full load takes 1,562 ``scan_clk``
+cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern through every
+chain of the netlist of run 27 and found each with that length and polarity.
 
 ====== ============== ============ ============================================
 Mode   ``scan_mode``  ``scan_en``  Clock on every register
@@ -320,14 +501,16 @@ chip take its place.
 
 The arcs count from the clock at the block's pins, so they contain the
 block's clock tree. Each model gives the tree's delay from the clock pin to
-the registers as its clock tree paths (core_clk 297 to 474 ps at SS, 174 to
-277 ps at FF). The inputs therefore need a long hold after the clock edge at
-the pin (``req_valid`` 312 ps at SS and 195 ps at FF), and your clock tree
-must deliver ``core_clk`` and ``cfg_clk`` to the block's pins early by about
-the block's insertion delay. The setup and hold arcs include the block's 5%
-derate (10% on the SRAMs). The clock-to-output arcs and the tree delays do
-not. No arc contains the clock uncertainty, which appears only in the minimum
-period of core_clk, so you add your own at the chip.
+the registers as its clock tree paths. In the models of run 27 (commit
+714c9ad) these are 207.7 to 339.7 ps for ``core_clk`` and 322.5 to 336.1 ps
+for ``cfg_clk`` at SS, and 137.5 to 224.9 ps and 189.7 to 199.1 ps at FF. The
+inputs therefore need a long hold after the clock edge at the pin
+(``req_valid`` 199.8 ps at SS and 150.2 ps at FF in run 27), and your clock
+tree must deliver ``core_clk`` and ``cfg_clk`` to the block's pins early by
+about the block's insertion delay. The setup and hold arcs include the
+block's 5% derate (10% on the SRAMs). The clock-to-output arcs and the tree
+delays do not. No arc contains the clock uncertainty, which appears only in
+the minimum period of core_clk, so you add your own at the chip.
 
 The models leave out the following:
 
@@ -349,10 +532,10 @@ The shift models are written the same way from
 ``scan_clk`` to every register, and every data port, ``scan_in`` and
 ``scan_out`` among them, has its arcs to ``scan_clk``. ``core_clk``,
 ``cfg_clk``, ``scan_mode`` and ``scan_en`` have none. Use them to time the
-scan chains at the chip: ``scan_in`` needs a hold of up to 486 ps after
-``scan_clk`` at the block's pin at SS, because the block's scan_clk tree is
-408 to 590 ps deep there, and ``scan_out[0]`` follows ``scan_clk`` by 701
-to 733 ps (run 23, ``runs/views.rst``).
+scan chains at the chip. In the shift models of run 27 (commit 714c9ad)
+``scan_in`` needs a hold of up to 321.1 ps after ``scan_clk`` at the block's
+pin at SS, because the block's ``scan_clk`` tree is 261.2 to 397.1 ps deep
+there, and ``scan_out[0]`` follows ``scan_clk`` by 628.9 to 652.0 ps.
 
 The SRAMs have a typical view only, which stands in at all three corners, so
 every arc on a path through an SRAM is an estimate. The wires are those of the
@@ -368,3 +551,19 @@ installed ASAP7 kit. It removes M8, M9, V7, V8 and V9 from the technology
 LEF and from the router and RC set-up. Read the block's LEF with the same
 reduced technology LEF, and route the chip on M7 and below. The kit's DRC
 and LVS decks apply unchanged.
+
+What was not measured
+---------------------
+
+The figures of run 27 above come from single measurements on its layout, and
+some were not taken at all:
+
+* Sign-off's timing of run 27 (setup, hold and the port audit) is not part of
+  these notes. The slacks between ``cfg_clk`` and ``core_clk``, the mux
+  arrivals and the reset paths come from the flow's extraction.
+* The testbench, its reset run included, was not run on the netlist of run
+  27 for these notes.
+* No chip grid, chip clock tree or chip-level timing was run with the block,
+  and the feed spacing figures are estimates that leave the M6 straps out.
+* Current density on the straps (electromigration) and dynamic drop were not
+  checked.
