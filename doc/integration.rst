@@ -415,7 +415,7 @@ SDC
 The two SDC files are the constraints that sign-off reads, unchanged. They
 set each port's budget against the mean clock arrival at the block's
 registers through ``at_mean_arrival`` and ``mean_clock_arrival`` of
-sign-off's helper ``/opt/signoff/sdc.tcl``. You need that file, or your own
+the sign-off procedures in ``/opt/signoff/sdc.tcl``. You need that file, or your own
 procedures of the same names, to read them. They also give every input a
 ``BUFx4_ASAP7_75t_R`` driver and every output a 4 fF load, which the copies
 that the timing models are written from leave out.
