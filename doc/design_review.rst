@@ -91,8 +91,12 @@ A cover marked pending is named but not yet run.
      - serious
      - Regions sized from the data flow, and resized from measured areas at
        the first placement.
-     - open: ``runs/place_twenty.rst`` measures every region at 57% to 61%,
-       but each bank channel holds only 8% to 45% of its bank's registers
+     - closed by measurement: ``runs/place_twenty.rst`` measures every region
+       at 57% to 61%. Each bank channel holds 7% to 47% of its bank's
+       registers (run 27, ``runs/banks.rst``). Guides to the channels cost
+       240 ps or overflowed global routing, and the spread costs 237 M6
+       tracks over the array, so the registers are left to the placer, as
+       the specification's floorplan section states
    * - DR-12
      - A ``cfg_clk`` request seen on two ``core_clk`` edges popped two log
        records, or cleared a flag that an event had just set.

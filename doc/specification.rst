@@ -174,6 +174,15 @@ A copy-back write that the slice answers with RetryAck sends no data, and a
 line held for it would keep newer data from the bank while a later clean
 snoop of the line was compared against older stored data.
 
+The rule costs each entry a register for the dropped key and moves the
+second key's two expected-half bits out of its key clock gate. Over the
+three RTL changes after the freeze (MC-8, MC-10 and MC-11) synthesis went
+from 89,796 to 88,834 cells and from 14,687.8 to 14,592.6 um2 of cell area,
+a change within the spread of synthesis itself, so no area cost could be
+measured. The tracker's worst setup end at sign-off went from +35.6 ps in
+run 23 to +30.5 ps in run 27 (``key1_srcid`` of entry 1), and the block's
+worst from +24.6 ps to +19.5 ps, now on a request-tap input.
+
 The retire port of the lowest-numbered tap whose beat completed the entry
 takes the line. In T3 each retire port reads its entry through the registered
 one-hot vector, with an AND-OR over all entries. A new allocation into the
@@ -455,6 +464,20 @@ tracker until the channels grow into it. If the first placement shows a region
 above about 70%, the regions are resized from the measured cell areas before
 any flow setting is changed. Soft blockages keep logic out of the channel
 mouths.
+
+The placer keeps only about a quarter of each bank's registers in its own
+channel (3,881 of 16,224, or 23.9%, in run 27). The rest lie in the tracker
+band, west of the array and in neighbouring channels, drawn there by the
+retire ports, the crossbar and the event lines. Holding them in their
+channels was tried twice and not kept: fences on the channels (run 4) lost
+240 ps of setup, and regions for the 1,600 registers next to the SRAM pins
+left 1,112 gcell edges over capacity at global routing. The spread costs M6
+tracks over the array instead. In run 27, 193 SRAM nets of banks 1, 5, 6 and
+12 cross other columns on M6 with 2,014 um of wire, which takes 237 of the
+about 2,650 M6 tracks across the array's height, and the block still routes
+without violations and meets setup and hold. The bank registers are
+therefore left to the placer, and the channels hold the SRAM hold buffers
+and the logic that the placer puts there.
 
 The strip's width is set by routing, not by its cells. The writeback, snoop
 data and both request taps send about 270 signals north along the strip to the

@@ -114,6 +114,64 @@ M6, cross the bank's own signature SRAM and end at cells between x 36 and
 the array's height (169.6 um at a pitch of 0.064 um), of which the power
 straps leave 91% to signals.
 
+Fence trial on the MC-8 netlist
+-------------------------------
+
+Before run 27, the 1,600 bank registers that connect to SRAM pins were put in
+regions over their own channels, once as inclusive regions and once as
+suggested ones, on the netlist of commit 1858cf1 in the fixed outline.
+Global routing then ended with 1,112 gcell edges over capacity, against 11
+without the regions, since the registers' other fan-in and fan-out in the
+tracker band now had to cross the array's top row. The trial was not kept
+and its layout was not timed.
+
+Run 27
+------
+
+The final layout (RTL of commit 1bf92ec and the flow of commit 714c9ad,
+``runs/closure.rst``), measured by ``make report-banks`` on its DEF:
+
+==== ===== ====== ===== ===== ==== ====== ======= =======
+Bank Own   Others North West  Rest Share  Mean um Max um
+==== ===== ====== ===== ===== ==== ====== ======= =======
+0    173   67     191   583   0    17.1%  60.1    170.6
+1    152   212    234   416   0    15.0%  77.1    166.6
+2    369   407    238   0     0    36.4%  50.7    169.3
+3    477   304    232   0     1    47.0%  48.3    179.1
+4    197   38     222   557   0    19.4%  52.2    126.2
+5    74    296    213   431   0    7.3%   70.5    121.9
+6    222   546    243   0     3    21.9%  49.6    127.2
+7    374   328    306   0     6    36.9%  43.5    134.5
+8    288   97     201   428   0    28.4%  35.5    113.6
+9    196   336    208   271   3    19.3%  49.0    97.6
+10   364   263    385   0     2    35.9%  35.6    100.5
+11   232   230    551   0     1    22.9%  45.7    107.9
+12   216   2      392   404   0    21.3%  36.5    83.6
+13   168   0      846   0     0    16.6%  27.5    66.9
+14   186   0      828   0     0    18.3%  24.4    62.3
+15   193   0      821   0     0    19.0%  24.3    76.6
+All  3881  3126   6111  3090  16   23.9%  45.7    179.1
+==== ===== ====== ===== ===== ==== ====== ======= =======
+
+==== ========= ======= =========== ========= =========
+Bank SRAM nets M6 nets M6 segments M6 wire   M6 tracks
+==== ========= ======= =========== ========= =========
+1    346       57      71          666.4 um  68
+5    350       126     162         1295.0 um 155
+6    374       3       5           30.4 um   5
+12   331       7       9           22.1 um   9
+All  5777      193     247         2013.9 um 237
+==== ========= ======= =========== ========= =========
+
+3,881 of the 16,224 registers (23.9%) lie in their own channel, against
+22.7% in run 23, from 7.3% (bank 5) to 47.0% (bank 3). The "All" row of the
+second table counts the SRAM nets of all 16 banks. Banks 1 and 5 again
+carry nearly all the M6 wire over other columns, 193 nets with 2,014 um in
+all (3,809 um in run 23), which take 237 of the about 2,650 M6 tracks across
+the array. The layout routes with no router violation, and its timing is
+given in ``closure.rst``. The specification's floorplan section now states
+this spread and its cost, and DR-11 is closed by that measurement.
+
 Not measured
 ------------
 

@@ -327,3 +327,58 @@ the residuals seen on run 23 and the two trials. The hand-off SPEF and
 report writes with 13% more capacitance than sign-off's. The changed repair
 adds about 70 s to the detailed-routing stage, the time of the extraction
 in OpenROAD.
+
+Run 27
+------
+
+The final layout (``closure.rst``) was timed the same way by ``make
+report-timing-ends`` on ``build/flow``, with the SPEF that the whole
+sign-off run of ``make signoff`` extracted from the same DEF (the clean
+clone's DEF equals ``build/flow``'s byte for byte), against that run's
+reports (commit 8f851f3). Each table lists sign-off's worst ends (ps).
+
+Setup, func, SS:
+
+=========================================================== ======== ======== ==========
+End                                                             Flow Sign-off Difference
+=========================================================== ======== ======== ==========
+``u_req_tap.request[60]$_DFF_P_/D``                           +20.20   +19.53      +0.67
+``u_req_tap.request[61]$_DFF_P_/D``                           +22.70   +22.04      +0.66
+``u_tracker.g_entry[1].u_entry.key1_srcid[2]$_DFFE_PP_/D``    +30.10   +30.53      -0.43
+``u_tracker.g_entry[11].u_entry.key1_txnid[9]$_DFFE_PP_/D``   +34.99   +35.42      -0.43
+``u_tracker.g_entry[0].u_entry.key1_txnid[2]$_DFFE_PP_/D``    +32.60   +35.98      -3.38
+``u_tracker.snp_refuse_q$_SDFF_PP0_/D``                       +32.60   +36.08      -3.48
+``u_tracker.g_entry[11].u_entry.key1_srcid[1]$_DFFE_PP_/D``   +36.37   +37.05      -0.68
+``u_tracker.split_pair_q$_SDFF_PP0_/D``                       +34.43   +37.25      -2.82
+``u_tracker.g_entry[10].u_entry.key1_srcid[1]$_DFFE_PP_/D``   +32.94   +37.58      -4.64
+``u_tracker.snp_rewrite_q$_SDFF_PP0_/D``                      +37.47   +37.60      -0.13
+=========================================================== ======== ======== ==========
+
+Hold, shift, FF. The functional mode's ten worst ends at FF are the seven
+register ends below and three more between +5.7 and +6.3 ps, all within
+0.17 ps of sign-off:
+
+====================================================== ======== ======== ==========
+End                                                        Flow Sign-off Difference
+====================================================== ======== ======== ==========
+``u_tap_fil.input_poison[1]$_DFF_P_/D``                   +2.57    +2.21      +0.36
+``u_tap_fil.input_poison[2]$_DFF_P_/D``                   +3.23    +2.83      +0.40
+``u_tap_fil.input_poison[3]$_DFF_P_/D``                   +4.86    +4.45      +0.41
+``g_bank[15].u_bank.g_slot[1].stored[71]$_DFF_P_/SI``     +4.67    +4.63      +0.04
+``g_bank[6].u_bank.compared_line[103]$_DFF_P_/SI``        +4.88    +4.82      +0.06
+``g_bank[9].u_bank.read_signature[50]$_DFF_P_/SI``        +4.93    +4.88      +0.05
+``u_fault_log.tag_miss_q[9]$_DFF_P_/SI``                  +5.29    +5.33      -0.04
+``u_fault_log.line_done_q[5]$_DFF_P_/SI``                 +5.64    +5.69      -0.05
+``g_bank[9].u_bank.compared_line[108]$_DFF_P_/SI``        +5.75    +5.71      +0.04
+``u_tracker.retire[14]$_DFF_P_/SI``                       +5.73    +5.76      -0.03
+====================================================== ======== ======== ==========
+
+The register ends agree within 0.1 ps, and the repair's 4 ps margin holds
+there at sign-off. The shift-mode tap inputs read up to 0.41 ps better in
+the flow than at sign-off, as in trial 2. Two of them stayed below the
+margin: the routed repair left ``input_poison[1]`` at 2.6 ps and
+``input_poison[2]`` at 3.2 ps in shift mode, since no cell of their paths
+had the 25 ps of functional setup that a slower threshold needs
+(``ECO_SWAP_SETUP_KEEP``). Sign-off reads them at +2.21 and +2.83 ps. Setup
+ends in the tracker read up to 4.6 ps worse in the flow than at sign-off,
+the timer difference described above, so the flow stays pessimistic there.
