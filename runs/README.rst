@@ -30,6 +30,10 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 21  shift_and_grid.rst GDS            +37.1 ps  0           (b)               0            07199dd
 22  shift_and_grid.rst GDS            +28.7 ps  0           +2.9 ps  2        0   37,230   d8ffc4b
 23  route_edges.rst    GDS            +24.6 ps  0           +0.5 ps  0        0   37,408   2954af1
+24  closure.rst        GDS            +4.7 ps   0           +0.7 ps  1        0   37,685   trial, RTL c26d14a
+25  closure.rst        GDS            -1.3 ps   -1.3 ps     +4.3 ps  0        0   37,691   trial, RTL c26d14a
+26  closure.rst        GDS            +6.3 ps   0           +4.3 ps  0        0   37,691   714c9ad, RTL c26d14a
+27  closure.rst        GDS            +19.5 ps  0           +2.2 ps  1        0   36,618   714c9ad, RTL 1bf92ec
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -48,8 +52,7 @@ mode in ``shift_and_grid.rst``. (c) Run 20 is the second whole sign-off
 run, recorded in ``signoff_second.rst``. Runs 11, 14 and 19 are described
 in ``shift_and_grid.rst`` only.
 
-The picture ``redstart_dpc_place.png`` shows the placement of run 7, and
-``redstart_dpc_final.png`` the routed design of run 23. The overflow of runs
+The picture ``redstart_dpc_place.png`` shows the placement of run 7. The overflow of runs
 20 and 22 is the number of global-route edges left one track above their
 adjusted capacity, each with free tracks. Run 22's hold is the worst over
 both modes and all corners; its whole sign-off run, which passed, is
@@ -58,3 +61,10 @@ edge over capacity (``route_edges.rst``); its slack is sign-off's of the
 routed design, setup in the func mode at SS and hold the worst over both
 modes and all corners, and its whole sign-off run is recorded in
 ``signoff_fourth.rst``. The hand-off views are recorded in ``views.rst``.
+
+Runs 24 to 27 place the netlists of the RTL changes after the freeze in the
+freeze's outline (``closure.rst``). Their slack is sign-off's, setup in the
+func mode at SS and hold the worst over both modes and all corners. Runs 24
+to 26 were judged by slack and electrical alone, and run 27 by the whole
+sign-off run of ``make signoff`` in a clean clone (``signoff_fifth.rst``).
+``redstart_dpc_final.png`` now shows run 27.
