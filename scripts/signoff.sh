@@ -101,7 +101,8 @@ finish() {
 
 # Run one step after the steps it needs: step NAME NEEDS COMMAND...
 # NEEDS is a comma-separated list of earlier steps, or "". With last_line set, the step passes only when
-# that is the last line that it prints.
+# the last line that it prints is that line, alone or followed by a space and more (the design's name and
+# counts after the verdict).
 plan=()
 mode=plan
 step() {
@@ -137,7 +138,7 @@ step() {
     if [ -n "${last_line:-}" ] && [ "$status" -ne 127 ]; then
         local last
         last=$(grep -v '^[[:space:]]*$' "$log" | tail -n 1 | tr -d '\r' | sed 's/[[:space:]]*$//')
-        if [ "$last" != "$last_line" ]; then
+        if [ "$last" != "$last_line" ] && [[ "$last" != "$last_line "* ]]; then
             [ "$status" -eq 0 ] && status=1
             note="last line: ${last:-none}, log $log"
         fi
