@@ -7,6 +7,11 @@ export M6_ROUTING_ADJUSTMENT = 0.10
 # Without timing, the routes of critical nets leave the crowded mouth of the tap strip free.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_whole.tcl
 export ROUTE_WHOLE_ARGS = -critical_nets_percentage 0
+# Rounds of relief where the whole route leaves an edge over capacity: cells within reach of the edge are
+# legalized again with room on each side (sites), and the placement is routed again as a whole.
+export ROUTE_RELIEF_ROUNDS = 3
+export ROUTE_RELIEF_REACH = 1.5
+export ROUTE_RELIEF_PAD = 1
 
 # Hold repair on the routed wires, for the few paths that routing takes below zero
 # The repair times an extraction made as sign-off makes it, in OpenROAD. Its margins are the 2 ps that sign-off
