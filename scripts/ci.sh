@@ -152,9 +152,9 @@ wait
 trap - INT TERM
 
 # Steps that fail for a recorded cause, which CI runs and reports but does not count as failures
-# The whole global route of the final layout ends with one gcell edge one track over its adjusted capacity
-# (runs/closure.rst).
-listed_misses=(overflow)
+# None at present: the overflow check, listed until run 27, passes since the global route's relief rounds
+# (runs/closure.rst, run 28).
+listed_misses=()
 
 # Count every planned step, and a step without a result as failed
 passed=0
