@@ -66,9 +66,9 @@ proc route_whole_cells_near {box reach} {
 set edges [route_whole_once $::env(REPORTS_DIR)/congestion_whole.rpt]
 
 # Relieve the last edges over capacity
-# Where an edge stays over capacity, the cells beside it are packed tight: in the tracker band a column of
-# entry-select gates sits under a dozen select nets that each reach twenty gates. Legalizing the cells around
-# the edge with a site of room on each side takes local wires off the edge, and a whole route follows.
+# An edge that stays over capacity lies among abutting gates whose own wires fill it. In the tracker band,
+# seven nets of 19 to 31 pins meet a column of gates there. Legalize the cells around the edge with a site of
+# room on each side, which takes local wires off the edge, and route the whole placement again.
 set round 0
 while {[llength $edges] > 0 && $round < $::env(ROUTE_RELIEF_ROUNDS)} {
     incr round

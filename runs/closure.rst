@@ -5,10 +5,11 @@ Three RTL changes followed the freeze: the early retire of MC-8 (commit
 1858cf1, with the review's fixes), the split mark of MC-10 (c26d14a) and the
 snoop reclaim of MC-11 (1bf92ec). Each netlist is placed in the outline
 that the freeze fixed (die 201.042 x 250.29 um, core 196.722 x 245.97 um).
-This record gives runs 24 to 27, the two causes met on the way and what
+This record gives runs 24 to 28, the two causes met on the way and what
 is still open. Every run was built on 8 threads, and runs 24 to 26 were
 judged by ``signoff run ... --only slack,electrical -j 4`` in folders of
-their own (``build/so_v4``, ``build/so_rc09``, ``build/so_rc09b``).
+their own (``build/so_v4``, ``build/so_rc09``, ``build/so_rc09b``), and run
+28 the same way (``build/so_r28``) before its whole sign-off.
 
 Runs
 ----
@@ -20,6 +21,7 @@ Run  RTL       Layout change                                 Edges  DRC   Setup 
 25   c26d14a   as 24, placer aims at 90% of capacity         0      0     -1.25 ps   +4.29 ps  88,867
 26   c26d14a   as 25, faster cells on input setup misses     0      0     +6.33 ps   +4.29 ps  88,867
 27   1bf92ec   flow of 26 (commit 714c9ad)                   1      0     +19.53 ps  +2.21 ps  88,834
+28   1bf92ec   as 27, relief round after the whole route     0      0     +20.41 ps  +1.87 ps  88,834
 ===  ========  ============================================  =====  ====  =========  ========  =======
 
 Edges are the gcell edges over their adjusted capacity after the last whole
@@ -70,6 +72,40 @@ moved or removed an edge on one netlist, and none removed it on every
 netlist, so the target stays open with this figure. ``make check-overflow``
 fails on run 27, and CI reports it as a listed miss.
 
+Relief round (run 28)
+---------------------
+
+The nets on the edge of run 27 are mostly local. Of its 23 nets, 12 join
+gates within 12 um of it, and seven have 19 to 31 pins on gates that stand
+mostly in one column at x 62 to 70 um, from y 221 to 245 um. The gates beside
+the edge abut, so every pin there brings its wire into the edge's gcell. A whole route of the
+same placement in a session of its own ends again with one edge, one track
+over, so the edge follows the placement and not the route's history.
+
+The global-route stage now ends with up to three relief rounds
+(``ROUTE_RELIEF_ROUNDS`` in ``flow/route.mk``). After a whole route that
+leaves an edge over capacity, the cells within 1.5 um of each such edge are
+legalized again with one site of room on each side, and the placement is
+routed again as a whole. The markers of the earlier route are removed first,
+since a route that stores none writes the old ones into its report. In run
+28 the first round padded 78 cells, moved none by more than 0.6 um, and the
+whole route that followed ended with no edge over capacity. A probe with two
+sites of room on the same cells moved the edge to the gcell below, one track
+over, and was not taken.
+
+::
+
+    route_whole: relief round 1: 1 gcell edges over capacity, 78 cells within 1.5 um get 1 sites each side
+    M4              834492        355020           42.54%             0 /  0 /  0
+    Total          5812047       1972366           33.94%             0 /  0 /  0
+    route_whole: ... 1 relief rounds, 0 gcell edges over capacity
+
+Detailed routing of run 28 ended with no violation. Sign-off's slack and
+electrical checks read +20.41 ps of setup (func, SS) and +1.87 ps of hold
+(shift, FF, the fill-tap input ``u_tap_fil.input_poison[1]`` again), where
+run 27 read +19.53 ps and +2.21 ps. ``make check-overflow`` passes on run 28
+and its bad case still fails on a table with one edge added.
+
 Reset bound
 -----------
 
@@ -100,6 +136,7 @@ step changed nothing.
 Not checked
 -----------
 
-Runs 24 to 26 were judged by slack and electrical only. The global-route
-attempts were judged at global routing, and only runs 24 to 27 were routed
+Runs 24 to 26 and 28 were judged by slack and electrical only before the
+whole sign-off of run 28 (``signoff_sixth.rst``). The global-route
+attempts were judged at global routing, and only runs 24 to 28 were routed
 in detail.
