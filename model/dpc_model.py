@@ -814,7 +814,8 @@ class Model:
                     bank.queue.append(line)
                     room -= 1
                     continue
-                self.note("bank %d refuses la %09X from port %d" % (bank.number, line.la, port))
+                self.note("bank %d refuses la %09X from port %d%s" % (bank.number, line.la, port,
+                                                                    " invalidation" if line.invalidate else ""))
                 # QUEUE_FULL counts lines, so a refused invalidation only goes back to the lost-update queue
                 if not line.invalidate:
                     self.counts_at[now + 1]["QUEUE_FULL"] += 1

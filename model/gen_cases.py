@@ -70,12 +70,18 @@ class Case:
         self.ops = []
         self.pending_taps = False
         self.staged = set()
+        self.required = []
 
     # Each tap, REQ and SNP take one item a cycle
     def stage(self, port):
         assert port not in self.staged, "two items on %s in one cycle in %s" % (port, self.name)
         self.staged.add(port)
         self.pending_taps = True
+
+    # The model must show this event (a pattern of its trace) under every timing variant, so that the
+    # case drives the order it is named for
+    def require(self, pattern, what):
+        self.required.append((re.compile(pattern), what))
 
     def comment(self, text):
         self.ops.append(("comment", text))
@@ -206,6 +212,8 @@ def variants():
 def replay(case, variant):
     model = dpc.Model(case.entries, variant)
     model.now = START_CYCLE
+    if case.required:
+        model.trace = []
     driver = dpc.Driver(model)
     observed = []
     for op in case.ops:
@@ -232,6 +240,9 @@ def replay(case, variant):
             observed.append((first, second))
         elif kind == "expect_log_empty":
             observed.append(driver.reg_read(dpc.REGISTERS["LOG0"]) & 1)
+    for pattern, what in case.required:
+        if not any(pattern.search(line) for line in model.trace):
+            raise CaseError("%s: the model shows no %s (variant %s)" % (case.name, what, variant.name))
     return observed, model.now - START_CYCLE
 
 
@@ -1962,6 +1973,74 @@ def lost_cases(entries):
                  logs=[bank_record(dpc.LOG_MISMATCH, dpc.TAP_WBK, q, 0x4DB)])
         cases.append(c)
 
+    # Dirty lines at one index fill the queue of bank 12, each held for the write of the one before it. The key
+    # of X's copy-back comes back for Z in that time, so the invalidation of X finds the queue full and must go
+    # back to the lost-update queue, or the changed clean copy of X at the end would be compared. The key comes
+    # back in two cycles four apart, because the delay from the tracker to the bank is left open.
+    for lead in (3, 7):
+        c = Case("lost_invalidation_refused_by_full_bank_queue_%d" % lead, entries)
+        bank = 12
+        x = Target(bank, 0x70, 0x04A00 + lead)
+        z = Target(3, 0x71, 0x04A10 + lead)
+        d0 = line_data("refused invalidation old")
+        d1 = line_data("refused invalidation new")
+        dz = line_data("refused invalidation z")
+        key = (0x4E0, RN_A)
+        c.fill(x, (0x115, MEMORY), d0)
+        c.idle(12)
+        c.comment("A dirty copy-back of X sends its half 0")
+        c.tap_req(dpc.WRITE_BACK_FULL, x, key)
+        c.tap_beat(dpc.TAP_WBK, d1[0], key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        c.next_cycle()
+        c.comment("A fill, four dirty copy-backs and three dirty snoops at one index send their half 0")
+        writers = []
+        for number in range(8):
+            data = line_data("refused invalidation writer %d" % number)
+            if number == 0:
+                writers.append((dpc.TAP_FIL, (0x116, MEMORY), data))
+            elif number % 2 == 1:
+                writers.append((dpc.TAP_WBK, (0x4E1 + number, RN_B), data))
+            else:
+                writers.append((dpc.TAP_SNP, (0x4E1 + number, RN_C), data))
+        for step in range(5):
+            for number in (2 * step - 1, 2 * step) if step else (0,):
+                if number > 7:
+                    continue
+                tap, writer_key, data = writers[number]
+                target = Target(bank, 0x72, 0x04A20 + 8 * lead + number)
+                if tap == dpc.TAP_FIL:
+                    c.tap_req(dpc.READ_NO_SNP, target, writer_key)
+                    c.tap_beat(tap, data[0], writer_key, 0, dpc.COMP_DATA)
+                elif tap == dpc.TAP_WBK:
+                    c.tap_req(dpc.WRITE_BACK_FULL, target, writer_key)
+                    c.tap_beat(tap, data[0], writer_key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+                else:
+                    c.tap_snp(0x07, target, writer_key)
+                    c.tap_beat(tap, data[0], writer_key, 0, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+            c.next_cycle()
+        c.comment("Their last halves: the queue takes five lines and refuses the others")
+        for group in ((0, 1, 2), (3, 4), (5, 6), (7,)):
+            for number in group:
+                tap, writer_key, data = writers[number]
+                opcode = {dpc.TAP_FIL: dpc.COMP_DATA, dpc.TAP_WBK: dpc.COPY_BACK_WR_DATA,
+                          dpc.TAP_SNP: dpc.SNP_RESP_DATA}[tap]
+                resp = dpc.RESP_UC if tap == dpc.TAP_FIL else dpc.RESP_UC_PD
+                c.tap_beat(tap, data[1], writer_key, 1, opcode, resp)
+            c.next_cycle()
+        c.idle(lead)
+        c.comment("The key of X's copy-back comes back for Z, which makes X a lost update")
+        c.tap_req(dpc.WRITE_BACK_FULL, z, key)
+        c.tap_beat(dpc.TAP_WBK, dz[0], key, 0, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        c.next_cycle()
+        c.tap_beat(dpc.TAP_WBK, dz[1], key, 1, dpc.COPY_BACK_WR_DATA, dpc.RESP_UC_PD)
+        c.next_cycle()
+        c.idle(40)
+        c.comment("X was invalidated, so the clean copy of its new data finds no line")
+        c.clean_copy(x, (0x4E4, RN_B), d1)
+        c.require("bank 12 refuses la %09X from port [0-2] invalidation" % x.la, "refused invalidation of X")
+        c.finish(counters=dict(LINES=8, FILLS=2, RETRIED=1, QUEUE_FULL=3, TAG_MISS=1))
+        cases.append(c)
+
     c = Case("lost_overflow_suspends_compares_until_rearm", entries)
     x = Target(4, 0x34, 0x04800)
     d0 = line_data("overflow old")
@@ -2538,6 +2617,37 @@ def collisions_cases(entries):
     c.comment("The snoop's half 1 followed as a line of its own, and X is stored unknown")
     c.clean_copy(x, (0x50C, RN_B), ds)
     c.finish(counters=dict(LINES=4, FILLS=1, UNKNOWN_SIG=1))
+    cases.append(c)
+
+    # The order of the message model's counterexample to M-5 with a fill key: the snoop's half may be older
+    # than the line in memory, so the entry that the fill completes must be stored as unknown
+    c = Case("fill_attached_after_snoop_half_stored_unknown", entries)
+    x = Target(6, 0xAD, 0x08050)
+    dx = line_data("fill after half old")
+    ds = line_data("fill after half snoop")
+    df = line_data("fill after half fill")
+    snoop_key = (0x50D, RN_A)
+    fill_key = (0x12A, MEMORY)
+    c.fill(x, (0x12B, MEMORY), dx)
+    c.idle(12)
+    c.comment("A snoop of X with its dirty half 1 alone")
+    c.tap_snp(0x07, x, snoop_key)
+    c.tap_beat(dpc.TAP_SNP, ds[1], snoop_key, 1, dpc.SNP_RESP_DATA, dpc.RESP_UC_PD)
+    c.next_cycle()
+    c.idle(2)
+    c.comment("A fill of X attaches after that half, and its half 0 completes the line")
+    c.tap_req(dpc.READ_NO_SNP, x, fill_key)
+    c.next_cycle()
+    c.idle(1)
+    c.tap_beat(dpc.TAP_FIL, df[0], fill_key, 0, dpc.COMP_DATA)
+    c.next_cycle()
+    c.tap_beat(dpc.TAP_FIL, df[1], fill_key, 1, dpc.COMP_DATA)
+    c.next_cycle()
+    c.idle(20)
+    c.comment("The fill's half 1 came after the line and is an orphan, and X is stored unknown")
+    c.clean_copy(x, (0x50E, RN_B), (df[0], ds[1]))
+    c.require(r"entry \d+ split by a fill key after data", "split mark from the fill key")
+    c.finish(counters=dict(LINES=3, FILLS=1, ORPHAN=1, UNKNOWN_SIG=1))
     cases.append(c)
 
     return cases

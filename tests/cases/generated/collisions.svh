@@ -463,6 +463,61 @@ task automatic case_snoop_attached_after_fill_half_stored_unknown();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
+task automatic case_fill_attached_after_snoop_half_stored_unknown();
+  start_case("fill_attached_after_snoop_half_stored_unknown");
+  tap_req(7'h04, 3'd6, 40'h020142A240, 12'h12B, 11'h040);
+  tap_beat(0, 256'h9E5957919D942EC03CC6204A520B5F8BCB4FC6ED51D4EE80801028E4F1929C68, 32'h43C33632, 4'h0, 12'h12B, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'h4B5FFCF4454E19D112079A4809992DCDB60EF044662EC502DF537D5F6865E0B0, 32'hE5BE3E74, 4'h0, 12'h12B, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A snoop of X with its dirty half 1 alone
+  tap_snp(5'h07, 40'h020142A240, 12'h50D, 11'h005);
+  tap_beat(2, 256'h9EBDF4AD5988A693947DE0F58B810E3893CCF1D1F23D08D390299336D77B80E7, 32'h4F5CD0BD, 4'h0, 12'h50D, 11'h005, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  idle(2);
+
+  // A fill of X attaches after that half, and its half 0 completes the line
+  tap_req(7'h04, 3'd6, 40'h020142A240, 12'h12A, 11'h040);
+  next_cycle();
+  idle(1);
+  tap_beat(0, 256'h8C5AE98EDD6F16045905E98B1C4B6243872DC87AACF6D75B1848B76D6C9BF368, 32'h5CD4CEEA, 4'h0, 12'h12A, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_beat(0, 256'h81315D82E6C55143898ABA2345CADCF964783A5207141E11B47993919FFC1BC7, 32'h940567AE, 4'h0, 12'h12A, 11'h040, 2'd2, 4'h4, 3'b000);
+  next_cycle();
+  idle(20);
+
+  // The fill's half 1 came after the line and is an orphan, and X is stored unknown
+  tap_req(7'h15, 3'd6, 40'h020142A240, 12'h50E, 11'h00A);
+  tap_beat(1, 256'h8C5AE98EDD6F16045905E98B1C4B6243872DC87AACF6D75B1848B76D6C9BF368, 32'h5CD4CEEA, 4'h0, 12'h50E, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h9EBDF4AD5988A693947DE0F58B810E3893CCF1D1F23D08D390299336D77B80E7, 32'h4F5CD0BD, 4'h0, 12'h50E, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000003, "LINES");
+  expect_reg(REG_FILLS, 32'h00000001, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000001, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000000, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000000, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000000, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000001, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic run_generated_collisions();
   case_snoop_key_hit_wins_entry_that_request_would_join();
   case_snoop_key_hit_wins_entry_that_request_would_reclaim();
@@ -470,4 +525,5 @@ task automatic run_generated_collisions();
   case_replace_drops_beat_written_in_same_cycle();
   case_line_in_two_entries_stored_unknown();
   case_snoop_attached_after_fill_half_stored_unknown();
+  case_fill_attached_after_snoop_half_stored_unknown();
 endtask

@@ -1122,6 +1122,186 @@ task automatic case_lost_invalidation_in_bank_queue_skips_clean_compare_2();
   expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
 endtask
 
+task automatic case_lost_invalidation_refused_by_full_bank_queue_3();
+  start_case("lost_invalidation_refused_by_full_bank_queue_3");
+  tap_req(7'h04, 3'd6, 40'h01280F4300, 12'h115, 11'h040);
+  tap_beat(0, 256'h98EB302A2E1222DF1C073176632EF666E36BB10FC6F414BA13ED7B26BEF205AA, 32'h6E0F3A6B, 4'h0, 12'h115, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hE24628F20140826901389892AB3CC971BACC7F57FE0C623D959E809EC737535D, 32'hA3074482, 4'h0, 12'h115, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A dirty copy-back of X sends its half 0
+  tap_req(7'h1B, 3'd6, 40'h01280F4300, 12'h4E0, 11'h005);
+  tap_beat(1, 256'h7081FC202DF05457D31A85756BC555E7A9650AC4B906CEE5805498081F1CC0D6, 32'h6C07E402, 4'h0, 12'h4E0, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+
+  // A fill, four dirty copy-backs and three dirty snoops at one index send their half 0
+  tap_req(7'h04, 3'd6, 40'h0128E34540, 12'h116, 11'h040);
+  tap_beat(0, 256'hA02AB139D34C92186E06E460C5FA5C92464E64514731FD6F6566E0C05C58D9DE, 32'hB17E49D9, 4'h0, 12'h116, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0128E74500, 12'h4E2, 11'h00A);
+  tap_beat(1, 256'hF879FBBB69311559B4EDA4491CC91A3464EE88DAE00E4A186E84523C9F820AB9, 32'h19C4615E, 4'h0, 12'h4E2, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h0128EB45C0, 12'h4E3, 11'h013);
+  tap_beat(2, 256'h58F551FECA60FBF90D8A6B0138B25740541080FB2360EDFB61A918BB74C35660, 32'h4D04067F, 4'h0, 12'h4E3, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0128EF4580, 12'h4E4, 11'h00A);
+  tap_beat(1, 256'h6B7D5F2EB8A352EE20B987ABDF9EF3C14A903B68246B20FB2A46B93DBB7B4592, 32'h7D22480C, 4'h0, 12'h4E4, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h0128F34440, 12'h4E5, 11'h013);
+  tap_beat(2, 256'h2C1E488D44594FBC23A0666EB91F5B3D0250A1D54FAA2E8D239147428D46FEB1, 32'h7C604739, 4'h0, 12'h4E5, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0128F74400, 12'h4E6, 11'h00A);
+  tap_beat(1, 256'h089C851B78AEBF5F8DD88FABE429A68DF5D7C050875CC784BDF858586CEF928B, 32'h59CBFD89, 4'h0, 12'h4E6, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h0128FB44C0, 12'h4E7, 11'h013);
+  tap_beat(2, 256'h260A5DBB3C750E600EB4BA6904E42E61746BBCAAD84EBBF66D060537C3FCA2F2, 32'h59569F6C, 4'h0, 12'h4E7, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0128FF4480, 12'h4E8, 11'h00A);
+  tap_beat(1, 256'hE0D216501D54A5B749E08458F37B358F5E3EFD8EA31389D32959518CF8499569, 32'h5B2E1843, 4'h0, 12'h4E8, 11'h00A, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+
+  // Their last halves: the queue takes five lines and refuses the others
+  tap_beat(0, 256'h77F55A3E09506C34A6F45437482DB3927A53A33ADC9822395BBA45E628955674, 32'hEE8C730F, 4'h0, 12'h116, 11'h040, 2'd2, 4'h4, 3'b010);
+  tap_beat(1, 256'h2C85D4445D6372990C4B888B3D5899C870F68C4847D2F2EA7299BA11626126AE, 32'h37F25CD0, 4'h0, 12'h4E2, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'h2463FF2D4E3F8D61BD9C735608B7AF470FD17DEE5EDE33EC3C3AB59D04640791, 32'hFED7F6C0, 4'h0, 12'h4E3, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h4156266BF341A6FFC993C78BC082A7D511167B6095D4C39E4A5059C858894F17, 32'hCFDCBE61, 4'h0, 12'h4E4, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'h537C59684A8C627BB018ED2D5004D88DA0D7C2A47E98131E13691DE42CAF10DE, 32'hA17BC975, 4'h0, 12'h4E5, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hBD85B0282180699C9A2EAE0D6E2EB0AC994B25963D48577D914111552537FCB4, 32'h9BC5D573, 4'h0, 12'h4E6, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'hC36A54CD7400C8FB756DF1F37F6A4841470581E177A90CE9E4481593906F08C6, 32'hCC17FEDD, 4'h0, 12'h4E7, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h499AD66A3221E45C390E96D6E6CF7EFD157328179B5C935806BB99EB703972BB, 32'h57A636F7, 4'h0, 12'h4E8, 11'h00A, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(3);
+
+  // The key of X's copy-back comes back for Z, which makes X a lost update
+  tap_req(7'h1B, 3'd6, 40'h01284F4080, 12'h4E0, 11'h005);
+  tap_beat(1, 256'hE5A0E0034E8577C04BAE5FF594878162F68D165E18E1BF801D0FFE9D24AB88C9, 32'h5BB6CCCB, 4'h0, 12'h4E0, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h294EE0DACE03F3AB3E59FFE54D1F863EA4C7E881EEB63B425DAAD91EB6CE5085, 32'h46683952, 4'h0, 12'h4E0, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(40);
+
+  // X was invalidated, so the clean copy of its new data finds no line
+  tap_req(7'h15, 3'd6, 40'h01280F4300, 12'h4E4, 11'h00A);
+  tap_beat(1, 256'h7081FC202DF05457D31A85756BC555E7A9650AC4B906CEE5805498081F1CC0D6, 32'h6C07E402, 4'h0, 12'h4E4, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h2E90A997E3567A63E8DB834FD56ECFD7280B3BF640C3FAFFED2CE9EFEFF58C98, 32'hE5C39784, 4'h0, 12'h4E4, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000008, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000003, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
+task automatic case_lost_invalidation_refused_by_full_bank_queue_7();
+  start_case("lost_invalidation_refused_by_full_bank_queue_7");
+  tap_req(7'h04, 3'd6, 40'h01281F4200, 12'h115, 11'h040);
+  tap_beat(0, 256'h98EB302A2E1222DF1C073176632EF666E36BB10FC6F414BA13ED7B26BEF205AA, 32'h6E0F3A6B, 4'h0, 12'h115, 11'h040, 2'd0, 4'h4, 3'b010);
+  next_cycle();
+  tap_beat(0, 256'hE24628F20140826901389892AB3CC971BACC7F57FE0C623D959E809EC737535D, 32'hA3074482, 4'h0, 12'h115, 11'h040, 2'd2, 4'h4, 3'b010);
+  next_cycle();
+  idle(12);
+
+  // A dirty copy-back of X sends its half 0
+  tap_req(7'h1B, 3'd6, 40'h01281F4200, 12'h4E0, 11'h005);
+  tap_beat(1, 256'h7081FC202DF05457D31A85756BC555E7A9650AC4B906CEE5805498081F1CC0D6, 32'h6C07E402, 4'h0, 12'h4E0, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+
+  // A fill, four dirty copy-backs and three dirty snoops at one index send their half 0
+  tap_req(7'h04, 3'd6, 40'h0129635D40, 12'h116, 11'h040);
+  tap_beat(0, 256'hA02AB139D34C92186E06E460C5FA5C92464E64514731FD6F6566E0C05C58D9DE, 32'hB17E49D9, 4'h0, 12'h116, 11'h040, 2'd0, 4'h4, 3'b000);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0129675D00, 12'h4E2, 11'h00A);
+  tap_beat(1, 256'hF879FBBB69311559B4EDA4491CC91A3464EE88DAE00E4A186E84523C9F820AB9, 32'h19C4615E, 4'h0, 12'h4E2, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h01296B5DC0, 12'h4E3, 11'h013);
+  tap_beat(2, 256'h58F551FECA60FBF90D8A6B0138B25740541080FB2360EDFB61A918BB74C35660, 32'h4D04067F, 4'h0, 12'h4E3, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h01296F5D80, 12'h4E4, 11'h00A);
+  tap_beat(1, 256'h6B7D5F2EB8A352EE20B987ABDF9EF3C14A903B68246B20FB2A46B93DBB7B4592, 32'h7D22480C, 4'h0, 12'h4E4, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h0129735C40, 12'h4E5, 11'h013);
+  tap_beat(2, 256'h2C1E488D44594FBC23A0666EB91F5B3D0250A1D54FAA2E8D239147428D46FEB1, 32'h7C604739, 4'h0, 12'h4E5, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h0129775C00, 12'h4E6, 11'h00A);
+  tap_beat(1, 256'h089C851B78AEBF5F8DD88FABE429A68DF5D7C050875CC784BDF858586CEF928B, 32'h59CBFD89, 4'h0, 12'h4E6, 11'h00A, 2'd0, 4'h2, 3'b110);
+  tap_snp(5'h07, 40'h01297B5CC0, 12'h4E7, 11'h013);
+  tap_beat(2, 256'h260A5DBB3C750E600EB4BA6904E42E61746BBCAAD84EBBF66D060537C3FCA2F2, 32'h59569F6C, 4'h0, 12'h4E7, 11'h013, 2'd0, 4'h1, 3'b110);
+  next_cycle();
+  tap_req(7'h1B, 3'd6, 40'h01297F5C80, 12'h4E8, 11'h00A);
+  tap_beat(1, 256'hE0D216501D54A5B749E08458F37B358F5E3EFD8EA31389D32959518CF8499569, 32'h5B2E1843, 4'h0, 12'h4E8, 11'h00A, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+
+  // Their last halves: the queue takes five lines and refuses the others
+  tap_beat(0, 256'h77F55A3E09506C34A6F45437482DB3927A53A33ADC9822395BBA45E628955674, 32'hEE8C730F, 4'h0, 12'h116, 11'h040, 2'd2, 4'h4, 3'b010);
+  tap_beat(1, 256'h2C85D4445D6372990C4B888B3D5899C870F68C4847D2F2EA7299BA11626126AE, 32'h37F25CD0, 4'h0, 12'h4E2, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'h2463FF2D4E3F8D61BD9C735608B7AF470FD17DEE5EDE33EC3C3AB59D04640791, 32'hFED7F6C0, 4'h0, 12'h4E3, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h4156266BF341A6FFC993C78BC082A7D511167B6095D4C39E4A5059C858894F17, 32'hCFDCBE61, 4'h0, 12'h4E4, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'h537C59684A8C627BB018ED2D5004D88DA0D7C2A47E98131E13691DE42CAF10DE, 32'hA17BC975, 4'h0, 12'h4E5, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'hBD85B0282180699C9A2EAE0D6E2EB0AC994B25963D48577D914111552537FCB4, 32'h9BC5D573, 4'h0, 12'h4E6, 11'h00A, 2'd2, 4'h2, 3'b110);
+  tap_beat(2, 256'hC36A54CD7400C8FB756DF1F37F6A4841470581E177A90CE9E4481593906F08C6, 32'hCC17FEDD, 4'h0, 12'h4E7, 11'h013, 2'd2, 4'h1, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h499AD66A3221E45C390E96D6E6CF7EFD157328179B5C935806BB99EB703972BB, 32'h57A636F7, 4'h0, 12'h4E8, 11'h00A, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(7);
+
+  // The key of X's copy-back comes back for Z, which makes X a lost update
+  tap_req(7'h1B, 3'd6, 40'h01285F4180, 12'h4E0, 11'h005);
+  tap_beat(1, 256'hE5A0E0034E8577C04BAE5FF594878162F68D165E18E1BF801D0FFE9D24AB88C9, 32'h5BB6CCCB, 4'h0, 12'h4E0, 11'h005, 2'd0, 4'h2, 3'b110);
+  next_cycle();
+  tap_beat(1, 256'h294EE0DACE03F3AB3E59FFE54D1F863EA4C7E881EEB63B425DAAD91EB6CE5085, 32'h46683952, 4'h0, 12'h4E0, 11'h005, 2'd2, 4'h2, 3'b110);
+  next_cycle();
+  idle(40);
+
+  // X was invalidated, so the clean copy of its new data finds no line
+  tap_req(7'h15, 3'd6, 40'h01281F4200, 12'h4E4, 11'h00A);
+  tap_beat(1, 256'h7081FC202DF05457D31A85756BC555E7A9650AC4B906CEE5805498081F1CC0D6, 32'h6C07E402, 4'h0, 12'h4E4, 11'h00A, 2'd0, 4'h2, 3'b001);
+  next_cycle();
+  tap_beat(1, 256'h2E90A997E3567A63E8DB834FD56ECFD7280B3BF640C3FAFFED2CE9EFEFF58C98, 32'hE5C39784, 4'h0, 12'h4E4, 11'h00A, 2'd2, 4'h2, 3'b001);
+  next_cycle();
+  idle(64);
+  expect_flags(1'b0, 1'b0, "flags");
+  expect_reg(REG_STATUS, 32'h00000001, "STATUS");
+  expect_log_empty("log empty");
+  expect_reg(REG_LINES, 32'h00000008, "LINES");
+  expect_reg(REG_FILLS, 32'h00000002, "FILLS");
+  expect_reg(REG_MISMATCH, 32'h00000000, "MISMATCH");
+  expect_reg(REG_POISON_DROP, 32'h00000000, "POISON_DROP");
+  expect_reg(REG_PARITY_FIL, 32'h00000000, "PARITY_FIL");
+  expect_reg(REG_PARITY_WBK, 32'h00000000, "PARITY_WBK");
+  expect_reg(REG_PARITY_SNP, 32'h00000000, "PARITY_SNP");
+  expect_reg(REG_TRACKER_FULL, 32'h00000000, "TRACKER_FULL");
+  expect_reg(REG_ORPHAN, 32'h00000000, "ORPHAN");
+  expect_reg(REG_TIMEOUT, 32'h00000000, "TIMEOUT");
+  expect_reg(REG_RETRIED, 32'h00000001, "RETRIED");
+  expect_reg(REG_SNOOP_NO_DATA, 32'h00000000, "SNOOP_NO_DATA");
+  expect_reg(REG_QUEUE_FULL, 32'h00000003, "QUEUE_FULL");
+  expect_reg(REG_TAG_MISS, 32'h00000001, "TAG_MISS");
+  expect_reg(REG_UNKNOWN_SIG, 32'h00000000, "UNKNOWN_SIG");
+  expect_reg(REG_FILL_CONFLICT, 32'h00000000, "FILL_CONFLICT");
+  expect_reg(REG_LOST_OVERFLOW, 32'h00000000, "LOST_OVERFLOW");
+  expect_reg(REG_CANCELLED, 32'h00000000, "CANCELLED");
+endtask
+
 task automatic case_lost_overflow_suspends_compares_until_rearm();
   start_case("lost_overflow_suspends_compares_until_rearm");
   reg_write(REG_CONFIG, 32'h8000140C);
@@ -1386,5 +1566,7 @@ task automatic run_generated_lost();
   case_lost_invalidation_in_bank_queue_skips_clean_compare_0();
   case_lost_invalidation_in_bank_queue_skips_clean_compare_1();
   case_lost_invalidation_in_bank_queue_skips_clean_compare_2();
+  case_lost_invalidation_refused_by_full_bank_queue_3();
+  case_lost_invalidation_refused_by_full_bank_queue_7();
   case_lost_overflow_suspends_compares_until_rearm();
 endtask
