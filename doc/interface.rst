@@ -85,9 +85,12 @@ The slave has 12-bit addresses and 32-bit data: ``axi_awvalid``,
 ``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``,
 ``axi_rdata[31:0]`` and ``axi_rresp[1:0]``. The protection bits are ignored.
 The slave handles one write and one read at a time. AW and W may arrive in
-either order or together, and B follows once both have been taken. Responses
-are always OKAY. Address bits 1:0 are ignored. A read of an address that is
-not in the register map returns 0, and a write to it has no effect.
+either order or together, and B follows once both have been taken. A read and
+a write of the same register whose AR handshake and later AW or W handshake
+fall on the same ``cfg_clk`` edge are both carried out, and the read returns
+the value from before the write. Responses are always OKAY. Address bits 1:0
+are ignored. A read of an address that is not in the register map returns 0,
+and a write to it has no effect.
 
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,7 +449,9 @@ head of that queue is sent to its bank as an invalidation on any retire port
 that is idle. An invalidation that finds its bank queue full goes back into
 the lost-update queue. When a line address arrives and the lost-update queue
 has no room, LOST_OVERFLOW increments, clean compares are suspended and
-STATUS.SUSPENDED is set, until software writes CONTROL.REARM.
+STATUS.SUSPENDED is set, until software writes CONTROL.REARM. An overflow in
+the cycle in which REARM acts is counted, but it leaves SUSPENDED clear,
+because the sweep that follows invalidates every line.
 
 Bank queues
 ~~~~~~~~~~~
@@ -483,7 +488,9 @@ Every event also writes a record into the 16-record fault log. At most one
 record is written each cycle, in this order: parity on the fill, writeback and
 snoop data taps, then bank 0 to bank 15, mismatch before poison. An event that
 finds no room, or that loses to another event in the same cycle, sets
-STATUS.LOG_LOST. Counters count every event.
+STATUS.LOG_LOST. The record is written, or LOG_LOST set, 2 cycles after the
+event sets its flag. CLEAR_LOG_LOST and a lost record in the same cycle leave
+LOG_LOST set, as for the flags. Counters count every event.
 
 Registers
 ---------
@@ -592,6 +599,16 @@ takes transfers again within 4 cycles of ``cfg_clk`` after both resets have
 ended. A read taken before a ``core_rst_n`` reset completes normally and
 returns either the value from before the reset or its reset value.
 
+The slave sees ``core_rst_n`` through the synchronizer, so it still takes
+transfers at the first two ``cfg_clk`` edges after ``core_rst_n`` falls, and
+none from the third. Count the ``core_clk`` edges from the first one that
+samples ``core_rst_n`` low as edge 1. A counter write whose last handshake is
+at edge 2 or earlier is cleared by the reset, and the counter reads 0 after
+it. The core side has cleared by edge 3, and a transfer taken at edge 3 or 4
+reaches it only after the reset has ended. Such a write acts after the reset
+and keeps its value, and such a read returns the reset value. Both are
+answered after the reset.
+
 Where requests meet
 -------------------
 
@@ -685,7 +702,8 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Entry marked split, line stored unknown
      - Snoop: ``merge`` (second review case 4),
        ``snoop_attached_after_fill_half_stored_unknown``.
-       Fill: ``messages_attach_after_data`` alone
+       Fill: ``fill_attached_after_snoop_half_stored_unknown``,
+       ``messages_attach_after_data``
    * - Write key attached after a snoop's half
      - Entry marked split, line stored unknown
      - ``retire_early_copy_back_after_stale_snoop_half_stored_unknown``,
@@ -718,10 +736,13 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
        ``lost_invalidation_in_bank_queue_skips_clean_compare_0`` (and 1, 2)
    * - Invalidation and a full bank queue
      - Back to the lost-update queue, not counted
-     - Not shown
+     - ``lost_invalidation_refused_by_full_bank_queue_3`` (and 7)
    * - Lost update and a full lost-update queue
      - LOST_OVERFLOW, no clean compare until REARM
      - ``loss`` (lost-update overflow), ``lost_overflow_suspends_compares_until_rearm``
+   * - REARM and a lost-update overflow
+     - Overflow counted, SUSPENDED cleared
+     - ``loss`` (REARM against a lost-update overflow)
    * - Several entries expired in one cycle
      - One freed each cycle, lowest first
      - ``retry`` (timeouts), ``timeout_after_three_ticks_lowest_first``
@@ -730,7 +751,7 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - ``retry`` (last beat against the expiry)
    * - Replacement or attachment and expiry
      - Not freed by expiry in that cycle
-     - Not shown
+     - ``retry`` (key reuse and attachment against the expiry)
    * - REARM and a beat or request
      - Counted before the REARM, then ignored until READY
      - ``loss`` (REARM against a DataCheck error)
@@ -740,12 +761,18 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
    * - Log pop and new record in one cycle
      - Both taken
      - ``regs`` (DR-12: log pops, pop of a full log)
+   * - CLEAR_LOG_LOST and a lost record in one cycle
+     - LOG_LOST stays set
+     - ``regs`` (CLEAR_LOG_LOST against a lost record)
    * - Flag clear and set in one cycle
      - Flag stays set
      - ``regs`` (DR-12: flag clears), ``flags_cleared_one_at_a_time``
    * - Counter write and increment in one cycle
      - Written value kept
      - ``regs`` (counter write against an increment)
+   * - Read and write of one register on one edge
+     - Read returns the value from before the write
+     - ``regs`` (read and write of one register)
    * - Several events in one cycle
      - All counted, one logged
      - ``fault`` (three DataCheck errors),
@@ -761,6 +788,16 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
    * - ``core_rst_n`` and a request to ``core_clk``
      - Dropped when it arrives during the reset
      - ``reset`` (counter write against a core reset)
+   * - Counter write in the first edges of ``core_rst_n``
+     - Cleared when taken by edge 2, acts after the reset when taken at
+       edge 3 or 4
+     - ``reset`` (counter write and read in the first edges of a core
+       reset, counter write against a core reset)
+   * - Register handshake at edge 3 or 4 of ``core_rst_n``, after the core
+       side has cleared
+     - Answered after the reset, a write acting then and a read returning
+       the reset value
+     - ``reset`` (counter write and read in the first edges of a core reset)
    * - ``cfg_rst_n`` and a request to ``core_clk``
      - No request made or lost by the reset
      - ``reset`` (counter write against a cfg reset)

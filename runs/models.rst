@@ -184,7 +184,10 @@ M-5 A key attached after data has arrived
   with F1's key again, attaches to S1's entry, which still holds S1's older
   half. Cycle 16: F2's half 0 completes the entry, and without the split
   mark the line is stored as known with S1's older half (``quiescent bank
-  holds the newest data of its line`` failed).
+  holds the newest data of its line`` failed). The directed case
+  ``fill_attached_after_snoop_half_stored_unknown`` drives this order on the
+  RTL: the fill's half 0 completes the snoop's entry, and the clean copy that
+  follows is not compared.
 
 M-6 A fill merged under a partial write that came first
   Cycle 2: ``req_`` WriteUniquePtl W of X. W's entry times out before its

@@ -67,10 +67,13 @@ Map
    * - Reset in each cycle of a request crossing to ``core_clk``, core reset
      - ``core reset in each cycle of a register transfer`` (8 offsets), ``log
        read held over a core reset``, ``counter write against a core reset``
-       (16 offsets)
+       (16 offsets), ``counter write and read in the first edges of a core
+       reset`` (6 cases, handshakes at edges 0 to 4 and after the reset)
      - Reads complete with the old or the reset value. A pop held over the
        reset leaves the record logged after it. A counter write taken after
-       the reset acts, and one taken before reads 0 or the written value.
+       the reset acts. One taken by edge 2 of the reset reads 0, and one
+       taken at edge 3 or 4 acts after the reset. A read taken at edge 3 or 4
+       returns the reset value.
    * - Core reset reaching the cfg side
      - The bench's slave monitor, in every step
      - Ready and valid outputs low from the first ``cfg_clk`` edge two
@@ -125,19 +128,26 @@ one of the two passes of each offset.
 Results
 -------
 
-The run passes on the RTL. It grew from 12,123 to 43,567 ``core_clk`` cycles
-and takes 0.8 s. The crossing sweeps reached these outcomes:
+The run passes on the RTL. It grew from 12,123 to 46,513 ``core_clk`` cycles
+and takes 1.1 s. The crossing sweeps reached these outcomes:
 
 ================================== =====================================================
 Sweep                              Outcome
 ================================== =====================================================
 Counter write, core reset          7 cleared, 9 written, 7 of them taken after the reset
+First edges of a core reset        3 cleared (edges 0 to 2), 3 written (edges 3, 4 and 9)
 Counter write, cfg reset           6 kept, 26 written
 ================================== =====================================================
 
-Two counter writes taken in the first edges of a core reset, before the slave
-went quiet, acted after the reset. The text does not say whether a write taken
-before a core reset acts, so the bench accepts 0 and the written value there.
+Two counter writes of the core-reset sweep were taken in the first edges of
+the reset, before the slave went quiet, and acted after it. The interface now
+states this outcome by the edge of the handshake, counted from the first
+``core_clk`` edge that samples ``core_rst_n`` low, and both sweeps check each
+write against it. The step ``counter write and read in the first edges of a
+core reset`` took writes and reads at edges 0 to 4, in both phases of the
+reset against ``cfg_clk``. The writes at edges 0 to 2 read 0 after the reset,
+the writes at edges 3 and 4 kept their value, and the reads at edges 3 and 4
+returned 0.
 
 The slave can still complete a handshake at a ``cfg_clk`` edge one
 ``core_clk`` edge after the core side first clears, because its enable is
