@@ -9,9 +9,12 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
-The layout figures in these notes come from the final layout, run 27, which
-was built from commit 714c9ad. Its RTL is that of commit 1bf92ec. The
-measurements behind them are recorded in ``runs/final_layout.rst``.
+The layout figures in these notes come from the final layout, run 28, which
+was built from commit a750fde. Its RTL is that of commit 1bf92ec. The power
+and static drop figures are still those of run 27 (commit 714c9ad, same RTL),
+because sign-off's power and drop checks were not run on run 28 for these
+notes. The measurements behind them are recorded in
+``runs/final_layout.rst``.
 
 Clocks
 ------
@@ -32,26 +35,26 @@ Insertion delay
 Each clock has a tree of its own inside the block, and the block's registers
 see the clock late by that tree's delay. The table gives the late arrival at
 the registers' clock pins, counted from the clock's pin with the 5% late
-derate of the constraints, as ``make report-clocks`` measured it on run 27
-(commit 714c9ad).
+derate of the constraints, as ``make report-clocks`` measured it on run 28
+(commit a750fde).
 
 ========== ====== ============================ ============================
 Clock      Mode   SS: mean (min to max)        FF: mean (min to max)
 ========== ====== ============================ ============================
-core_clk   func   330.9 ps (314.3 to 352.8)    210.5 ps (195.2 to 226.7)
-cfg_clk    func   332.7 ps (330.5 to 334.1)    200.8 ps (199.6 to 202.4)
-scan_clk   shift  388.6 ps (364.7 to 410.6)    237.7 ps (214.1 to 254.0)
+core_clk   func   330.2 ps (313.3 to 351.7)    209.9 ps (194.0 to 226.0)
+cfg_clk    func   332.5 ps (330.2 to 334.0)    200.7 ps (199.5 to 202.4)
+scan_clk   shift  387.4 ps (364.3 to 409.0)    237.3 ps (213.9 to 253.5)
 ========== ====== ============================ ============================
 
-The SRAM clock pins are clocked ahead of their bank's registers, by 33.9 to
-94.4 ps at SS and 22.1 to 58.7 ps at FF (run 27), because the SRAM read
+The SRAM clock pins are clocked ahead of their bank's registers, by 34.2 to
+94.5 ps at SS and 22.4 to 58.0 ps at FF (run 28), because the SRAM read
 needs the time.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, which the constraints take midway between the early and the late
-arrival. In run 27 (commit 714c9ad) that is 306.6 ps for ``core_clk``, 312.0
-ps for ``cfg_clk`` and 360.9 ps for ``scan_clk`` at SS, and 196.1, 188.5 and
-221.7 ps at FF. Your clock tree must therefore deliver each clock to the
+arrival. In run 28 (commit a750fde) that is 305.9 ps for ``core_clk``, 311.9
+ps for ``cfg_clk`` and 359.8 ps for ``scan_clk`` at SS, and 195.5, 188.5 and
+221.3 ps at FF. Your clock tree must therefore deliver each clock to the
 block's pin early by about that delay, as for any sink with that insertion
 delay. The timing models carry the same trees as their clock tree paths (see
 `Abstract and timing models`_).
@@ -71,14 +74,14 @@ Any phase error between the two pins adds to the paths between the domains.
 A ``cfg_clk`` edge that arrives late takes its delay from the hold of the
 paths into ``cfg_clk`` and from the setup of the paths out of it, and an
 early edge takes it from the other two. A session of the layout tool on run
-27 (commit 714c9ad), with the flow's own extraction rather than sign-off's,
+28 (commit a750fde), with the flow's own extraction rather than sign-off's,
 found these worst slacks, in ps:
 
 ============================ ========= ========= ========= =========
 Paths                        Setup SS  Hold SS   Setup FF  Hold FF
 ============================ ========= ========= ========= =========
-``core_clk`` to ``cfg_clk``  79.6      43.2      325.5     23.2
-``cfg_clk`` to ``core_clk``  77.2      102.2     381.1     22.4
+``core_clk`` to ``cfg_clk``  74.7      45.0      322.8     23.9
+``cfg_clk`` to ``core_clk``  77.3      102.4     381.2     22.7
 ============================ ========= ========= ========= =========
 
 The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 23 ps
@@ -93,7 +96,7 @@ scan_clk through the clock muxes
 ``scan_clk`` has no tree of its own. Each functional tree starts at a clock
 mux (``u_core_clock_mux`` and ``u_cfg_clock_mux``), which passes ``scan_clk``
 when ``scan_mode`` = 1. In shift mode ``scan_clk`` therefore runs through both
-functional trees. In run 27 ``scan_clk`` enters through a port buffer and
+functional trees. In run 28 ``scan_clk`` enters through a port buffer and
 splits. One branch reaches the core mux through one more BUFx12f, and the
 other reaches the cfg mux through a BUFx12f and four BUFx2 balance buffers.
 The flow adds these buffers after the trees are built, so that ``scan_clk``
@@ -102,22 +105,22 @@ The ``cfg_clk`` tree serves only 153 registers and is shallow. The
 functional ``cfg_clk`` therefore passes three balance buffers ahead of its
 mux, which bring its registers level with those of ``core_clk``.
 
-Arrival at the mux inputs in run 27 (commit 714c9ad), from the clock's pin,
+Arrival at the mux inputs in run 28 (commit a750fde), from the clock's pin,
 with the flow's extraction:
 
 ================================ ========== ==========
 Mux input                        SS         FF
 ================================ ========== ==========
-``core_clk`` at the core mux     43.1 ps    31.9 ps
-``cfg_clk`` at the cfg mux       239.7 ps   143.4 ps
-``scan_clk`` at the core mux     103.8 ps   62.0 ps
-``scan_clk`` at the cfg mux      281.9 ps   163.0 ps
+``core_clk`` at the core mux     42.5 ps    31.3 ps
+``cfg_clk`` at the cfg mux       239.5 ps   143.4 ps
+``scan_clk`` at the core mux     102.7 ps   61.6 ps
+``scan_clk`` at the cfg mux      281.6 ps   162.9 ps
 ================================ ========== ==========
 
-Between the two mux outputs ``scan_clk`` keeps 174.7 ps of the 197.8 ps that
-the functional clocks have at SS, and 99.1 of 111.6 ps at FF. The registers
+Between the two mux outputs ``scan_clk`` keeps 175.7 ps of the 198.3 ps that
+the functional clocks have at SS, and 99.4 of 112.2 ps at FF. The registers
 behind the ``cfg_clk`` root therefore receive ``scan_clk`` about 23 ps early
-at SS (``u_regs`` at a mean of 367.6 ps against 388.6 ps over all
+at SS (``u_regs`` at a mean of 367.3 ps against 387.4 ps over all
 registers). You only deliver ``scan_clk`` to its pin, early by its mean
 arrival, and hold ``scan_mode`` steady while it runs.
 
@@ -165,19 +168,20 @@ step that checks it.
 You need not time the reset pins against the clocks in functional operation.
 The functional constraints bound the path from each reset pin to the first
 stage of its synchronizer by one period of its own clock and check no hold
-there. In run 27 (commit 714c9ad) that path is a port buffer for
-``core_rst_n`` (127 ps at SS) and two inverters for ``cfg_rst_n`` (185 ps at
+there. In run 28 (commit a750fde) that path is a port buffer for
+``core_rst_n`` (131 ps at SS) and two inverters for ``cfg_rst_n`` (239 ps at
 SS), with the flow's extraction. In shift mode both resets are timed like every other input, against
 ``scan_clk`` (see `Timing budgets`_). The four-state simulation (``make
 xcheck-netlist``) found every control output known in all 320 cycles after
-both resets on the netlist of run 27.
+both resets on the netlist of run 28.
 
 Pins
 ----
 
 Every signal pin lies on the die edge. The table gives the pin centres of
-run 27 (commit 714c9ad) as the final DEF places them, in um from the die's
-south-west corner. The die is 201.042 by 250.29 um.
+run 28 (commit a750fde) as the final DEF places them, in um from the die's
+south-west corner. The die is 201.042 by 250.29 um. The pins and supply
+straps have not moved since run 27.
 
 ======= ====== ============= ================ ==================================================
 Edge    Pins   Layers        Span             Content
@@ -244,14 +248,14 @@ block's parasitics first and set the Tcl variable ``clock_tree_built`` to 1.
 The procedures of ``/opt/signoff/sdc.tcl`` then propagate the clocks and
 count each budget from the mean arrival at the registers. Without the variable the budgets count from the
 ideal clock edge at the pins, and the block's inputs then miss hold by
-about the insertion delay (-252.3 ps at SS on ``dat_fil_poison[2]`` in run
-27).
+about the insertion delay (-250.8 ps at SS on ``dat_fil_poison[2]`` in run
+28).
 
 Power
 -----
 
 The block's supply pins are its M7 straps, 18 for VDD and 19 for VSS in run
-27, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
+28, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
 each net lies every 10.8 um across the block. Connect every strap.
 
 Two figures are given for the block's power at SS, and they count different
@@ -316,7 +320,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. In run 27 (commit 714c9ad) they hold 24,980 SDFH
+``scan_out[i]``. In run 28 (commit a750fde) they hold 24,980 SDFH
 flip-flops: chains 3, 7, 11 and 15 hold 1,562 and the others 1,561. The SRAMs
 are not scanned.
 
@@ -325,7 +329,7 @@ length therefore returns its pattern inverted. Expect the chains of 1,561
 flip-flops to shift out the inverse of what you shifted in, and the chains of
 1,562 to shift it out unchanged. One full load takes 1,562 ``scan_clk``
 cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern through every
-chain of the netlist of run 27 and found each with that length and polarity.
+chain of the netlist of run 28 and found each with that length and polarity.
 
 ====== ============== ============ ============================================
 Mode   ``scan_mode``  ``scan_en``  Clock on every register
@@ -501,11 +505,11 @@ chip take its place.
 
 The arcs count from the clock at the block's pins, so they contain the
 block's clock tree. Each model gives the tree's delay from the clock pin to
-the registers as its clock tree paths. In the models of run 27 (commit
-714c9ad) these are 207.7 to 339.7 ps for ``core_clk`` and 322.5 to 336.1 ps
-for ``cfg_clk`` at SS, and 137.5 to 224.9 ps and 189.7 to 199.1 ps at FF. The
+the registers as its clock tree paths. In the models of run 28 (commit
+a750fde) these are 206.7 to 338.6 ps for ``core_clk`` and 322.3 to 336.0 ps
+for ``cfg_clk`` at SS, and 136.6 to 224.8 ps and 189.7 to 199.1 ps at FF. The
 inputs therefore need a long hold after the clock edge at the pin
-(``req_valid`` 199.8 ps at SS and 150.2 ps at FF in run 27), and your clock
+(``req_valid`` 199.9 ps at SS and 149.4 ps at FF in run 28), and your clock
 tree must deliver ``core_clk`` and ``cfg_clk`` to the block's pins early by
 about the block's insertion delay. The setup and hold arcs include the
 block's 5% derate (10% on the SRAMs). The clock-to-output arcs and the tree
@@ -532,10 +536,11 @@ The shift models are written the same way from
 ``scan_clk`` to every register, and every data port, ``scan_in`` and
 ``scan_out`` among them, has its arcs to ``scan_clk``. ``core_clk``,
 ``cfg_clk``, ``scan_mode`` and ``scan_en`` have none. Use them to time the
-scan chains at the chip. In the shift models of run 27 (commit 714c9ad)
-``scan_in`` needs a hold of up to 321.1 ps after ``scan_clk`` at the block's
-pin at SS, because the block's ``scan_clk`` tree is 261.2 to 397.1 ps deep
-there, and ``scan_out[0]`` follows ``scan_clk`` by 628.9 to 652.0 ps.
+scan chains at the chip. In the shift models of run 28 (commit a750fde)
+``scan_in`` needs a hold of up to 288.1 ps after ``scan_clk`` at the block's
+pin at SS, and the largest hold arc is 319.4 ps (``dat_fil_poison[2]``),
+because the block's ``scan_clk`` tree is 259.9 to 395.6 ps deep there.
+``scan_out[0]`` follows ``scan_clk`` by 627.2 to 650.3 ps.
 
 The SRAMs have a typical view only, which stands in at all three corners, so
 every arc on a path through an SRAM is an estimate. The wires are those of the
@@ -555,14 +560,16 @@ and LVS decks apply unchanged.
 What was not measured
 ---------------------
 
-The figures of run 27 above come from single measurements on its layout, and
+The figures of run 28 above come from single measurements on its layout, and
 some were not taken at all:
 
-* Sign-off's timing of run 27 (setup, hold and the port audit) is not part of
+* Sign-off's timing of run 28 (setup, hold and the port audit) is not part of
   these notes. The slacks between ``cfg_clk`` and ``core_clk``, the mux
   arrivals and the reset paths come from the flow's extraction.
+* Sign-off's power and static drop were not measured on run 28. The power,
+  the drop and the feed spacing estimates are those of run 27.
 * The testbench, its reset run included, was not run on the netlist of run
-  27 for these notes.
+  28 for these notes.
 * No chip grid, chip clock tree or chip-level timing was run with the block,
   and the feed spacing figures are estimates that leave the M6 straps out.
 * Current density on the straps (electromigration) and dynamic drop were not
