@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), row MC-11 by a testbench step written for the ordering map of :doc:`interface`, and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, row IR-3 by a testbench step written for the reset outcomes of :doc:`interface`, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), row MC-11 by a testbench step written for the ordering map of :doc:`interface`, and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -211,6 +211,19 @@ A cover marked pending is named but not yet run.
        reference model.
      - cases ``lost_invalidation_in_b1_skips_clean_compare_1_ahead`` and
        ``lost_invalidation_in_b1_skips_clean_compare_2_ahead``
+   * - IR-3
+     - The register slave learns of ``core_rst_n`` through its synchronizer,
+       so it still takes transfers at the first two ``cfg_clk`` edges after
+       ``core_rst_n`` falls, when the core side may already be in reset. The
+       requirements allow no port to accept a transfer while the logic
+       behind it is in reset.
+     - minor
+     - Open. Nothing is lost or made: such a transfer is held and answered
+       after the reset, as :doc:`interface` states. Closing the slave at once
+       needs the reset's assertion to reach the ``cfg_clk`` side without a
+       synchronizer, an RTL change after the release layout.
+     - ``reset`` (counter write and read in the first edges of a core
+       reset), which checks the stated behaviour
    * - MC-1
      - A new snoop reuses the key of a data-less snoop entry in the cycle in
        which ``req_`` attaches to that entry, so the key stands in two
