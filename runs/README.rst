@@ -34,6 +34,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 25  closure.rst        GDS            -1.3 ps   -1.3 ps     +4.3 ps  0        0   37,691   trial, RTL c26d14a
 26  closure.rst        GDS            +6.3 ps   0           +4.3 ps  0        0   37,691   714c9ad, RTL c26d14a
 27  closure.rst        GDS            +19.5 ps  0           +2.2 ps  1        0   36,618   714c9ad, RTL 1bf92ec
+28  closure.rst        GDS            +20.4 ps  0           +1.9 ps  0        0   36,618   a750fde, RTL 1bf92ec
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -67,4 +68,6 @@ freeze's outline (``closure.rst``). Their slack is sign-off's, setup in the
 func mode at SS and hold the worst over both modes and all corners. Runs 24
 to 26 were judged by slack and electrical alone, and run 27 by the whole
 sign-off run of ``make signoff`` in a clean clone (``signoff_fifth.rst``).
-``redstart_dpc_final.png`` now shows run 27.
+Run 28 adds a relief round to the global route and is release 1.0, signed
+off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
+(``signoff_sixth.rst``). ``redstart_dpc_final.png`` now shows run 28.

@@ -382,3 +382,58 @@ there are not those of the routed block. Whether the models' minimum
 periods and clock tree paths at SS and FF are set by an SRAM path or branch
 was not traced, so they are treated as estimates. The handed-over SPEF was
 not compared with one written by sign-off on this layout.
+
+Release 1.0
+-----------
+
+The release's ``make signoff`` in a clean clone of commit a59e4ba built the
+hand-off folder of run 28 from an empty ``build/`` (the ``views`` step, 250
+s with four threads for the models) and ran ``make check-views`` and ``make
+check-views-bad`` in a lane beside the sign-off. The manifest names commit
+a59e4ba, not dirty, and gives each file's make command, such as ``make
+VIEWS_THREADS=4 TOOL_THREADS=8 SIGNOFF_ARGS=--release
+build/flow/handoff/redstart_dpc.gds``.
+
+=============================== ============== ==================
+File                            Bytes          SHA-256, first 16
+=============================== ============== ==================
+``redstart_dpc.gds``            182,912,310    efea72a9b7ef3542
+``redstart_dpc.lef``            202,208        8ec493b56bbe4844
+``redstart_dpc_SS.lib``         3,395,876      1f0bc3cdcf97b325
+``redstart_dpc_TT.lib``         3,397,291      6f2127b8ce6a8013
+``redstart_dpc_FF.lib``         3,380,878      0ffee5dbb443ef96
+``redstart_dpc_shift_SS.lib``   3,471,792      dba95a1a87e5fbe8
+``redstart_dpc_shift_TT.lib``   3,472,737      5b874f99a6f82665
+``redstart_dpc_shift_FF.lib``   3,460,914      0aaa1da6c3665176
+``redstart_dpc.v``              16,508,210     6d543eff4daf1181
+``redstart_dpc_slow.spef``      247,338,786    4c66c08ed4fdcb13
+``redstart_dpc_fast.spef``      247,338,786    c25378dca5f33da0
+``redstart_dpc.func.sdc``       4,022          eb4fadc4ef5d3b96
+``redstart_dpc.shift.sdc``      2,178          89a6457d533d1c0b
+=============================== ============== ==================
+
+The abstract has the same checksum as that of the hand-off folder above,
+since pins and outline have not moved. The checks read::
+
+    check_views: PASS: 62 checks
+    check_views: PASS: 59 checks
+    check_spef: 125303 nets, 124936 with wires, 367 without
+    check_spef: pass: build/flow/handoff/redstart_dpc_slow.spef annotates all 124936 routed nets
+    check_spef: pass: build/flow/handoff/redstart_dpc_fast.spef annotates all 124936 routed nets
+    check_sdc: PASS: every object of build/flow/handoff/redstart_dpc.func.sdc is found in build/flow/handoff/redstart_dpc.v
+    check_sdc: PASS: every object of build/flow/handoff/redstart_dpc.shift.sdc is found in build/flow/handoff/redstart_dpc.v
+    check_gds_layers: PASS: no shape on M8, M9, V7, V8, V9 in build/flow/handoff/redstart_dpc.gds
+
+and each damaged copy of the bad case failed as it must::
+
+    check-views-bad: pin case failed as expected: check_views: FAIL: DEF pins missing from the LEF: flt_data_err
+    check-views-bad: fast case failed as expected: check_views: FAIL: FF is not faster than SS on 228 of 228 clock-to-output and clock tree delays, ...
+    check-views-bad: empty case failed as expected: check_views: FAIL: build/flow/views/bad/empty/redstart_dpc_TT.lib is missing or empty
+    check-views-bad: shift case failed as expected: check_views: FAIL: SS: scan_clk is no clock pin
+    check-views-bad: port case failed as expected: check_views: FAIL: ports of the netlist and the LEF differ: flt_data_err, flt_data_err_renamed
+    check-views-bad: dnet case failed as expected: check_spef: FAIL: ...: routed nets without a D_NET: flt_data_err
+    check-views-bad: sdc case failed as expected: check_sdc: FAIL: get_ports core_rst_n_missing found nothing
+    check-views-bad: gds case failed as expected: check_gds_layers: FAIL: M8 holds 1 shape on 80/0
+
+The folder is not kept in the repository. ``make handoff`` rebuilds it from
+a clean checkout of the release commit.
