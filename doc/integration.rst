@@ -11,9 +11,9 @@ the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 
 The layout figures in these notes come from the final layout, run 28, which
 was built from commit a750fde. Its RTL is that of commit 1bf92ec. The power
-and static drop figures are still those of run 27 (commit 714c9ad, same RTL),
-because sign-off's power and drop checks were not run on run 28 for these
-notes. The measurements behind them are recorded in
+and static drop figures come from the whole sign-off of release 1.0 (run 28,
+commit a59e4ba), which read the same figures as run 27 to the digits given
+here. The measurements behind them are recorded in
 ``runs/final_layout.rst``.
 
 Clocks
@@ -261,14 +261,14 @@ each net lies every 10.8 um across the block. Connect every strap.
 Two figures are given for the block's power at SS, and they count different
 things. The specification's estimate takes each ``fakeram_256x64`` at 2.0 mW,
 each ``fakeram7_256x34`` at 1.2 mW and the logic at about 40 mW. Sign-off
-(``signoff run signoff/redstart_dpc.toml --only power,ir`` on run 27, commit
-714c9ad) takes the Liberty power of every cell and SRAM of the final netlist,
+(the whole ``signoff run signoff/redstart_dpc.toml --release`` of run 28,
+commit a59e4ba) takes the Liberty power of every cell and SRAM of the final netlist,
 with its parasitics and the activity of the testbench's ``workload`` run, and
 adds the specification's 2.0 and 1.2 mW to each SRAM. Its IR drop check
 loads the grid with the same sum.
 
 ==================================== ============== =====================
-Part                                 Specification  Sign-off, run 27
+Part                                 Specification  Sign-off, run 28
 ==================================== ============== =====================
 16 x ``fakeram_256x64``              32.0 mW        62.9 + 32.0 mW
 16 x ``fakeram7_256x34``             19.2 mW        62.8 + 19.2 mW
@@ -287,7 +287,7 @@ together and errs on the high side.
 The specification's limit of 3% static drop on each rail (18.9 mV) is the
 block's own share. It is measured from the block's M7 pins to its cells, with
 every M7 strap fed along its whole length. At the sign-off power above, run
-27 (commit 714c9ad) drops 2.36% on VDD (14.9 mV, at the meta SRAM of bank
+28 (commit a59e4ba) drops 2.36% on VDD (14.9 mV, at the meta SRAM of bank
 14) and 1.38% on VSS (8.7 mV, at the meta SRAM of bank 3). The drop of the
 chip's grid up to those pins adds to it, so the chip must deliver the supply
 to the block's M7 pins within what the SoC's budget leaves after the block's
@@ -296,7 +296,8 @@ to the block's M7 pins within what the SoC's budget leaves after the block's
 The chip has no M8 or M9 either, and must feed each M7 strap at points
 along it. Fed only at its north and south ends, a strap would drop several
 hundred millivolts. The drop along a strap between two feed points counts in
-the chip's share. The table estimates it from the sign-off power of run 27,
+the chip's share. The table estimates it from the per-cell sign-off power of run 27, whose
+total and drop run 28 repeats,
 for a strap of 0.735 ohm/um (0.40 ohm a square at 0.544 um) that carries the
 current of the 10.8 um wide column around it. The bank array (x 48.3 to
 198.9 um, y 2.2 to 171.8 um) draws 11.4 uA/um2 on average. The worst strap is
@@ -566,10 +567,12 @@ some were not taken at all:
 * Sign-off's timing of run 28 (setup, hold and the port audit) is not part of
   these notes. The slacks between ``cfg_clk`` and ``core_clk``, the mux
   arrivals and the reset paths come from the flow's extraction.
-* Sign-off's power and static drop were not measured on run 28. The power,
-  the drop and the feed spacing estimates are those of run 27.
-* The testbench, its reset run included, was not run on the netlist of run
-  28 for these notes.
+* The feed spacing estimates rest on the per-cell power of run 27. Run 28's
+  sign-off gave the same total, SRAM power and drop.
+* The testbench ran on the netlist of run 28 in the release's sign-off
+  (gatesim, 24 of 24 items), before the bench steps added after the
+  release. Those steps passed on that netlist in a separate ``--only
+  gatesim`` run.
 * No chip grid, chip clock tree or chip-level timing was run with the block,
   and the feed spacing figures are estimates that leave the M6 straps out.
 * Current density on the straps (electromigration) and dynamic drop were not

@@ -14,9 +14,10 @@ The clock arrivals, scan chains and views of run 28 were measured for the
 integration notes (``doc/integration.rst``) with the commands below, each on
 two threads while a whole sign-off ran on the same machine. Every step read a
 copy of the flow folder (``cp -a build/flow build/flow_notes``), and nothing
-wrote into the flow folder. Sign-off's power and drop checks were not run on
-run 28 for this record, so the power and drop figures below are still those
-of run 27.
+wrote into the flow folder. The power and drop figures below are run 27's. The
+whole sign-off of release 1.0 on run 28 (``signoff_sixth.rst``) read the
+same figures: 212.78 mW, of which 176.91 mW in the SRAMs, and a drop of
+2.3629% on VDD and 1.3784% on VSS at the same SRAMs.
 
 =================================================================== ====================== ======================
 Command                                                             Run 27                 Run 28
@@ -45,8 +46,8 @@ differences come from the layout and not from the method.
 Power and drop
 --------------
 
-These are the figures of run 27. The checks were not run on run 28, and the
-feed spacing in the next section rests on the same power.
+These are the figures of run 27, which run 28's sign-off repeated (see
+above). The feed spacing in the next section rests on the same power.
 
 ::
 
