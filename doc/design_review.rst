@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, with
 each finding shown by a failing case, and the architecture was reviewed again
-after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, row IR-3 by a testbench step written for the reset outcomes of :doc:`interface`, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), row MC-11 by a testbench step written for the ordering map of :doc:`interface`, and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Every fix below is part of
+after it changed (rows SR-1 to SR-6). Rows IR-1 and IR-2 were found during implementation, row IR-3 by a testbench step written for the reset outcomes of :doc:`interface`, rows MC-1 to MC-10 by the Murphi message model (``runs/models.rst``), row MC-11 by a testbench step written for the ordering map of :doc:`interface`, and rows RR-1 to RR-5 by a review of the MC-8 change against the specification, before its layout. Rows ER-1 to ER-3 come from a review of functional ECO 1, which closes the register slave before the logic behind it takes a reset, against the specification, before its layout. Every fix below is part of
 :doc:`specification` and :doc:`interface`. Testbench runs are named by their
 ``+test`` argument, and directed cases of the ``cases`` run by their name.
 A cover marked pending is named but not yet run.
@@ -394,3 +394,45 @@ A cover marked pending is named but not yet run.
      - minor
      - Open. The cost is one lost check and a TIMEOUT count per such pair.
      - none
+   * - ER-1
+     - Count the ``core_clk`` edges from the first that samples
+       ``core_rst_n`` high as edge 1. The second hold flop passes the
+       release at edge 4, so the core side still takes the reset at edge 4
+       and acts normally from edge 5, and the slave's enable first samples
+       it high at the first ``cfg_clk`` edge at or after edge 5 (edge 5 or
+       6 by phase, seen in simulation of the patched RTL). The release
+       counts planned for the specification, edge 4 for both, are one edge
+       early, so a check written from them fails on the RTL.
+     - serious
+     - State edge 5 for both in the specification. The RTL needs no change
+       for this, because the slave never reopens before the core side acts.
+     - none yet
+   * - ER-2
+     - After a cfg reset the slave's enable waits for the held cfg reset, so
+       it rises at the fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises and
+       the first handshake falls on the fifth, 9 ``core_clk`` cycles after
+       the reset ends. The interface allows 4 ``cfg_clk`` cycles, and the
+       first access after every cfg reset, alone or with a core reset, fails
+       the reset step on the patched RTL (19 checks).
+     - serious
+     - Take the cfg term of the enable from ``cfg_rst_sync_n`` alone. The
+       slave then still closes at edge 3, and it reopens at edge 3 of the
+       release, so the first handshake falls on edge 4, the first edge at
+       which its registers act. The reset step passes these checks with
+       that change.
+     - ``reset`` (first access after each reset), which fails on the
+       patched RTL
+   * - ER-3
+     - When the ``cfg_clk`` edges fall on the odd edges of a core reset, a
+       counter read whose AR handshake is at edge 3 samples its data at
+       edge 5, the edge at which the counters clear, so it returns their
+       value from before the reset, after the reset has ended. A read taken at edge 4 returns
+       the reset value. The interface's row for a register handshake at
+       edge 3 or 4 expects the reset value for both, and the reset step
+       fails (SNOOP_NO_DATA read 0xE02, expected 0).
+     - serious
+     - Give both outcomes in the interface, by the edge at which the slave
+       closes, and carry the matching change of the reset step in the ECO's
+       patch.
+     - ``reset`` (counter write and read in the first edges of a core
+       reset), which fails on the patched RTL
