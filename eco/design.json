@@ -74,6 +74,7 @@
       "+test=retry",
       "+test=regs",
       "+test=reset",
+      "+test=closed",
       "+test=random",
       "+test=cases"
     ]
