@@ -114,8 +114,9 @@ LAYOUT_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(
 check-vt:
 	COUNT_DB=$(LAYOUT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(RUN_COUNT_VT)
 
-# Floorplan rules on the placed design
-check-floorplan: $(RESULTS)/3_place.def $(STACK_DONE)
+# Floorplan rules on the placed design, or on another layout of it
+FLOORPLAN_DEF ?= $(RESULTS)/3_place.def
+check-floorplan: $(FLOORPLAN_DEF) $(STACK_DONE)
 	CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_COUNTS=$(SYNTH_DIR)/counts.txt $(RUN_CHECK_FLOORPLAN)
 
 # The same rules must reject a broken floorplan with each of the expected failures
@@ -136,8 +137,8 @@ GRT_LOG = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base/5_1_grt.log
 check-overflow: $(RESULTS)/5_1_grt.odb
 	python3 scripts/check_overflow.py $(GRT_LOG)
 
-# The check must fail on a log whose last table shows one more edge over capacity on M5, and on one whose
-# last whole route is followed by an incremental one
+# The check must fail on a log whose last table shows one more edge over capacity on M5, on one whose last
+# whole route is followed by an incremental one, and on one whose last route routed no net
 OVERFLOW_BAD = $(BUILD_DIR)/tests/overflow_bad
 check-overflow-bad: $(RESULTS)/5_1_grt.odb
 	mkdir -p $(OVERFLOW_BAD)
@@ -150,7 +151,8 @@ check-overflow-bad: $(RESULTS)/5_1_grt.odb
 	@test "$$(diff $(GRT_LOG) $(OVERFLOW_BAD)/edge.log | grep -c '^>')" = 2 || \
 	    { echo "check-overflow-bad: the last table was not changed on two lines"; exit 1; }
 	{ cat $(GRT_LOG); echo "global_route -end_incremental"; } > $(OVERFLOW_BAD)/incremental.log
-	@for case in edge:"gcell edges over capacity" incremental:"an incremental route"; do \
+	sed 's/Routed nets: [0-9]*/Routed nets: 0/' $(GRT_LOG) > $(OVERFLOW_BAD)/unrouted.log
+	@for case in edge:"gcell edges over capacity" incremental:"an incremental route" unrouted:"routed no net"; do \
 	    name=$${case%%:*}; expected=$${case#*:}; \
 	    if python3 scripts/check_overflow.py $(OVERFLOW_BAD)/$$name.log > $(OVERFLOW_BAD)/$$name.out 2>&1; then \
 	        echo "check-overflow-bad: the check passed the $$name case"; exit 1; fi; \

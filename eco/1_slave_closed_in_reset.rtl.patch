@@ -5,7 +5,8 @@ behind it has taken that reset, so a handshake at that edge completed while the 
 registers were being cleared. Each synchronized reset now closes the slave at the first cfg_clk edge that
 sees it, and reaches its logic later: the core side two core_clk edges later through two further flops, the
 slave's registers one cfg_clk edge later through one. Only the enable of the slave reads the synchronizers'
-outputs directly; the core_clk to cfg_clk path stays inside the synchronous pair.
+outputs directly; the core_clk to cfg_clk path stays inside the synchronous pair. The enable takes the cfg
+reset from its synchronizer alone, so that the slave reopens as early after a cfg reset as before.
 
 diff -ru a/rtl/dpc_regs.sv b/rtl/dpc_regs.sv
 --- a/rtl/dpc_regs.sv
@@ -21,14 +22,16 @@ diff -ru a/rtl/dpc_regs.sv b/rtl/dpc_regs.sv
  
    input  logic        axi_awvalid,
    output logic        axi_awready,
-@@ -88,8 +90,9 @@
+@@ -88,8 +90,11 @@
    assign unused_protection = ^{axi_awprot, axi_arprot, axi_awaddr[1:0], axi_araddr[1:0]};
  
    // Accept transfers only while both sides are out of reset
-+  // Either synchronized reset closes the slave one edge before it reaches the logic behind the slave.
++  // Either synchronized reset closes the slave one edge before it reaches the logic behind the slave. The
++  // held core reset keeps it closed until the core side has left reset, while the held cfg reset would only
++  // delay the first transfer after a cfg reset.
    always_ff @(posedge cfg_clk) begin
 -    axi_enable <= cfg_rst_n && core_rst_n;
-+    axi_enable <= cfg_rst_n && core_rst_n && cfg_rst_sync_n && core_rst_sync_n;
++    axi_enable <= cfg_rst_sync_n && core_rst_n && core_rst_sync_n;
    end
  
    assign axi_awready = axi_enable && !aw_held && !b_pending;

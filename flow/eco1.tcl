@@ -97,9 +97,38 @@ eco_connect $cfg_invert Y $cfg_sync_true
 eco_connect $cfg_hold D $cfg_sync_true
 eco_connect $cfg_hold QN $cfg_tree
 
-# Close the slave on either synchronizer's output
+# Find the input of the old enable gate that the core reset tree drives, through buffers and inverters
+proc eco_reaches {net tree} {
+    for {set depth 0} {$depth < 12} {incr depth} {
+        if {$net eq $tree} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set enable_driver [$enable_old getFirstOutput]
+set core_term ""
+foreach pin [[$enable_driver getInst] getITerms] {
+    if {[$pin isInputSignal] && [eco_reaches [$pin getNet] $core_tree]} {
+        set core_term [$pin getNet]
+    }
+}
+if {$core_term eq ""} {
+    error "eco1: no input of [[$enable_driver getInst] getName] comes from the core reset tree"
+}
+puts "eco1: core reset term of the slave enable [$core_term getName]"
+
+# Close the slave on either synchronizer's output, and keep it closed while the core side is in reset
+# The old enable also waited for the cfg reset as the slave's registers take it, which now comes a cfg_clk
+# edge later, so the new gate takes the core term alone.
 set enable_next [eco_net eco1_axi_enable_next]
-eco_connect $enable_gate A $enable_old
+eco_connect $enable_gate A $core_term
 eco_connect $enable_gate B $core_sync_true
 eco_connect $enable_gate C $cfg_sync_true
 eco_connect $enable_gate Y $enable_next

@@ -28,7 +28,7 @@ eco-synth: eco-src
 # Release database that the ECO starts from
 # make rebuilds release 1.0 (run 28) from the committed flow, and its final DEF must match the checksum
 # recorded for that run.
-.PHONY: check-release eco-route eco
+.PHONY: check-release eco-route eco eco-congestion
 check-release: $(RESULTS)/6_final.def
 	cd $(RESULTS) && sha256sum --check $(CURDIR)/eco/release.sha256
 
@@ -56,3 +56,10 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/6_final.gds flow/eco1.tcl
 eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-finish do-gds
+
+# Congestion of the patched placement, routed as a whole in a session of its own
+ECO_GRT_LOG = $(ECO_LOGS)/5_eco_whole_grt.log
+eco-congestion: $(ECO_GRT_LOG)
+$(ECO_GRT_LOG): $(ECO_RESULTS)/5_route.odb flow/eco1_congestion.tcl
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco1_congestion.tcl RUN_LOG_NAME_STEM=5_eco_whole_grt > /dev/null
+	@grep -q "Final congestion report" $@ || { tail -20 $@; echo "eco-congestion: no congestion table in $@"; exit 1; }

@@ -3,7 +3,7 @@
 .PHONY: scan-netlist scan-flush scan-flush-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad
 
 SCAN_DIR = $(BUILD_DIR)/scan_sim
-SCAN_LOGS = $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base
+SCAN_LOGS ?= $(abspath $(FLOW_DIR))/logs/asap7/$(DESIGN)/base
 CELL_MODELS = $(filter-out %/dff.v %/empty.v,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)))
 SRAM_MODELS = tb/xcheck/fakeram_256x64.sv tb/xcheck/fakeram7_256x34.sv
 
@@ -12,7 +12,7 @@ scan-netlist:
 	@test -n "$(CELL_MODELS)" || { echo "scan: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	rm -rf $(SCAN_DIR)/source
 	mkdir -p $(SCAN_DIR)/source/logs
-	cp -p $(RESULTS)/6_final.v $(SCAN_DIR)/source/
+	cp -p $(CHECK_RESULTS)/6_final.v $(SCAN_DIR)/source/
 	cp -p $(SCAN_LOGS)/*.log $(SCAN_DIR)/source/logs/
 	tclsh scripts/scan_netlist.tcl $(SCAN_DIR)/source/6_final.v $(SCAN_DIR)/source/logs $(SCAN_DIR)/netlist
 

@@ -50,12 +50,17 @@ def main():
             break
     if total is None or not layers:
         fail(f"cannot read the congestion table after line {last_table + 1} of {args.log}")
+    routed = [int(match.group(1)) for match in (re.search(r"Routed nets: (\d+)", line) for line in lines[last_table + 1:])
+              if match]
+    if not routed or routed[0] == 0:
+        fail(f"the last whole route in {args.log} routed no net, so its table shows nothing")
     over = {layer: count for layer, count in layers.items() if count}
     if total[2] or over:
         fail(f"{total[2]} gcell edges over capacity after the last whole route "
              f"(horizontal {total[0]}, vertical {total[1]}; by layer: "
              f"{', '.join(f'{layer} {count}' for layer, count in over.items()) or 'none'})")
     print(f"check_overflow: pass: no gcell edge over capacity on {', '.join(layers)} after the last whole route "
+          f"of {routed[0]} nets "
           f"(table at line {last_table + 1} of {len(tables)} tables)")
 
 

@@ -25,12 +25,13 @@ function_jobs=$(clamp $((cores / 3)) 1 4)
 rest=$(clamp $((cores - function_jobs)) 1 "$cores")
 # Pin the flow to its usual eight threads, so that its layout repeats on any machine
 flow_threads=8
-lane_threads=$(clamp $((rest / 3)) 1 4)
-routed_jobs=$(clamp $((rest - 2 * lane_threads)) 1 4)
+lane_threads=$(clamp $((rest / 4)) 1 4)
+routed_jobs=$(clamp $((rest - 3 * lane_threads)) 1 4)
 echo "ci: $cores cores: function sign-off -j $function_jobs, flow $flow_threads threads;" \
-     "after the flow, routed sign-off -j $routed_jobs and two lanes of checks on $lane_threads threads each"
+     "after the flow, routed sign-off -j $routed_jobs and three lanes of checks on $lane_threads threads each"
 
 CONFIG=signoff/redstart_dpc.toml
+ECO_CONFIG=signoff/redstart_dpc_eco1.toml
 PLACED=build/flow/results/asap7/redstart_dpc/base/3_place.def
 checks_make=(make TOOL_THREADS="$lane_threads" CHECK_THREADS="$lane_threads" SIM_THREADS="$lane_threads"
              EQUIV_THREADS="$lane_threads" VIEWS_THREADS="$lane_threads")
@@ -121,8 +122,22 @@ netlist_lane() {
     after_flow views-bad "${checks_make[@]}" check-views-bad
 }
 
+# Release layout, the ECO on it, and the ECO's bench, frozen items and equivalence
+# The ECO configuration judges the ECO layout against the release database that the flow has just rebuilt.
+eco_lane() {
+    after_flow release-layout "${checks_make[@]}" check-release
+    after_flow eco-layout "${checks_make[@]}" TOOL_THREADS="$flow_threads" eco-src eco-synth eco eco-congestion
+    if [ "$planning" = 0 ] && [ "$(cat "$ci_dir/eco-layout.result" 2> /dev/null)" != passed ]; then
+        echo failed > "$ci_dir/signoff-eco.result"
+        say "ci: signoff-eco: FAILED, not run since eco-layout failed"
+        return
+    fi
+    step signoff-eco signoff run $ECO_CONFIG --only lock,design,bench,frozen,equiv -j "$lane_threads" \
+        --out "$ci_dir/signoff-eco"
+}
+
 # List the steps
-for group in function_lane flow_step routed_lane layout_lane netlist_lane; do
+for group in function_lane flow_step routed_lane layout_lane netlist_lane eco_lane; do
     "$group"
 done
 planning=0
@@ -147,6 +162,7 @@ set -m
 routed_lane &
 layout_lane &
 netlist_lane &
+eco_lane &
 set +m
 wait
 trap - INT TERM

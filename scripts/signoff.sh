@@ -30,6 +30,10 @@ for name in SIGNOFF_LAYOUT SIGNOFF_KEEP SIGNOFF_CLEAN_DIRS; do
 done
 clean=${SIGNOFF_CLEAN:-1}
 read -r -a layout_targets <<< "$SIGNOFF_LAYOUT"
+# An ECO adds a check of the release layout, the patch and its layout, and the checks then read the ECO layout
+read -r -a release_targets <<< "${SIGNOFF_RELEASE:-}"
+read -r -a eco_targets <<< "${SIGNOFF_ECO:-}"
+read -r -a check_vars <<< "${SIGNOFF_CHECK_VARS:-}"
 read -r -a clean_dirs <<< "$SIGNOFF_CLEAN_DIRS"
 keep=()
 for file in $SIGNOFF_KEEP; do
@@ -62,8 +66,8 @@ thread_plan+=" check lanes $lane_threads each, equivalence $equiv_threads"
 
 build_make=("$make_command" TOOL_THREADS="$build_threads" VIEWS_THREADS="$views_threads")
 lane_make=("$make_command" "${keep[@]}" TOOL_THREADS="$lane_threads" CHECK_THREADS="$lane_threads"
-           SIM_THREADS="$lane_threads" EQUIV_THREADS="$lane_threads" VIEWS_THREADS="$lane_threads")
-equiv_make=("$make_command" "${keep[@]}" EQUIV_THREADS="$equiv_threads")
+           SIM_THREADS="$lane_threads" EQUIV_THREADS="$lane_threads" VIEWS_THREADS="$lane_threads" "${check_vars[@]}")
+equiv_make=("$make_command" "${keep[@]}" EQUIV_THREADS="$equiv_threads" "${check_vars[@]}")
 
 # Print a command with the kept layout files left out
 show_command() {
@@ -160,41 +164,50 @@ build_steps() {
     step stack "$first" "${build_make[@]}" stack
     step synthesis stack "${build_make[@]}" synth
     step layout synthesis "${build_make[@]}" "${layout_targets[@]}"
-    step views layout "${build_make[@]}" handoff
+    built=layout
+    if [ ${#release_targets[@]} -gt 0 ]; then
+        step release layout "${build_make[@]}" "${release_targets[@]}"
+        built=release
+    fi
+    if [ ${#eco_targets[@]} -gt 0 ]; then
+        step eco "$built" "${build_make[@]}" "${eco_targets[@]}"
+        built=eco
+    fi
+    step views "$built" "${build_make[@]}" "${keep[@]}" handoff "${check_vars[@]}"
 }
 
 signoff_lane() {
-    last_line="SIGNOFF PASS" step signoff-run layout \
+    last_line="SIGNOFF PASS" step signoff-run "$built" \
         "$signoff_command" run "$config" -j "$signoff_jobs" $signoff_args
 }
 
 layout_lane() {
-    step check-floorplan layout "${lane_make[@]}" check-floorplan
+    step check-floorplan "$built" "${lane_make[@]}" check-floorplan
     step check-floorplan-bad stack "${lane_make[@]}" check-floorplan-bad
-    step check-vt layout "${lane_make[@]}" check-vt
-    step check-overflow layout "${lane_make[@]}" check-overflow
-    step check-overflow-bad layout "${lane_make[@]}" check-overflow-bad
-    step check-gds-layers layout "${lane_make[@]}" check-gds-layers
-    step check-gds-layers-bad layout "${lane_make[@]}" check-gds-layers-bad
+    step check-vt "$built" "${lane_make[@]}" check-vt
+    step check-overflow "$built" "${lane_make[@]}" check-overflow
+    step check-overflow-bad "$built" "${lane_make[@]}" check-overflow-bad
+    step check-gds-layers "$built" "${lane_make[@]}" check-gds-layers
+    step check-gds-layers-bad "$built" "${lane_make[@]}" check-gds-layers-bad
 }
 
 clock_and_view_lane() {
-    step report-clocks layout "${lane_make[@]}" report-clocks
-    step report-clocks-bad layout "${lane_make[@]}" report-clocks-bad
+    step report-clocks "$built" "${lane_make[@]}" report-clocks
+    step report-clocks-bad "$built" "${lane_make[@]}" report-clocks-bad
     step check-views views "${lane_make[@]}" check-views
     step check-views-bad views "${lane_make[@]}" check-views-bad
 }
 
 simulation_lane() {
-    step scan-flush layout "${lane_make[@]}" scan-flush
-    step scan-flush-bad layout "${lane_make[@]}" scan-flush-bad
-    step xcheck layout "${lane_make[@]}" xcheck
+    step scan-flush "$built" "${lane_make[@]}" scan-flush
+    step scan-flush-bad "$built" "${lane_make[@]}" scan-flush-bad
+    step xcheck "$built" "${lane_make[@]}" xcheck
     step xcheck-bad "" "${lane_make[@]}" xcheck-bad
 }
 
 equivalence_lane() {
-    step equiv-final layout "${equiv_make[@]}" equiv-final
-    step equiv-final-bad layout "${equiv_make[@]}" equiv-final-bad
+    step equiv-final "$built" "${equiv_make[@]}" equiv-final
+    step equiv-final-bad "$built" "${equiv_make[@]}" equiv-final-bad
 }
 
 lanes=(signoff_lane layout_lane clock_and_view_lane simulation_lane equivalence_lane)

@@ -20,7 +20,8 @@ gds = "build/$eco/flow/results/asap7/redstart_dpc/base/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/redstart_dpc/base/6_final.def"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
-reason = "a functional ECO keeps the block's pins, outline and clock tree for the integration"
+except = ["rst_hold_n$_DFF_P_", "rst_n$_DFF_P_", "cfg_rst_hold_n$_DFF_P_"]
+reason = "a functional ECO keeps the block's pins, outline and clock tree for the integration; the three flops that hold the resets back are new sinks on the leaves of their synchronizers"
 
 # Reduced stack: the kit without M8, M9 and their vias, written by scripts/make_stack.tcl
 [platform]
@@ -88,3 +89,27 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "ax
          "snp_addr[0]", "snp_addr[1]", "snp_addr[2]", "snp_addr[3]", "snp_addr[4]", "snp_addr[5]",
          "dat_fil_dataid[0]", "dat_wbk_dataid[0]", "dat_snp_dataid[0]", "dat_fil_resp", "dat_snp_resp[0]"]
 reason = "registers are word-aligned and the protection bits are ignored; a line is 64 bytes and a beat 32, so the address below bit 5 (bit 6 for a snoop) and DataID bit 0 select nothing; fill data is classed by tap and opcode alone, and snoop Resp bit 0 only tells I from SC and UC from SD, which are classed alike"
+
+# ECO figures, from what the patch needs (runs/eco1.rst): three flops, the three inverters that keep their
+# values true, one gate for the slave's enable; no release cell moved, resized or removed
+[[goal]]
+figure = "cells_added"
+max = 7
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The seven new nets, the two reset trees' roots, the core term of the enable, two clock leaves and two
+# scan enables that gain pins
+[[goal]]
+figure = "nets_rerouted"
+max = 14
