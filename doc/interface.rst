@@ -594,20 +594,42 @@ Reset            Effect
 No port accepts a transfer while the logic behind it is in reset. The taps
 ignore beats and requests while the core side is in reset or sweeping. The
 AXI4-Lite slave holds ``axi_awready``, ``axi_wready`` and ``axi_arready`` low,
-and ``axi_bvalid`` and ``axi_rvalid`` low, while either side is in reset, and
-takes transfers again within 4 cycles of ``cfg_clk`` after both resets have
-ended. A read taken before a ``core_rst_n`` reset completes normally and
+and ``axi_bvalid`` and ``axi_rvalid`` low, from the edge after it closes for
+either reset until it reopens, and takes transfers again within 4 cycles of
+``cfg_clk`` after both resets have ended. A read taken before a ``core_rst_n`` reset completes normally and
 returns either the value from before the reset or its reset value.
 
-The slave sees ``core_rst_n`` through the synchronizer, so it still takes
-transfers at the first two ``cfg_clk`` edges after ``core_rst_n`` falls, and
-none from the third. Count the ``core_clk`` edges from the first one that
-samples ``core_rst_n`` low as edge 1. A counter write whose last handshake is
-at edge 2 or earlier is cleared by the reset, and the counter reads 0 after
-it. The core side has cleared by edge 3, and a transfer taken at edge 3 or 4
-reaches it only after the reset has ended. Such a write acts after the reset
-and keeps its value, and such a read returns the reset value. Both are
-answered after the reset.
+The slave closes before the logic behind it takes a reset. Count the
+``core_clk`` edges from the first one that samples ``core_rst_n`` low as
+edge 1. The slave takes transfers up to the first ``cfg_clk`` edge at or
+after edge 3 (edge 3 or 4 by the phase of ``cfg_clk``) and none after it,
+and the core side takes the reset from edge 5. A transfer keeps its state in
+the slave through a core reset, as follows.
+
+========================================= ====================================================
+Transfer when the slave closes            Outcome
+========================================= ====================================================
+Address and data taken two or more        The write acts before edge 5 and the reset clears
+``cfg_clk`` edges before the slave closes it, so the counter reads 0. The response is given
+                                          after the slave reopens.
+Address or data taken at the closing      The write waits, acts after the reset and keeps its
+edge, or the other half still to come     value. The remaining handshake and the response
+                                          come after the slave reopens.
+Write response pending                    Given after the slave reopens.
+Read address taken before the closing     The read returns the value from before the reset,
+edge                                      after the slave reopens.
+Read address taken at the closing edge    The read returns the value from before the reset
+                                          (slave closing at edge 3) or the reset value
+                                          (closing at edge 4), after the slave reopens.
+Read data pending                         Given after the slave reopens.
+========================================= ====================================================
+
+After ``core_rst_n`` rises, count from the first edge that samples it high
+as edge 1. The core side acts normally from edge 5, and the slave reopens at
+the first ``cfg_clk`` edge at or after edge 5 and takes its first transfer
+at the next ``cfg_clk`` edge. Counted in ``cfg_clk`` edges, a cfg reset
+closes the slave at edge 3 and clears it from edge 4, and the slave takes
+transfers again from edge 4 after ``cfg_rst_n`` rises.
 
 Where requests meet
 -------------------
@@ -789,15 +811,18 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Dropped when it arrives during the reset
      - ``reset`` (counter write against a core reset)
    * - Counter write in the first edges of ``core_rst_n``
-     - Cleared when taken by edge 2, acts after the reset when taken at
-       edge 3 or 4
+     - Cleared when its last handshake comes by edge 2, acts after the
+       reset when it comes at the closing edge (3 or 4)
      - ``reset`` (counter write and read in the first edges of a core
        reset, counter write against a core reset)
-   * - Register handshake at edge 3 or 4 of ``core_rst_n``, after the core
-       side has cleared
+   * - Register handshake at the closing edge of ``core_rst_n``
      - Answered after the reset, a write acting then and a read returning
-       the reset value
-     - ``reset`` (counter write and read in the first edges of a core reset)
+       the value from before the reset or the reset value
+     - ``reset`` (counter write and read in the first edges of a core
+       reset), ``closed``
+   * - Any handshake from the edge after the slave closes until it reopens
+     - None, on every channel, for a core reset, a cfg reset or both
+     - ``closed``
    * - ``cfg_rst_n`` and a request to ``core_clk``
      - No request made or lost by the reset
      - ``reset`` (counter write against a cfg reset)

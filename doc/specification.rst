@@ -325,9 +325,23 @@ because the ASAP7 scan flip-flops have no asynchronous reset.
 
 Hold each reset low for at least 4 cycles of its own clock, with the clock
 running. An assertion that arrives close to an edge may be missed by that
-edge, two more edges pass it through the synchronizer, and one further edge
-applies it to every register that has a reset. Each of those registers clears
-in that one edge, and nothing in either domain needs the reset for longer.
+edge, and two more edges pass it through the synchronizer. The synchronized
+reset closes the AXI4-Lite slave at once and reaches the logic behind the
+slave later, through two more flip-flops on the core side and one on the
+``cfg_clk`` side. Each register with a reset clears in one edge, and nothing
+in either domain needs the reset for longer.
+
+Count the ``core_clk`` edges of a core reset from the first one that samples
+``core_rst_n`` low as edge 1. The slave closes at the first ``cfg_clk`` edge
+at or after edge 3, and the core side takes the reset at edge 5 and at every
+later edge while it lasts. After ``core_rst_n`` rises, with edge 1 as the
+first edge that samples it high, the core side takes the reset for the last
+time at edge 4 and acts normally from edge 5. The slave reopens at the first
+``cfg_clk`` edge at or after edge 5 and takes transfers from the next one.
+Counted the same way in ``cfg_clk`` edges, a cfg reset closes the slave at
+edge 3 and clears the slave's registers and CONFIG from edge 4. The slave
+reopens at edge 3 after ``cfg_rst_n`` rises, when its registers act again
+from edge 4.
 
 A core reset alone clears the tracker, the queues, the flags, the counters,
 the log and the suspended state, and starts the bank sweep. CONFIG keeps its
@@ -338,8 +352,9 @@ are tabled in :doc:`interface`.
 
 No port accepts a transfer while the logic behind it is in reset. The taps
 ignore beats and requests while the core side is in reset or sweeping. The
-AXI4-Lite slave holds its ready and valid outputs low while either side is in
-reset.
+AXI4-Lite slave holds its ready and valid outputs low from the edge after it
+closes until it reopens, so no handshake completes at an edge at which the
+core side or the slave's own registers take a reset.
 
 Test modes
 ----------
