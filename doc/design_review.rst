@@ -218,12 +218,15 @@ A cover marked pending is named but not yet run.
        requirements allow no port to accept a transfer while the logic
        behind it is in reset.
      - minor
-     - Open. Nothing is lost or made: such a transfer is held and answered
-       after the reset, as :doc:`interface` states. Closing the slave at once
-       needs the reset's assertion to reach the ``cfg_clk`` side without a
-       synchronizer, an RTL change after the release layout.
-     - ``reset`` (counter write and read in the first edges of a core
-       reset), which checks the stated behaviour
+     - Closed by functional ECO 1 (``eco/1_slave_closed_in_reset.rtl.patch``).
+       Each synchronized reset closes the slave at the first ``cfg_clk``
+       edge that sees it, and reaches the logic behind the slave later: the
+       core side two ``core_clk`` edges later, the slave's registers one
+       ``cfg_clk`` edge later. The released RTL fails the ``closed`` run at
+       edge 3 of the first core reset, where the slave takes an AW handshake
+       as the core side clears.
+     - ``closed`` (slave closed in reset, in the ECO's bench patch), and
+       ``reset`` (counter write and read in the first edges of a core reset)
    * - MC-1
      - A new snoop reuses the key of a data-less snoop entry in the cycle in
        which ``req_`` attaches to that entry, so the key stands in two
@@ -404,9 +407,10 @@ A cover marked pending is named but not yet run.
        counts planned for the specification, edge 4 for both, are one edge
        early, so a check written from them fails on the RTL.
      - serious
-     - State edge 5 for both in the specification. The RTL needs no change
-       for this, because the slave never reopens before the core side acts.
-     - none yet
+     - Fixed in :doc:`specification` and :doc:`interface`, which state
+       edge 5 for both. The RTL needs no change for this, because the slave
+       never reopens before the core side acts.
+     - ``closed`` (reopening edge and first access after a core reset)
    * - ER-2
      - After a cfg reset the slave's enable waits for the held cfg reset, so
        it rises at the fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises and
@@ -415,13 +419,12 @@ A cover marked pending is named but not yet run.
        first access after every cfg reset, alone or with a core reset, fails
        the reset step on the patched RTL (19 checks).
      - serious
-     - Take the cfg term of the enable from ``cfg_rst_sync_n`` alone. The
-       slave then still closes at edge 3, and it reopens at edge 3 of the
-       release, so the first handshake falls on edge 4, the first edge at
-       which its registers act. The reset step passes these checks with
-       that change.
-     - ``reset`` (first access after each reset), which fails on the
-       patched RTL
+     - Fixed in the ECO's RTL patch: the enable takes the cfg term from
+       ``cfg_rst_sync_n`` alone. The slave still closes at edge 3, and it
+       reopens at edge 3 of the release, so the first handshake falls on
+       edge 4, the first edge at which its registers act.
+     - ``reset`` (first access after each reset), ``closed`` (cfg reset
+       alone and with a core reset)
    * - ER-3
      - When the ``cfg_clk`` edges fall on the odd edges of a core reset, a
        counter read whose AR handshake is at edge 3 samples its data at
@@ -431,8 +434,8 @@ A cover marked pending is named but not yet run.
        edge 3 or 4 expects the reset value for both, and the reset step
        fails (SNOOP_NO_DATA read 0xE02, expected 0).
      - serious
-     - Give both outcomes in the interface, by the edge at which the slave
-       closes, and carry the matching change of the reset step in the ECO's
-       patch.
+     - Fixed in :doc:`interface`, which gives both outcomes by the edge at
+       which the slave closes. The ECO's bench patch changes the reset step
+       to expect either value, answered after the reset.
      - ``reset`` (counter write and read in the first edges of a core
-       reset), which fails on the patched RTL
+       reset)
