@@ -1,34 +1,36 @@
 Check that the AXI4-Lite slave is closed while the logic behind it is in reset
 
-A new run, closed (+test=closed), sweeps a core reset of the minimum length through each cycle of a
-counter write and of a counter read, alone and with a cfg reset, from a random configuration and random
-counter values, and makes an access in the first cfg_clk cycle after the resets. A monitor numbers the
-core_clk edges of each reset. It fails on any handshake, and on any ready or valid output of the slave,
-from the first cfg_clk edge at which the core side is in reset (edge 5, or the edge at which the data
-flag is seen to clear if that comes first) up to the cfg_clk edge at which the slave reopens after the
-release, and from cfg_clk edge 4 of a cfg reset while it lasts. Each failure names the channel and the
-edge. The run also checks that the data flag clears at edge 5, that the first access after a core reset
-alone is taken at the cfg_clk edge after the reopening (release edge 6 or 7), that a transfer in flight
-completes after a core reset alone and leaves the counter holding the value it should, and that every
-channel and every state of a transfer (address waiting or taken, write data, write response or read
-data waiting) met the closed slave, alone and with a cfg reset. On the released RTL the run fails at
-edge 3 of the first core reset: the slave takes an AW handshake at the edge at which the core side
-clears.
+The reset run gains a closed-slave step at the end of its minimum-length resets. It sweeps a core reset
+of the minimum length through each cycle of a counter write and of a counter read, alone and with a cfg
+reset, from a random configuration and random counter values in both phases against cfg_clk, and makes
+an access in the first cfg_clk cycle after the resets. A monitor numbers the core_clk edges of each
+reset. It fails on any handshake, and on any ready or valid output of the slave, from the first cfg_clk
+edge at which the core side is in reset (edge 5, or the edge at which the data flag is seen to clear if
+that comes first) up to the cfg_clk edge at which the slave reopens (release edge 5 or 6), and from
+cfg_clk edge 4 of a cfg reset up to cfg_clk edge 3 after it. Each failure names the channel and the
+edge. The step also checks that the data flag clears at edge 5, that the first access is taken at the
+cfg_clk edge after the reopening, that a transfer in flight completes after a core reset alone with the
+counter and read outcomes of the interface, and that every channel and every state of a transfer
+(address waiting or taken, write data, write response or read data waiting) met the closed slave, alone
+and with a cfg reset. On the released RTL the step fails at edge 3 of its first core reset, where the
+slave takes an AW handshake at the edge at which the core side clears. The step runs in the reset run
+because the bench may have at most 12 runs.
 
 Changed steps of the reset run, with their reasons:
 
-* Counter write and read in the first edges of a core reset: a read taken at edge 3 or 4 is expected to
-  be answered after the reset with the value from before the reset or the reset value. It was expected
-  to return the reset value, because the core side cleared at edge 3. The core side now takes the reset
-  at edge 5, after the slave has closed, so the read can return the value from before the reset. The
-  step now also checks that such a read is answered after the reset. Writes keep their outcome.
-* Silent slave monitor: the condition is unchanged and its comment gives the new reason, the slave
+* Counter write and read in the first edges of a core reset: a read taken before the slave closes, or
+  at the closing edge when that is edge 3, must return the value from before the reset, and one taken
+  at closing edge 4 or after the reset the reset value. Before, a read taken at edge 3 or 4 had to
+  return the reset value and any other read either value. The core side now takes the reset at edge 5,
+  after the slave has closed, and the interface gives these outcomes. A read taken at the closing edge
+  must still be answered after the reset, and writes keep their outcome.
+* Silent-slave monitor: the condition is unchanged and its comment gives the new reason, the slave
   closing at the first cfg_clk edge at or after edge 3 of a core reset.
 
 diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 --- a/tb/dpc_tb_closed.svh
 +++ b/tb/dpc_tb_closed.svh
-@@ -0,0 +1,212 @@
+@@ -0,0 +1,228 @@
 +// Slave closed in reset
 +
 +  // Edge 1 of a core reset is the first core_clk edge that samples core_rst_n low, and release edge 1 the
@@ -41,6 +43,8 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +  int core_cleared_edge = 0;
 +  int cfg_edge = 0;
 +  int cfg_release_edge = 0;
++  int cfg_reset_length = 0;
++  int cfg_cycle_parity = 0;
 +  logic data_flag_before = 1'b0;
 +
 +  // Channels in the order AW, W, B, AR, R: the master's half is the valid or ready it drives, the
@@ -61,6 +65,7 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +  int judged_length = 0;
 +  int judged_cfg_edge = 0;
 +  int judged_cfg_release = 0;
++  int judged_cfg_length = 0;
 +
 +  // What the master had waiting on each channel in the closed window, and the transfer state at edge 1
 +  localparam int HIT_ADDRESS_WAITING = 0;
@@ -71,6 +76,10 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +  localparam int HITS = 5;
 +
 +  int closed_waits [CHANNELS] = '{default: 0};
++  int reopen_passes [3] = '{default: 0};
++  int reopen_wrong [3] = '{default: 0};
++  int reopen_seen [3] = '{default: 0};
++  int reopen_expected [3] = '{default: 0};
 +  bit [HITS-1:0] reset_hits = '0;
 +  bit [HITS-1:0] hits_seen [2] = '{default: '0};
 +  bit write_address_done = 1'b0;
@@ -100,8 +109,9 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +  endfunction
 +
 +  // Judge one cfg_clk edge. The core side counts as in reset from edge 5, or from the edge at which its
-+  // data flag was seen to clear if that came first, and the slave stays shut until the cfg_clk edge at
-+  // which it reopens, at release edge 4 or 5. The slave's registers are in reset from cfg_clk edge 4.
++  // data flag was seen to clear if that came first, and the slave stays shut up to the cfg_clk edge at
++  // which it reopens, release edge 5 or 6. The slave's registers are in reset from cfg_clk edge 4, and
++  // the slave stays shut up to cfg_clk edge 3 after the cfg reset.
 +  function automatic void judge_cfg_edge();
 +    logic [CHANNELS-1:0] handshakes;
 +    int closed_from;
@@ -113,8 +123,8 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +    string when;
 +    handshakes = master_half & slave_half;
 +    closed_from = (core_cleared_edge > 0 && core_cleared_edge < 5) ? core_cleared_edge : 5;
-+    core_closed = (judged_release == 0 && judged_edge >= closed_from) || (judged_length >= 4 && judged_release >= 1 && judged_release <= 5);
-+    cfg_closed = judged_cfg_edge >= 4 && judged_cfg_release == 0;
++    core_closed = (judged_release == 0 && judged_edge >= closed_from) || (judged_length >= 4 && judged_release >= 1 && judged_release <= 6);
++    cfg_closed = (judged_cfg_release == 0 && judged_cfg_edge >= 4) || (judged_cfg_length >= 4 && judged_cfg_release >= 1 && judged_cfg_release <= 3);
 +    taken = "";
 +    raised = "";
 +    cfg_raised = "";
@@ -143,7 +153,11 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +      fail($sformatf("closed slave, core reset:%s high before %s", raised, when));
 +    end
 +    if (cfg_raised != "") begin
-+      fail($sformatf("closed slave, cfg reset:%s high before cfg_clk edge %0d of the reset", cfg_raised, judged_cfg_edge));
++      if (judged_cfg_release == 0) begin
++        fail($sformatf("closed slave, cfg reset:%s high before cfg_clk edge %0d of the reset", cfg_raised, judged_cfg_edge));
++      end else begin
++        fail($sformatf("closed slave, cfg reset:%s high before cfg_clk release edge %0d, before the slave reopened", cfg_raised, judged_cfg_release));
++      end
 +    end
 +    if (judged_release == 0 && judged_edge >= 1 && judged_edge <= 4 && (handshakes[CHANNEL_AW] === 1'b1 || handshakes[CHANNEL_AR] === 1'b1)) begin
 +      reset_hits[HIT_ADDRESS_TAKEN] = 1'b1;
@@ -205,8 +219,10 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +      if (cfg_rst_n === 1'b0) begin
 +        if (cfg_release_edge > 0 || cfg_edge == 0) begin
 +          cfg_edge = 0;
++          cfg_reset_length = 0;
 +        end
 +        cfg_edge++;
++        cfg_reset_length++;
 +        cfg_release_edge = 0;
 +      end else if (cfg_edge > 0) begin
 +        cfg_edge++;
@@ -218,6 +234,7 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +      judged_length = core_reset_length;
 +      judged_cfg_edge = cfg_edge;
 +      judged_cfg_release = cfg_release_edge;
++      judged_cfg_length = cfg_reset_length;
 +      judge_next = 1'b1;
 +    end
 +  end
@@ -234,6 +251,7 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +        judge_cfg_edge();
 +      end
 +      follow_transfers();
++      cfg_cycle_parity = cycle % 2;
 +      judge_next = 1'b0;
 +    end
 +    cfg_edge_next = cfg_clk == 1'b0;
@@ -241,12 +259,70 @@ diff -ruN a/tb/dpc_tb_closed.svh b/tb/dpc_tb_closed.svh
 +      slave_half = {axi_rvalid, axi_arready, axi_bvalid, axi_wready, axi_awready};
 +    end
 +  end
-diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
---- a/tb/dpc_tb_run_closed.svh
-+++ b/tb/dpc_tb_run_closed.svh
-@@ -0,0 +1,188 @@
-+// Runs: slave closed in reset
+diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
+--- a/tb/dpc_tb_run_resets.svh
++++ b/tb/dpc_tb_run_resets.svh
+@@ -247,6 +247,12 @@
+       return accept_cycle - core_fall_cycle >= 3;
+     endfunction
+ 
++    // A counter read taken at a core reset's edge before the slave closes returns the value from before
++    // the reset, and one taken at the closing edge returns it at edge 3 and the reset value at edge 4
++    static function logic [31:0] read_outcome(input int read_edge, input logic [31:0] old_value);
++      return read_edge == 4 ? 32'd0 : old_value;
++    endfunction
 +
+     // A counter write crossing to core_clk with a core reset asserted in each core_clk cycle around
+     // it. A write taken after the reset must act. One taken before it is cleared by the reset, unless
+     // it was taken at the second cfg_clk edge after the reset fell, when it acts after the reset.
+@@ -354,9 +360,9 @@
+     endtask
+ 
+     // A counter write and a counter read whose handshakes fall on each cfg_clk edge of the first cycles of a
+-    // core reset, in both phases of the reset against cfg_clk. A write follows acts_after_core_reset. A read
+-    // taken at the second cfg_clk edge after the reset fell is answered after the reset with the counter's
+-    // reset value.
++    // core reset, in both phases of the reset against cfg_clk. A write follows acts_after_core_reset and a
++    // read follows read_outcome. A read taken at the second cfg_clk edge after the reset fell, where the
++    // slave closes, is answered after the reset.
+     static task transfers_in_first_edges_of_core_reset();
+       bit reached [7];
+       $display("  counter write and read in the first edges of a core reset");
+@@ -370,6 +376,7 @@
+         bit read_done;
+         int write_edge;
+         int read_edge;
++        int answer_cycle;
+         string name;
+         value = 32'h6B00_0300 + 32'(pass);
+         loaded = 32'h0000_0E00 + 32'(pass);
+@@ -389,6 +396,7 @@
+         join
+         write_edge = write_accept_cycle - core_fall_cycle;
+         read_edge = read_address_cycle - core_fall_cycle;
++        answer_cycle = last_r_cycle;
+         name = $sformatf("write at edge %0d and read at edge %0d of a core reset", write_edge, read_edge);
+         $display("    %s", name);
+         check_true($sformatf("%s: B and R arrived", name), written && read_done);
+@@ -396,9 +404,12 @@
+           reached[write_edge + 2] = 1'b1;
+         end
+         if (read_edge >= 3 && read_address_cycle <= core_release_cycle) begin
++          check_true($sformatf("%s: SNOOP_NO_DATA read answered after the reset", name), answer_cycle > core_release_cycle);
++        end
++        if (read_address_cycle > core_release_cycle) begin
+           check_value($sformatf("%s: SNOOP_NO_DATA read", name), read_value, 32'd0);
+-        end else if (read_value !== 32'd0 && read_value !== loaded) begin
+-          fail($sformatf("%s: SNOOP_NO_DATA read 0x%08h, expected 0 or 0x%08h", name, read_value, loaded));
++        end else begin
++          check_value($sformatf("%s: SNOOP_NO_DATA read", name), read_value, read_outcome(read_edge, loaded));
+         end
+         wait_ready(name);
+         reg_read(REG_TIMEOUT, seen);
+@@ -412,6 +423,217 @@
+       reg_write(REG_CONFIG, CONFIG_RESET);
+     endtask
+ 
 +    // Counters that stay still while the taps are idle
 +    static function int quiet_counter(input int choice);
 +      case (choice % 6)
@@ -257,6 +333,11 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +        4: return CNT_FILL_CONFLICT;
 +        default: return CNT_CANCELLED;
 +      endcase
++    endfunction
++
++    // First cfg_clk edge at or after a core_clk cycle
++    static function int cfg_edge_from(input int at);
++      return at % 2 == cfg_cycle_parity ? at : at + 1;
 +    endfunction
 +
 +    static function string hit_name(input int hit);
@@ -286,9 +367,12 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +      bit first_done;
 +      int first_cycle;
 +      int release_edge;
++      int core_take;
++      int cfg_take;
++      int due;
++      int kind;
 +      int accept_edge;
 +      int accept_cycle;
-+      int answer_cycle;
 +      bit together;
 +      string name;
 +      together = cfg_at >= 0;
@@ -335,7 +419,6 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +      join
 +      hits_seen[together] |= reset_hits;
 +      accept_cycle = write ? write_accept_cycle : read_address_cycle;
-+      answer_cycle = last_r_cycle;
 +
 +      // First access: completed, with the right data, and for a core reset alone at the first cfg_clk
 +      // edge after the slave reopens
@@ -346,10 +429,20 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +        model_register_write(REG_CONFIG, first_value, 4'hF);
 +        expect_reg(REG_CONFIG, config_shadow, $sformatf("%s: CONFIG written in the first cycle after the resets", name));
 +      end
++      // The slave reopens at the first cfg_clk edge at or after release edge 5 of a core reset, and at
++      // cfg_clk edge 3 after a cfg reset, so the first access is due at the cfg_clk edge after the later
++      // of the two. A wrong reopening is counted for each kind of release and failed once below.
++      core_take = cfg_edge_from(core_release_cycle + 4) + 2;
++      cfg_take = cfg_edge_from(cfg_release_cycle) + 6;
++      due = together && cfg_take > core_take ? cfg_take : core_take;
 +      release_edge = first_cycle - core_release_cycle + 1;
-+      if (!together) begin
-+        check_value($sformatf("%s: reopening, first access taken at release edge %0d", name, release_edge),
-+                    release_edge, release_edge % 2 == 0 ? 6 : 7);
++      kind = together ? 2 : (core_take - core_release_cycle) % 2;
++      reopen_passes[kind]++;
++      if (first_cycle != due) begin
++        $display("    first access taken at release edge %0d, expected %0d", release_edge, due - core_release_cycle + 1);
++        reopen_wrong[kind]++;
++        reopen_seen[kind] = release_edge;
++        reopen_expected[kind] = due - core_release_cycle + 1;
 +      end
 +
 +      // Core side registers took the reset at edge 5
@@ -376,23 +469,18 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +        check_value($sformatf("%s: %s read after the reset", name, counter_name(counter)), seen, 32'd0);
 +        if (completed && accept_cycle > core_release_cycle) begin
 +          check_value($sformatf("%s: %s read taken at release edge %0d", name, counter_name(counter), accept_cycle - core_release_cycle + 1), data, 32'd0);
-+        end else if (completed && answer_cycle - core_fall_cycle <= 2) begin
-+          check_value($sformatf("%s: %s read answered at edge %0d", name, counter_name(counter), answer_cycle - core_fall_cycle), data, old_value);
-+        end else if (completed && data !== old_value && data !== 32'd0) begin
-+          fail($sformatf("%s: %s read taken at edge %0d returned 0x%08h, expected 0x%08h or 0", name, counter_name(counter), accept_edge, data, old_value));
++        end else if (completed) begin
++          check_value($sformatf("%s: %s read taken at edge %0d", name, counter_name(counter), accept_edge), data, read_outcome(accept_edge, old_value));
 +        end
 +      end
 +      set_counter(counter, seen);
 +      check_all(name);
 +    endtask
 +
-+    static task run_closed();
++    static task closed_slave_in_reset();
 +      int passes;
-+      start_case("closed");
++      $display("closed slave: core reset in each cycle of a register transfer, alone and with a cfg reset");
 +      closed_watch = 1'b1;
-+
-+      // Sweep the core reset through each cycle of a write and of a read, alone and with a cfg reset
-+      $display("core reset in each cycle of a register transfer, alone and with a cfg reset");
 +      passes = 0;
 +      for (int start = -2; start <= 15; start++) begin
 +        closed_pass(1'b1, start, -1, 2, 2);
@@ -403,7 +491,7 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +      end
 +
 +      // Transfers started late in the reset, which wait for the slave to reopen
-+      $display("transfers started inside the reset");
++      $display("closed slave: transfers started inside the reset");
 +      for (int start = -10; start <= -3; start++) begin
 +        closed_pass(1'b1, start, -1, 2, 2);
 +        closed_pass(1'b0, start, -1, 2, 2);
@@ -413,12 +501,25 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +      end
 +
 +      // Random transfers, phases and reset pairs
-+      $display("random transfers and resets");
++      $display("closed slave: random transfers and resets");
 +      for (int round = 0; round < 24; round++) begin
 +        int start;
 +        start = random_below(28) - 10;
 +        closed_pass(random_percent(50), start, random_percent(50) ? -1 : random_below(16), random_below(4), random_below(4));
 +        passes++;
++      end
++      closed_watch = 1'b0;
++
++      // Reopening after a core reset in each phase against cfg_clk, and after both resets
++      for (int kind = 0; kind < 3; kind++) begin
++        string what;
++        what = kind == 2 ? "both resets" : $sformatf("a core reset alone, release edge %0d on cfg_clk", 5 + kind);
++        $display("  first access after %s: %0d passes, %0d not at the edge due", what, reopen_passes[kind], reopen_wrong[kind]);
++        check_true($sformatf("closed slave: no pass with the first access after %s", what), reopen_passes[kind] > 0);
++        if (reopen_wrong[kind] > 0) begin
++          fail($sformatf("closed slave, reopening after %s: first access taken at release edge %0d, expected %0d, in %0d of %0d passes",
++                         what, reopen_seen[kind], reopen_expected[kind], reopen_wrong[kind], reopen_passes[kind]));
++        end
 +      end
 +
 +      // Every channel waited in the closed window, and the resets met every state of a transfer
@@ -430,51 +531,18 @@ diff -ruN a/tb/dpc_tb_run_closed.svh b/tb/dpc_tb_run_closed.svh
 +        check_true($sformatf("closed slave: no core reset alone with the %s", hit_name(hit)), hits_seen[0][hit]);
 +        check_true($sformatf("closed slave: no core reset with a cfg reset and the %s", hit_name(hit)), hits_seen[1][hit]);
 +      end
-+      $display("%0d passes", passes);
-+      closed_watch = 1'b0;
++      $display("closed slave: %0d passes", passes);
 +    endtask
-diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
---- a/tb/dpc_tb_run_resets.svh
-+++ b/tb/dpc_tb_run_resets.svh
-@@ -355,8 +355,8 @@
- 
-     // A counter write and a counter read whose handshakes fall on each cfg_clk edge of the first cycles of a
-     // core reset, in both phases of the reset against cfg_clk. A write follows acts_after_core_reset. A read
--    // taken at the second cfg_clk edge after the reset fell is answered after the reset with the counter's
--    // reset value.
-+    // taken at the second cfg_clk edge after the reset fell is answered after the reset, with the counter's
-+    // value from before the reset or its reset value, because the core side clears at edge 5.
-     static task transfers_in_first_edges_of_core_reset();
-       bit reached [7];
-       $display("  counter write and read in the first edges of a core reset");
-@@ -370,6 +370,7 @@
-         bit read_done;
-         int write_edge;
-         int read_edge;
-+        int answer_cycle;
-         string name;
-         value = 32'h6B00_0300 + 32'(pass);
-         loaded = 32'h0000_0E00 + 32'(pass);
-@@ -389,6 +390,7 @@
-         join
-         write_edge = write_accept_cycle - core_fall_cycle;
-         read_edge = read_address_cycle - core_fall_cycle;
-+        answer_cycle = last_r_cycle;
-         name = $sformatf("write at edge %0d and read at edge %0d of a core reset", write_edge, read_edge);
-         $display("    %s", name);
-         check_true($sformatf("%s: B and R arrived", name), written && read_done);
-@@ -396,8 +398,9 @@
-           reached[write_edge + 2] = 1'b1;
-         end
-         if (read_edge >= 3 && read_address_cycle <= core_release_cycle) begin
--          check_value($sformatf("%s: SNOOP_NO_DATA read", name), read_value, 32'd0);
--        end else if (read_value !== 32'd0 && read_value !== loaded) begin
-+          check_true($sformatf("%s: SNOOP_NO_DATA read answered after the reset", name), answer_cycle > core_release_cycle);
-+        end
-+        if (read_value !== 32'd0 && read_value !== loaded) begin
-           fail($sformatf("%s: SNOOP_NO_DATA read 0x%08h, expected 0 or 0x%08h", name, read_value, loaded));
-         end
-         wait_ready(name);
++
+     static task minimum_resets();
+       $display("resets of the minimum length: first cycle after each reset");
+       first_cycle_after_reset(0, -1, 1'b0);
+@@ -432,4 +654,5 @@
+       counter_write_against_core_reset();
+       transfers_in_first_edges_of_core_reset();
+       counter_write_against_cfg_reset();
++      closed_slave_in_reset();
+     endtask
 diff -ruN a/tb/dpc_tb_state.svh b/tb/dpc_tb_state.svh
 --- a/tb/dpc_tb_state.svh
 +++ b/tb/dpc_tb_state.svh
@@ -506,19 +574,3 @@ diff -ruN a/tb/redstart_dpc_tb.sv b/tb/redstart_dpc_tb.sv
  
    // Bench procedures live in a class, so that each is compiled once rather than at every call
    class dpc_bench;
-@@ -135,6 +136,7 @@
-     `include "dpc_tb_run_lines.svh"
-     `include "dpc_tb_run_registers.svh"
-     `include "dpc_tb_run_resets.svh"
-+    `include "dpc_tb_run_closed.svh"
-     `include "dpc_tb_run_orders.svh"
-     `include "dpc_tb_run_traffic.svh"
-   endclass
-@@ -192,6 +194,7 @@
-       "retry": dpc_bench::run_retry();
-       "regs": dpc_bench::run_registers();
-       "reset": dpc_bench::run_reset();
-+      "closed": dpc_bench::run_closed();
-       "random": dpc_bench::run_random();
-       "cases": run_cases();
-       default: fail($sformatf("unknown run %s", test_name));

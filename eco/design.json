@@ -74,7 +74,6 @@
       "+test=retry",
       "+test=regs",
       "+test=reset",
-      "+test=closed",
       "+test=random",
       "+test=cases"
     ]
