@@ -420,8 +420,7 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
 +      hits_seen[together] |= reset_hits;
 +      accept_cycle = write ? write_accept_cycle : read_address_cycle;
 +
-+      // First access: completed, with the right data, and for a core reset alone at the first cfg_clk
-+      // edge after the slave reopens
++      // First access: completed and with the right data
 +      check_true($sformatf("%s: first access after the resets completed", name), first_done);
 +      if (write) begin
 +        check_value($sformatf("%s: CONFIG read in the first cycle after the resets", name), first_value, config_shadow);
@@ -429,6 +428,7 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
 +        model_register_write(REG_CONFIG, first_value, 4'hF);
 +        expect_reg(REG_CONFIG, config_shadow, $sformatf("%s: CONFIG written in the first cycle after the resets", name));
 +      end
++
 +      // The slave reopens at the first cfg_clk edge at or after release edge 5 of a core reset, and at
 +      // cfg_clk edge 3 after a cfg reset, so the first access is due at the cfg_clk edge after the later
 +      // of the two. A wrong reopening is counted for each kind of release and failed once below.
