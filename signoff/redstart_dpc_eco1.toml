@@ -108,8 +108,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The seven new nets, the two reset trees' roots, the core term of the enable, two clock leaves and two
-# scan enables that gain pins
+# The patch changes the pins of 15 nets: its seven new nets, the roots of the two reset trees, the old enable
+# net and the core reset term that the new gate reads, two clock leaves and two scan enables. The detailed
+# router also shifts short stubs of 5 neighbouring nets where they meet the new pins beside the core
+# synchronizer, with or without every other net held (runs/eco1.rst), so the goal allows those 5.
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 20
