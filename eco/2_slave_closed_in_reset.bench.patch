@@ -319,7 +319,7 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
          end
          wait_ready(name);
          reg_read(REG_TIMEOUT, seen);
-@@ -412,6 +423,217 @@
+@@ -412,6 +423,221 @@
        reg_write(REG_CONFIG, CONFIG_RESET);
      endtask
  
@@ -381,6 +381,11 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
 +      name = $sformatf("%s of %s, start %0d, %s", write ? "write" : "read", counter_name(counter), start,
 +                       reset_name(start > 0 ? start : 0, cfg_at));
 +      $display("  %s", name);
++
++      // Turn the monitor on in each pass, not once for the step, because the simulator of the sign-off
++      // bench drops a write to a bench variable that the same task writes again later with only waits
++      // between the two
++      closed_watch = 1'b1;
 +
 +      // Random start: configuration, counters and a raised data flag
 +      config_value = 32'h8000_0000 | (random32() & CONFIG_MASK);
@@ -480,7 +485,6 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
 +    static task closed_slave_in_reset();
 +      int passes;
 +      $display("closed slave: core reset in each cycle of a register transfer, alone and with a cfg reset");
-+      closed_watch = 1'b1;
 +      passes = 0;
 +      for (int start = -2; start <= 15; start++) begin
 +        closed_pass(1'b1, start, -1, 2, 2);
@@ -537,7 +541,7 @@ diff -ruN a/tb/dpc_tb_run_resets.svh b/tb/dpc_tb_run_resets.svh
      static task minimum_resets();
        $display("resets of the minimum length: first cycle after each reset");
        first_cycle_after_reset(0, -1, 1'b0);
-@@ -432,4 +654,5 @@
+@@ -432,4 +658,5 @@
        counter_write_against_core_reset();
        transfers_in_first_edges_of_core_reset();
        counter_write_against_cfg_reset();
