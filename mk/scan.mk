@@ -65,9 +65,10 @@ xcheck-netlist: scan-netlist
 	@grep -q "^xcheck: [0-9]* passed, 0 failed" $(SCAN_DIR)/xcheck_netlist.log
 
 # The same simulation must fail on the RTL with the reset of the poison flag removed
-XCHECK_BAD_FILE = rtl/dpc_fault_log.sv
+XCHECK_BAD_FILE = $(filter %/dpc_fault_log.sv,$(RTL_FILES))
 XCHECK_BAD_REGISTER = flt_poison_err
 xcheck-bad:
+	@test -n "$(XCHECK_BAD_FILE)" || { echo "xcheck-bad: no dpc_fault_log.sv among the RTL files"; exit 1; }
 	tclsh scripts/drop_reset.tcl $(XCHECK_BAD_FILE) $(SCAN_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)) $(XCHECK_BAD_REGISTER)
 	$(call sim_options,$(SCAN_DIR)/xcheck_bad.f,$(CELL_MODELS) $(SRAM_MODELS) \
 	    $(patsubst $(XCHECK_BAD_FILE),$(SCAN_DIR)/xcheck_bad/$(notdir $(XCHECK_BAD_FILE)),$(RTL_FILES)) $(XCHECK_TB),$(RTL_INCLUDES))

@@ -28,9 +28,11 @@ SIGNOFF_KEEP = $(STACK_DONE) $(SYNTH_DIR)/$(DESIGN).v \
                $(addprefix $(RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 3_place.def 4_cts.odb \
                    5_1_grt.odb 5_route.odb 6_final.gds 6_final.def) \
                $(ECO_SRC)/patches.txt $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_GRT_LOG) \
-               $(addprefix $(ECO_RESULTS)/,5_route.odb 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef) \
-               $(subst $(VIEWS_FLOW)/,$(ECO_FLOW)/,$(VIEWS_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_LEF) $(VIEWS_LIBERTY) \
-                   $(VIEWS_SHIFT_LIBERTY))
+               $(addprefix $(ECO_RESULTS)/,5_route.odb 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef)
+
+# Views that the checks read as built, after the step that builds them
+SIGNOFF_KEEP_VIEWS = $(subst $(VIEWS_FLOW)/,$(ECO_FLOW)/,$(VIEWS_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_LEF) \
+                         $(VIEWS_LIBERTY) $(VIEWS_SHIFT_LIBERTY))
 
 # The configuration reads build/synth and build/flow, so the run keeps the default folders
 signoff:
@@ -39,5 +41,6 @@ signoff:
 	DESIGN=$(DESIGN) SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_ARGS="$(SIGNOFF_ARGS)" \
 	SIGNOFF_DIR=$(SIGNOFF_DIR) SIGNOFF_CLEAN=$(SIGNOFF_CLEAN) SIGNOFF_CLEAN_DIRS="$(SIGNOFF_CLEAN_DIRS)" \
 	SIGNOFF_LAYOUT="final $(RESULTS)/3_place.def" SIGNOFF_KEEP="$(strip $(SIGNOFF_KEEP))" MAKE="$(MAKE)" \
+	SIGNOFF_KEEP_VIEWS="$(strip $(SIGNOFF_KEEP_VIEWS))" \
 	SIGNOFF_RELEASE="$(SIGNOFF_RELEASE)" SIGNOFF_ECO="$(SIGNOFF_ECO)" SIGNOFF_CHECK_VARS="$(strip $(SIGNOFF_CHECK_VARS))" \
 	scripts/signoff.sh

@@ -39,6 +39,11 @@ keep=()
 for file in $SIGNOFF_KEEP; do
     keep+=(-o "$file")
 done
+# The views step builds the views, and the checks after it read them as built
+checks_keep=("${keep[@]}")
+for file in ${SIGNOFF_KEEP_VIEWS:-}; do
+    checks_keep+=(-o "$file")
+done
 
 # Remove make's job slots, since every step below has its own thread count
 export MAKEFLAGS=$(sed -E 's/ -j[0-9]*| --jobserver-(auth|fds)=[^ ]*//g' <<< "$make_flags")
@@ -65,9 +70,9 @@ thread_plan="$cores cores: builds $build_threads threads, views $views_threads, 
 thread_plan+=" check lanes $lane_threads each, equivalence $equiv_threads"
 
 build_make=("$make_command" TOOL_THREADS="$build_threads" VIEWS_THREADS="$views_threads")
-lane_make=("$make_command" "${keep[@]}" TOOL_THREADS="$lane_threads" CHECK_THREADS="$lane_threads"
+lane_make=("$make_command" "${checks_keep[@]}" TOOL_THREADS="$lane_threads" CHECK_THREADS="$lane_threads"
            SIM_THREADS="$lane_threads" EQUIV_THREADS="$lane_threads" VIEWS_THREADS="$lane_threads" "${check_vars[@]}")
-equiv_make=("$make_command" "${keep[@]}" EQUIV_THREADS="$equiv_threads" "${check_vars[@]}")
+equiv_make=("$make_command" "${checks_keep[@]}" EQUIV_THREADS="$equiv_threads" "${check_vars[@]}")
 
 # Print a command with the kept layout files left out
 show_command() {
