@@ -222,10 +222,10 @@ A cover marked pending is named but not yet run.
        Each synchronized reset closes the slave at the first ``cfg_clk``
        edge that sees it, and reaches the logic behind the slave later: the
        core side two ``core_clk`` edges later, the slave's registers one
-       ``cfg_clk`` edge later. The released RTL fails the ``closed`` run at
+       ``cfg_clk`` edge later. The released RTL fails that step at
        edge 3 of the first core reset, where the slave takes an AW handshake
        as the core side clears.
-     - ``closed`` (slave closed in reset, in the ECO's bench patch), and
+     - ``reset`` (slave closed in reset, a step of the ECO's bench patch), and
        ``reset`` (counter write and read in the first edges of a core reset)
    * - MC-1
      - A new snoop reuses the key of a data-less snoop entry in the cycle in
@@ -410,7 +410,8 @@ A cover marked pending is named but not yet run.
      - Fixed in :doc:`specification` and :doc:`interface`, which state
        edge 5 for both. The RTL needs no change for this, because the slave
        never reopens before the core side acts.
-     - ``closed`` (reopening edge and first access after a core reset)
+     - ``reset`` (slave closed in reset: reopening edge and first access
+       after a core reset)
    * - ER-2
      - After a cfg reset the slave's enable waits for the held cfg reset, so
        it rises at the fourth ``cfg_clk`` edge after ``cfg_rst_n`` rises and
@@ -423,7 +424,7 @@ A cover marked pending is named but not yet run.
        ``cfg_rst_sync_n`` alone. The slave still closes at edge 3, and it
        reopens at edge 3 of the release, so the first handshake falls on
        edge 4, the first edge at which its registers act.
-     - ``reset`` (first access after each reset), ``closed`` (cfg reset
+     - ``reset`` (first access after each reset, and slave closed in reset for a cfg reset
        alone and with a core reset)
    * - ER-3
      - When the ``cfg_clk`` edges fall on the odd edges of a core reset, a

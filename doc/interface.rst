@@ -609,8 +609,8 @@ the slave through a core reset, as follows.
 ========================================= ====================================================
 Transfer when the slave closes            Outcome
 ========================================= ====================================================
-Address and data taken two or more        The write acts before edge 5 and the reset clears
-``cfg_clk`` edges before the slave closes it, so the counter reads 0. The response is given
+Address and data taken before the         The write acts before edge 5 and the reset clears
+closing edge                              it, so the counter reads 0. The response is given
                                           after the slave reopens.
 Address or data taken at the closing      The write waits, acts after the reset and keeps its
 edge, or the other half still to come     value. The remaining handshake and the response
@@ -819,10 +819,10 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Answered after the reset, a write acting then and a read returning
        the value from before the reset or the reset value
      - ``reset`` (counter write and read in the first edges of a core
-       reset), ``closed``
+       reset), ``reset`` (slave closed in reset)
    * - Any handshake from the edge after the slave closes until it reopens
      - None, on every channel, for a core reset, a cfg reset or both
-     - ``closed``
+     - ``reset`` (slave closed in reset)
    * - ``cfg_rst_n`` and a request to ``core_clk``
      - No request made or lost by the reset
      - ``reset`` (counter write against a cfg reset)
