@@ -86,10 +86,37 @@ $(HANDOFF_DIR)/%.lib: $(VIEWS_DIR)/%.lib
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-# Constraints of each mode, as sign-off reads them
-$(HANDOFF_DIR)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+# Plain constraints of each mode
+# An OpenROAD session sources the mode's SDC as sign-off does, once at FF to measure the clock pins and
+# once at SS to measure them and write the file, in which the sign-off procedures' results stand as plain
+# numbers and pins. The layout tool is not used, because its clock arrivals differ from the sign-off
+# timer's (tools/README.rst).
+VIEWS_SDC_EXE ?= openroad
+RUN_VIEWS_SDC = STACK_DIR=$(abspath $(STACK_DIR)) VIEWS_DESIGN=$(DESIGN) NUM_CORES=$(VIEWS_THREADS) \
+                $(VIEWS_SDC_EXE) -no_splash -no_init -threads $(VIEWS_THREADS) -exit flow/views_sdc.tcl
+VIEWS_DEF = $(VIEWS_RESULTS)/6_final.def
+views_sdc = VIEWS_MODE=$(1) VIEWS_MODE_SDC=constraints/$(DESIGN).$(1).sdc VIEWS_DEF=$(VIEWS_DEF) $(RUN_VIEWS_SDC)
+
+$(VIEWS_DIR)/$(DESIGN).%.FF.arrivals: $(VIEWS_DEF) $(HANDOFF_DIR)/$(DESIGN)_fast.spef constraints/$(DESIGN).%.sdc \
+                                      flow/views_sdc.tcl | $(STACK_DONE)
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_CORNER=FF VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN)_fast.spef VIEWS_ARRIVALS=$@ $(call views_sdc,$*) \
+	    > $(VIEWS_DIR)/$(DESIGN)_$*_sdc_FF.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(DESIGN)_$*_sdc_FF.log; exit 1; }
+	@grep "^views_sdc:" $(VIEWS_DIR)/$(DESIGN)_$*_sdc_FF.log
+
+$(VIEWS_DIR)/$(DESIGN).%.plain.sdc: $(VIEWS_DEF) $(HANDOFF_DIR)/$(DESIGN)_slow.spef constraints/$(DESIGN).%.sdc \
+                                    flow/views_sdc.tcl $(VIEWS_DIR)/$(DESIGN).%.FF.arrivals | $(STACK_DONE)
+	VIEWS_CORNER=SS VIEWS_SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef VIEWS_ARRIVALS=$(VIEWS_DIR)/$(DESIGN).$*.SS.arrivals \
+	    VIEWS_OTHER_ARRIVALS=$(VIEWS_DIR)/$(DESIGN).$*.FF.arrivals VIEWS_OUTPUT=$@ $(call views_sdc,$*) \
+	    > $(VIEWS_DIR)/$(DESIGN)_$*_sdc_SS.log 2>&1 || { tail -20 $(VIEWS_DIR)/$(DESIGN)_$*_sdc_SS.log; exit 1; }
+	@grep "^views_sdc:" $(VIEWS_DIR)/$(DESIGN)_$*_sdc_SS.log
+
+$(HANDOFF_DIR)/$(DESIGN).%.sdc: $(VIEWS_DIR)/$(DESIGN).%.plain.sdc
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
+
+# Keep the measurements and the written files, which make would otherwise remove as intermediate
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).FF.arrivals $(VIEWS_DIR)/$(DESIGN).$(mode).plain.sdc)
 
 # Parasitics of one extraction corner, in an OpenROAD session of its own
 # The layout tool's own extraction gives 13% more wire capacitance than sign-off's (runs/correlation.rst), so
@@ -108,7 +135,7 @@ $(HANDOFF_MANIFEST): $(HANDOFF_FILES) scripts/write_manifest.py
 	python3 scripts/write_manifest.py --design $(DESIGN) --flow $(VIEWS_FLOW) --make "make $(MAKEOVERRIDES)" \
 	    --source $(HANDOFF_GDS)=$(VIEWS_RESULTS)/6_final.gds --source $(HANDOFF_NETLIST)=$(VIEWS_RESULTS)/6_final.v \
 	    $(foreach file,$(HANDOFF_LEF) $(HANDOFF_LIBERTY) $(HANDOFF_SHIFT_LIBERTY),--source $(file)=$(VIEWS_DIR)/$(notdir $(file))) \
-	    $(foreach mode,$(HANDOFF_MODES),--source $(HANDOFF_DIR)/$(DESIGN).$(mode).sdc=constraints/$(DESIGN).$(mode).sdc) \
+	    $(foreach mode,$(HANDOFF_MODES),--source $(HANDOFF_DIR)/$(DESIGN).$(mode).sdc=$(VIEWS_DIR)/$(DESIGN).$(mode).plain.sdc) \
 	    --output $@ $(HANDOFF_FILES)
 
 # Views against the final DEF and netlist
@@ -216,7 +243,7 @@ check-views-bad: $(HANDOFF_FILES)
 # Name a missing port in the functional constraints
 	mkdir -p $(VIEWS_BAD)/sdc
 	sed 's/\<$(VIEWS_BAD_PORT)\>/$(VIEWS_BAD_PORT)_missing/g' $(HANDOFF_DIR)/$(DESIGN).func.sdc > $(VIEWS_BAD)/sdc/$(DESIGN).func.sdc
-	@grep -q "get_ports $(VIEWS_BAD_PORT)_missing" $(VIEWS_BAD)/sdc/$(DESIGN).func.sdc || \
+	@grep -q "get_ports {$(VIEWS_BAD_PORT)_missing}" $(VIEWS_BAD)/sdc/$(DESIGN).func.sdc || \
 	    { echo "check-views-bad: the constraints name no missing port"; exit 1; }
 	@$(call views_bad_case,sdc,FAIL: get_ports $(VIEWS_BAD_PORT)_missing found nothing,\
 	    CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(VIEWS_BAD)/sdc/$(DESIGN).func.sdc $(RUN_CHECK_SDC))
