@@ -166,9 +166,46 @@ sdc_check = CHECK_NETLIST=$(1) CHECK_SDC=$(2) $(RUN_CHECK_SDC) > $(3) 2>&1; stat
 # No shape above M7 in the GDS
 GDS_CHECK = $(PYTHON_EXE) scripts/check_gds_layers.py --layer-map $(LAYER_MAP)
 
+# Worst slack of every port at SS and FF, in a session of its own: $(call port_slack,KIND,CORNER,SDC,OUTPUT)
+# The signoff kind sources a mode's SDC in OpenROAD as sign-off does, the plain kind reads a plain SDC
+# in OpenSTA with the netlist, SPEF and cells alone.
+PORT_SLACK_DIR = $(VIEWS_DIR)/port_slack
+PORT_SLACK_CORNERS = SS FF
+PORT_SLACK_TOLERANCE = 1
+PORT_SLACK_SIGNOFF_EXE ?= openroad
+PORT_SLACK_PLAIN_EXE ?= sta
+port_slack_spef = $(HANDOFF_DIR)/$(DESIGN)_$(if $(filter FF,$(1)),fast,slow).spef
+port_slack = STACK_DIR=$(abspath $(STACK_DIR)) SLACK_DESIGN=$(DESIGN) NUM_CORES=$(VIEWS_THREADS) SLACK_KIND=$(1) \
+             SLACK_CORNER=$(2) SLACK_NETLIST=$(HANDOFF_NETLIST) SLACK_SPEF=$(call port_slack_spef,$(2)) SLACK_SDC=$(3) \
+             SLACK_OUTPUT=$(4) $(if $(filter plain,$(1)),$(PORT_SLACK_PLAIN_EXE),$(PORT_SLACK_SIGNOFF_EXE)) \
+             -no_splash -no_init -threads $(VIEWS_THREADS) -exit scripts/port_slack.tcl
+PORT_SLACK_CHECK = python3 scripts/compare_port_slack.py --tolerance $(PORT_SLACK_TOLERANCE)
+PORT_SLACK_PAIRS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_SLACK_CORNERS),\
+                   $(mode)/$(corner)=$(PORT_SLACK_DIR)/$(mode)_$(corner)_signoff.tsv,$(PORT_SLACK_DIR)/$(mode)_$(corner)_plain.tsv))
+PORT_SLACK_REPORTS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_SLACK_CORNERS),\
+                     $(foreach kind,signoff plain,$(PORT_SLACK_DIR)/$(mode)_$(corner)_$(kind).tsv)))
+
+# $(call port_slack_rules,MODE,CORNER)
+define port_slack_rules
+$(PORT_SLACK_DIR)/$(1)_$(2)_signoff.tsv: $(HANDOFF_NETLIST) $(call port_slack_spef,$(2)) constraints/$(DESIGN).$(1).sdc \
+                                         scripts/port_slack.tcl | $(STACK_DONE)
+	mkdir -p $(PORT_SLACK_DIR)
+	$(call port_slack,signoff,$(2),constraints/$(DESIGN).$(1).sdc,$$@) > $$(basename $$@).log 2>&1 || \
+	    { tail -20 $$(basename $$@).log; exit 1; }
+	@grep "^port_slack:" $$(basename $$@).log
+
+$(PORT_SLACK_DIR)/$(1)_$(2)_plain.tsv: $(HANDOFF_NETLIST) $(call port_slack_spef,$(2)) $(HANDOFF_DIR)/$(DESIGN).$(1).sdc \
+                                       scripts/port_slack.tcl | $(STACK_DONE)
+	mkdir -p $(PORT_SLACK_DIR)
+	$(call port_slack,plain,$(2),$(HANDOFF_DIR)/$(DESIGN).$(1).sdc,$$@) > $$(basename $$@).log 2>&1 || \
+	    { tail -20 $$(basename $$@).log; exit 1; }
+	@grep "^port_slack:" $$(basename $$@).log
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(PORT_SLACK_CORNERS),$(eval $(call port_slack_rules,$(mode),$(corner)))))
+
 VIEWS_SHOW = req_valid flt_data_err axi_awvalid axi_rvalid
 VIEWS_SHIFT_SHOW = scan_in[0] scan_out[0] req_valid
-check-views: $(HANDOFF_FILES)
+check-views: $(HANDOFF_FILES) $(PORT_SLACK_REPORTS)
 	$(call views_check,$(HANDOFF_LEF),$(HANDOFF_DIR)) --show $(VIEWS_SHOW)
 	$(call views_shift_check,$(HANDOFF_LEF),$(HANDOFF_DIR)) --show $(VIEWS_SHIFT_SHOW)
 	$(SPEF_CHECK) $(HANDOFF_SPEF)
@@ -177,6 +214,7 @@ check-views: $(HANDOFF_FILES)
 	    echo "check-views: $$mode constraints on $(HANDOFF_NETLIST)"; \
 	    $(call sdc_check,$(HANDOFF_NETLIST),$(HANDOFF_DIR)/$(DESIGN).$$mode.sdc,$(VIEWS_DIR)/check_sdc_$$mode.log) || exit 1; \
 	done
+	$(PORT_SLACK_CHECK) $(PORT_SLACK_PAIRS)
 	$(GDS_CHECK) $(HANDOFF_GDS)
 
 # Run a check on a damaged copy, which must fail with the given line: $(call views_bad_case,CASE,LINE,COMMAND)
@@ -192,12 +230,13 @@ views_shift_must_fail = $(call views_bad_case,$(1),$(2),$(call views_shift_check
 
 # The check must fail on an abstract without one pin, on a fast model that is the slow one renamed, on an
 # empty model, on shift-mode models that are the functional ones renamed, on a netlist with one port renamed,
-# on a SPEF without the D_NET of one net, on constraints that name a missing port and on a GDS with a shape
-# on M8
+# on a SPEF without the D_NET of one net, on constraints that name a missing port, on plain constraints with
+# one port's delay changed or with a sign-off procedure left in, and on a GDS with a shape on M8
 VIEWS_BAD = $(VIEWS_DIR)/bad
+comma = ,
 VIEWS_BAD_PIN = flt_data_err
 VIEWS_BAD_PORT = core_rst_n
-check-views-bad: $(HANDOFF_FILES)
+check-views-bad: $(HANDOFF_FILES) $(PORT_SLACK_DIR)/func_SS_signoff.tsv
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)/pin $(VIEWS_BAD)/fast $(VIEWS_BAD)/empty $(VIEWS_BAD)/shift
 	awk '$$1 == "PIN" && $$2 == "$(VIEWS_BAD_PIN)" {skip = 1} !skip {print} \
@@ -247,6 +286,29 @@ check-views-bad: $(HANDOFF_FILES)
 	    { echo "check-views-bad: the constraints name no missing port"; exit 1; }
 	@$(call views_bad_case,sdc,FAIL: get_ports $(VIEWS_BAD_PORT)_missing found nothing,\
 	    CHECK_NETLIST=$(HANDOFF_NETLIST) CHECK_SDC=$(VIEWS_BAD)/sdc/$(DESIGN).func.sdc $(RUN_CHECK_SDC))
+
+# Raise the output delay of one port by 10 ps in the plain functional constraints
+# A later delay of the same clock replaces the earlier one for that port alone.
+	mkdir -p $(VIEWS_BAD)/delay
+	awk -v port=$(VIEWS_BAD_PIN) '{print} $$1 == "set_output_delay" && / -max / && index($$0, "{" port) && line == "" {line = $$0} \
+	     END {if (line == "") exit 1; count = split(line, words, " "); \
+	          for (at = 1; at < count; at++) if (words[at] == "-max") words[at + 1] += 10; \
+	          text = words[1]; for (at = 2; at <= count; at++) text = text " " words[at]; \
+	          sub(/\[get_ports \{[^}]*\}\]$$/, "[get_ports {" port "}]", text); print text}' \
+	    $(HANDOFF_DIR)/$(DESIGN).func.sdc > $(VIEWS_BAD)/delay/$(DESIGN).func.sdc || \
+	    { echo "check-views-bad: no output delay of $(VIEWS_BAD_PIN) to raise"; exit 1; }
+	@tail -1 $(VIEWS_BAD)/delay/$(DESIGN).func.sdc | grep -q "^set_output_delay .* \[get_ports {$(VIEWS_BAD_PIN)}\]$$" || \
+	    { echo "check-views-bad: the raised delay names more than $(VIEWS_BAD_PIN)"; exit 1; }
+	@$(call views_bad_case,delay,FAIL: func/SS: setup slack differs from sign-off's by more than $(PORT_SLACK_TOLERANCE) ps at 1 port: $(VIEWS_BAD_PIN) ,\
+	    { $(call port_slack,plain,SS,$(VIEWS_BAD)/delay/$(DESIGN).func.sdc,$(VIEWS_BAD)/delay/func_SS_plain.tsv) && \
+	      $(PORT_SLACK_CHECK) func/SS=$(PORT_SLACK_DIR)/func_SS_signoff.tsv$(comma)$(VIEWS_BAD)/delay/func_SS_plain.tsv; })
+
+# Call a sign-off procedure from the plain functional constraints
+	mkdir -p $(VIEWS_BAD)/procedure
+	cp $(HANDOFF_DIR)/$(DESIGN).func.sdc $(VIEWS_BAD)/procedure/$(DESIGN).func.sdc
+	echo 'set_output_delay {*}[at_mean_arrival core_clk] -max 390 [get_ports {$(VIEWS_BAD_PIN)}]' >> $(VIEWS_BAD)/procedure/$(DESIGN).func.sdc
+	@$(call views_bad_case,procedure,FAIL: .* is no plain constraint (invalid command name \"at_mean_arrival\"),\
+	    $(call port_slack,plain,SS,$(VIEWS_BAD)/procedure/$(DESIGN).func.sdc,$(VIEWS_BAD)/procedure/func_SS_plain.tsv))
 
 # Add one shape on M8 to a copy of the GDS
 	mkdir -p $(VIEWS_BAD)/gds
