@@ -243,13 +243,15 @@ with a 4 fF load. The setup uncertainty is 21 ps and the hold uncertainty 8
 ps, and 5% of OCV derate applies to cells and nets (10% on the SRAMs, which
 have a typical view only).
 
-When you read the block's constraints in a timer of your own, read the
+The hand-off's SDC files set these budgets with plain commands, which any
+timer reads (see `SDC`_). There each budget counts from the clock pin of one
+register whose arrival stands for the mean. The project's own constraints in
+``constraints/``, which sign-off reads, find that register with the
+procedures of ``/opt/signoff/sdc.tcl``. If you read those instead, read the
 block's parasitics first and set the Tcl variable ``clock_tree_built`` to 1.
-The procedures of ``/opt/signoff/sdc.tcl`` then propagate the clocks and
-count each budget from the mean arrival at the registers. Without the variable the budgets count from the
-ideal clock edge at the pins, and the block's inputs then miss hold by
-about the insertion delay (-250.8 ps at SS on ``dat_fil_poison[2]`` in run
-28).
+Without the variable the budgets count from the ideal clock edge at the
+pins, and the block's inputs then miss hold by about the insertion delay
+(-250.8 ps at SS on ``dat_fil_poison[2]`` in run 28).
 
 Power
 -----
@@ -376,8 +378,9 @@ File                                Content
 ``redstart_dpc_slow.spef``          parasitics of the routed block at the slow
                                     extraction corner
 ``redstart_dpc_fast.spef``          parasitics at the fast extraction corner
-``redstart_dpc.func.sdc``           constraints of the func mode
-``redstart_dpc.shift.sdc``          constraints of the shift mode
+``redstart_dpc.func.sdc``           plain constraints of the func mode,
+                                    written from the routed block
+``redstart_dpc.shift.sdc``          plain constraints of the shift mode
 ``manifest.json``                   size, SHA-256 checksum and make command
                                     of every file above
 =================================== ==========================================
@@ -417,13 +420,85 @@ the layout tool's own extraction, as the next section describes.
 SDC
 ~~~
 
-The two SDC files are the constraints that sign-off reads, unchanged. They
-set each port's budget against the mean clock arrival at the block's
-registers through ``at_mean_arrival`` and ``mean_clock_arrival`` of
-the sign-off procedures in ``/opt/signoff/sdc.tcl``. You need that file, or your own
-procedures of the same names, to read them. They also give every input a
-``BUFx4_ASAP7_75t_R`` driver and every output a 4 fF load, which the copies
-that the timing models are written from leave out.
+Each SDC file holds the constraints of one mode as plain commands. No
+procedure, variable or other file is needed to read it, so OpenSTA,
+OpenROAD or a timer of your own reads it as it stands. The files are
+written from the routed block. An OpenROAD session reads the final DEF, the
+cells of one corner and that corner's SPEF, sources the mode's constraints
+from ``constraints/`` as sign-off does, with the clock trees built, and
+writes every constraint command with the values that the timer was given
+(``flow/views_sdc.tcl``). The results of the sign-off procedures then stand
+in the file as register pins and numbers, and the comments of the source
+stand above their commands.
+
+================================================ ===============================================
+Commands                                         Content
+================================================ ===============================================
+``set_units``                                    ps and fF, the units of the ASAP7 cells, so a
+                                                 timer with other library units warns
+``set_operating_conditions``                     on-chip variation, so that the early and late
+                                                 derates apply together
+``create_clock``, ``create_generated_clock``,    the clocks of the mode on their pins,
+``set_propagated_clock``                         propagated through the block's trees
+``set_clock_uncertainty``                        21 ps for setup and 8 ps for hold
+``set_case_analysis``                            ``scan_mode`` and ``scan_en``, 0 in func and 1
+                                                 in shift
+``set_driving_cell``, ``set_load``               BUFx4_ASAP7_75t_R on every input, 4 fF on every
+                                                 output
+``set_timing_derate``                            5% on cells and nets, 10% on the SRAMs
+``set_input_delay``, ``set_output_delay``        the budgets of `Timing budgets`_, each with
+                                                 ``-reference_pin``
+``set_max_delay``, ``set_false_path``            the reset bounds of `Resets`_ (func only)
+================================================ ===============================================
+
+Read a file with the cells of one corner, the netlist and the SPEF of that
+corner, for example in OpenSTA::
+
+    read_liberty ...            ;# SS cells and both SRAM views
+    read_verilog redstart_dpc.v
+    link_design redstart_dpc
+    read_spef redstart_dpc_slow.spef
+    read_sdc redstart_dpc.func.sdc
+
+Read the fast SPEF with the FF cells. Port names are given in full, one
+list for each group of the source, and each budget counts from the clock
+pin of one register (``-reference_pin``). The timer takes that pin's early
+arrival for hold and its late arrival for setup, at whichever corner it
+times, so the file serves SS and FF alike.
+
+Sign-off counts each budget from the register nearest the mean clock
+arrival at the corner that it times, and that register is not the same at
+SS and FF. A file can name only one, so the file names, for each clock, the
+register whose early and late arrivals at SS and at FF come closest to those
+of sign-off's registers there. The header of each file gives the largest
+gap. In run 28 these were:
+
+======== ====== ================================================ ========
+Mode     Clock  Reference pin                                    Gap
+======== ====== ================================================ ========
+func     core   ``u_tracker.retire[193]$_DFF_P_/CLK``            0.570 ps
+func     cfg    ``u_regs.counter_value[28]$_DFFE_PP_/CLK``       0.132 ps
+shift    scan   ``u_tracker.copy_line[71]$_DFF_P_/CLK``          0.438 ps
+======== ====== ================================================ ========
+
+A few delays count from the mean clock arrival as a number, because a
+reference register behind their port would put the port ahead of its own
+reference: ``scan_clk`` in func (300.7 ps, and 513.7 ps late) and
+``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in shift (357.5
+ps, and 3,357.5 ps late). These numbers are the means at SS. None of these
+ports has a timed path in its mode, so the number changes no slack at either
+corner.
+
+``make check-views`` holds the files to this. It times each mode at SS and
+FF twice, once from the mode's own SDC read in OpenROAD as sign-off reads it
+and once from the plain file read alone in OpenSTA, on the same netlist and
+SPEF, and fails if any port's worst setup or hold slack differs by more than
+1 ps. On run 28 all 1,271 ports agreed in both modes at both corners, within
+0.570 ps (``runs/views.rst``).
+
+The timing models are written from copies of the constraints in
+``constraints/`` without the ``set_driving_cell`` line (see `Abstract and
+timing models`_), not from these files.
 
 SRAM figures
 ~~~~~~~~~~~~
@@ -462,6 +537,12 @@ SPEF      a ``*D_NET`` for every net with    slow SPEF without the ``*D_NET``
 SDC       each mode read on the netlist      func SDC that names
           with no object missing and no      ``core_rst_n_missing``
           warning
+slack     each plain SDC read alone in       func SDC with the output delay
+          OpenSTA gives every port's worst   of ``flt_data_err`` 10 ps later,
+          setup and hold slack at SS and FF  func SDC that calls
+          within 1 ps of the mode's own SDC  ``at_mean_arrival``
+          read in OpenROAD as sign-off
+          reads it
 GDS       no shape on M8, M9, V7, V8 or V9   GDS with one shape added on M8
 ========= ================================== ==================================
 
