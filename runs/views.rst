@@ -437,3 +437,147 @@ and each damaged copy of the bad case failed as it must::
 
 The folder is not kept in the repository. ``make handoff`` rebuilds it from
 a clean checkout of the release commit.
+
+Plain SDC of run 28
+-------------------
+
+From commit a482088 on, the hand-off's two SDC files are plain
+constraints written from the routed block, and from commit 3dd27e6 on
+``make check-views`` compares their port slacks with those of sign-off's
+own constraints. Both were run on run 28 (``build/flow``, flow of commit
+a750fde) into folders of their own, one after the other, with four
+threads for each session::
+
+    make handoff VIEWS_DIR=build/hs_views HANDOFF_DIR=build/hs_handoff VIEWS_FLOW=build/flow
+    make check-views VIEWS_DIR=build/hs_views HANDOFF_DIR=build/hs_handoff VIEWS_FLOW=build/flow
+    make check-views-bad VIEWS_DIR=build/hs_views HANDOFF_DIR=build/hs_handoff VIEWS_FLOW=build/flow
+
+Another sign-off ran on the machine at the same time.
+
+=================================================== =========== ============
+Target                                              Time        Peak memory
+=================================================== =========== ============
+``handoff``, with the SPEF and netlist already made 20 min 56 s
+one writing session (``flow/views_sdc.tcl``)        4.2 to 5.8  3.1 GB
+                                                    min
+``check-views``, eight timing sessions              27 min 4 s
+one session of the mode's own SDC                   4.2 to 4.7  2.9 GB
+                                                    min
+one session of a plain SDC                          1.9 to 2.5  2.4 GB
+                                                    min
+``check-views-bad``                                 2 min 52 s
+=================================================== =========== ============
+
+How the files are written
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode an OpenROAD session reads the final DEF, the FF cells and
+the fast SPEF, sources the mode's SDC with ``clock_tree_built`` set, and
+measures the early and late rising edge of each clock at every register
+outside the SRAMs. A second session does the same at SS, records every
+constraint command with its arguments as the timer got them, and writes the
+file. The sign-off procedures pick a different register at each corner:
+
+====== ====== ========================================= =========================================
+Mode   Clock  Sign-off's register at SS                 Sign-off's register at FF
+====== ====== ========================================= =========================================
+func   core   ``u_fault_log.g_record[10].stored[19]``   ``g_bank[10].u_bank.queue_count[2]``
+func   cfg    ``u_regs.counter_value[30]``              ``u_regs.pop_on_read``
+shift  scan   ``u_tap_snp.input_data[86]``              ``u_tracker.g_entry[9].u_entry.key2_type[1]``
+====== ====== ========================================= =========================================
+
+For ``core_clk`` and ``cfg_clk`` these are the registers that sign-off's
+own slack check on run 28 took, on its own extraction. For ``scan_clk`` it
+took others. With the
+SS register alone the ``core_clk`` budgets would be 1.06 ps early and 2.62
+ps late away from sign-off's at FF, and with the FF register 2.14 and 5.34
+ps at SS. The file therefore takes, for each clock, the register whose early
+and late arrivals at both corners come closest to those of sign-off's two:
+``u_tracker.retire[193]`` (0.570 ps at most), ``u_regs.counter_value[28]``
+(0.132 ps) and ``u_tracker.copy_line[71]`` (0.438 ps). The delays that the
+source counts from the mean arrival as a number keep the SS mean, 300.68 ps
+for ``core_clk`` and 357.46 ps for ``scan_clk``. The func file has 750
+lines (72,080 bytes) and the shift file 717 lines (69,613 bytes).
+
+A first version wrote the files in the layout tool. Its register for
+``core_clk`` at SS was another one, because its clock arrivals differ from
+OpenROAD's and its branch of the sign-off procedures counts the SRAM clock
+pins into the mean (``tools/README.rst``), and the comparison below failed
+on 1,134 ports by up to 1.12 ps::
+
+    compare_port_slack: FAIL: func/SS: hold slack differs from sign-off's by more than 1 ps at 1134 ports: ...
+    compare_port_slack: func/SS: 1271 ports, 1238 with setup and 1236 with hold paths, largest difference 1.1154 ps
+
+The comparison
+~~~~~~~~~~~~~~
+
+The reference is a session of the mode's own SDC read as sign-off reads
+it, in OpenROAD on the hand-off netlist and SPEF with the same cells:
+sourced from the project's root with ``clock_tree_built`` set to 1, clocks
+propagated, early and late derates together, recovery, removal and
+clock-gating checks on, and the SPEF read again. Sign-off's
+``report.json`` was not used, because it lists the worst path of each check
+and not each port. The reference gave the same worst slacks as sign-off's own
+slack check on run 28 in func (setup +20.4 ps and hold +21.4 ps at SS,
++195.9 and +4.6 ps at FF), although sign-off extracts its own SPEF. In
+shift it gave +6,592.4 ps setup at SS against sign-off's +6,589.1 ps.
+
+Each plain file was read in OpenSTA 3.1.0 with the corner's cells, the
+netlist and the SPEF alone, after a check that each of its commands is a
+constraint. Each session writes every port's worst setup and hold slack,
+or none where no path starts or ends there (the unread inputs, the tied
+outputs, and ports that case analysis holds constant, which the timer would
+otherwise give a required time of 0). The comparison fails on a port that
+is missing on either side, on a path on one side only, on an unread line of
+either report and on an empty report.
+
+====== ====== ======= ============ =========== ============================
+Mode   Corner Ports   With setup   With hold   Largest difference
+====== ====== ======= ============ =========== ============================
+func   SS     1,271   1,236        1,234       0.209 ps (setup,
+                                               ``dat_wbk_check[26]``)
+func   FF     1,271   1,236        1,234       0.570 ps (hold,
+                                               ``scan_out[11]``)
+shift  SS     1,271   1,206        1,206       0.418 ps (hold,
+                                               ``axi_rdata[10]``)
+shift  FF     1,271   1,206        1,206       0.438 ps (hold,
+                                               ``cfg_rst_n``)
+====== ====== ======= ============ =========== ============================
+
+::
+
+    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.5696 ps (func/FF hold scan_out[11])
+
+The largest difference of each clock is the gap that the writing session
+foretold. The first run of the check failed in shift at FF on ``scan_en``
+and ``scan_mode`` by 130.8 ps: both are held constant, and the timer had
+given each a slack against a required time of 0, which moves with the
+mean that the delay counts from. Such ports now read none.
+
+Every other view check passed as before (62 and 59 model checks, both SPEF
+files, both SDC files on the netlist in the layout tool, the GDS layers).
+``make check-views-bad`` passed, and the two new damaged copies failed as
+they must::
+
+    check-views-bad: delay case failed as expected: compare_port_slack: FAIL: func/SS: setup slack differs
+        from sign-off's by more than 1 ps at 1 port: flt_data_err (120.9 against 131.1)
+    check-views-bad: procedure case failed as expected: port_slack: FAIL: .../redstart_dpc.func.sdc line 751
+        is no plain constraint (invalid command name "at_mean_arrival"): set_output_delay {*}[at_mean_arrival
+        core_clk] -max 390 [get_ports {flt_data_err}]
+
+Not checked
+~~~~~~~~~~~
+
+The files were read only in OpenSTA and OpenROAD, not in a timer of
+another vendor, and only at SS and FF, not at TT. The numbers that stand
+for the mean arrival are those of SS, and the check shows that they change
+no slack there only because their ports have no timed path. A clock port is
+compared with the slack that the timer gives at its pin. For ``scan_clk``
+in shift that is -5,351.0 ps (setup) at SS and -5,224.9 ps at FF on both
+sides, while ``report_checks -through`` the port finds no path and the
+worst setup slack of the mode is positive. Where the figure comes from was
+not traced. The ``make signoff`` flow was not run with these targets. Its
+views step keeps the models and the copies of the constraints
+(``SIGNOFF_KEEP_VIEWS``) but not the plain SDC files and their
+measurements, and its checks now take four more sessions in the views step
+and eight in ``make check-views``.
