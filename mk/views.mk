@@ -2,7 +2,7 @@
 
 .PHONY: views handoff check-views check-views-bad
 
-VIEWS_FLOW ?= $(FLOW_DIR)
+VIEWS_FLOW ?= $(ECO_FLOW)
 VIEWS_DIR ?= $(VIEWS_FLOW)/views
 VIEWS_RESULTS = $(VIEWS_FLOW)/results/asap7/$(DESIGN)/base
 VIEWS_DB = $(VIEWS_RESULTS)/6_final.odb

@@ -118,8 +118,6 @@ netlist_lane() {
     after_flow scan-flush-bad "${checks_make[@]}" scan-flush-bad
     after_flow reset-unknowns "${checks_make[@]}" xcheck
     step reset-unknowns-bad "${checks_make[@]}" xcheck-bad
-    after_flow views "${checks_make[@]}" handoff check-views
-    after_flow views-bad "${checks_make[@]}" check-views-bad
 }
 
 # Release layout, the ECO on it, and the ECO's bench, frozen items and equivalence
@@ -132,8 +130,19 @@ eco_lane() {
         say "ci: signoff-eco: FAILED, not run since eco-layout failed"
         return
     fi
-    step signoff-eco signoff run $ECO_CONFIG --only lock,design,bench,frozen,equiv -j "$lane_threads" \
-        --out "$ci_dir/signoff-eco"
+    # Judge the ECO beside the views, which the plan lists in order
+    local eco_signoff=(signoff run $ECO_CONFIG --only lock,design,bench,frozen,equiv -j "$lane_threads"
+                       --out "$ci_dir/signoff-eco")
+    if [ "$planning" = 1 ]; then
+        step signoff-eco "${eco_signoff[@]}"
+    else
+        step signoff-eco "${eco_signoff[@]}" &
+    fi
+
+    # The hand-off views are those of the ECO layout, and their timing sessions run four at a time
+    step views "${checks_make[@]}" -j 4 handoff check-views
+    step views-bad "${checks_make[@]}" -j 4 check-views-bad
+    wait
 }
 
 # List the steps
