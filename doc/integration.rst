@@ -9,12 +9,16 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
-The layout figures in these notes come from the final layout, run 28, which
-was built from commit a750fde. Its RTL is that of commit 1bf92ec. The power
-and static drop figures come from the whole sign-off of release 1.0 (run 28,
-commit a59e4ba), which read the same figures as run 27 to the digits given
-here. The measurements behind them are recorded in
-``runs/final_layout.rst``.
+The block you take is release 1.1, the layout of functional ECO 1 (run 29).
+ECO 1 closes the AXI4-Lite slave before the logic behind it takes a reset,
+and adds seven cells to the routed layout of release 1.0 (run 28, built
+from commit a750fde with the RTL of commit 1bf92ec) without moving any of
+its cells (``runs/eco1.rst``). The pins, the outline and the clock trees are
+those of run 28, as the ECO's sign-off checks, so the clock, pin and budget
+figures below were measured on run 28 unless a paragraph names run 29. The
+power and static drop figures come from the whole sign-off of release 1.0,
+which read the same figures as run 27 to the digits given here. The
+measurements behind them are recorded in ``runs/final_layout.rst``.
 
 Clocks
 ------
@@ -159,9 +163,14 @@ domain. The two resets may be asserted and released in any order.
 
 A core reset alone restarts the checking and clears the flags, counters and
 log. A cfg reset alone resets CONFIG and the AXI4-Lite slave and leaves the
-checking running. The AXI4-Lite slave holds its ready and valid outputs low
-while either reset is active, and takes transfers again within 4 ``cfg_clk``
-cycles after both have ended. :doc:`interface` gives the full effect of each
+checking running. The AXI4-Lite slave closes at the first ``cfg_clk`` edge
+at or after ``core_clk`` edge 3 of a core reset (``cfg_clk`` edge 3 of a
+cfg reset), before the logic behind it takes the reset, holds its ready and
+valid outputs low until it reopens, and takes transfers again within 4
+``cfg_clk`` cycles after both resets have ended. Since release 1.1 the core
+side takes a core reset at edge 5 and leaves it at edge 5 after the release,
+two ``core_clk`` edges later than in release 1.0, so STATUS.READY also rises
+two cycles later. :doc:`interface` gives the full effect of each
 reset, and ``runs/reset_map.rst`` maps each of these rules to the testbench
 step that checks it.
 
@@ -323,16 +332,18 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. In run 28 (commit a750fde) they hold 24,980 SDFH
-flip-flops: chains 3, 7, 11 and 15 hold 1,562 and the others 1,561. The SRAMs
-are not scanned.
+``scan_out[i]``. In run 29 they hold 24,983 SDFH flip-flops: chain 9 holds
+1,564, chains 3, 7, 11 and 15 hold 1,562 and the others 1,561. ECO 1 added
+its three reset flops to chain 9, behind the synchronizers whose outputs
+they hold. The SRAMs are not scanned.
 
 An SDFH cell drives QN, the inverse of SI, along the chain. A chain of odd
 length therefore returns its pattern inverted. Expect the chains of 1,561
 flip-flops to shift out the inverse of what you shifted in, and the chains of
-1,562 to shift it out unchanged. One full load takes 1,562 ``scan_clk``
-cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern through every
-chain of the netlist of run 28 and found each with that length and polarity.
+1,562 and 1,564 to shift it out unchanged. One full load takes 1,564
+``scan_clk`` cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern
+through every chain of the netlist of run 29 and found each with that length
+and polarity.
 
 ====== ============== ============ ============================================
 Mode   ``scan_mode``  ``scan_en``  Clock on every register
