@@ -57,6 +57,17 @@ Map
        one included, from three random starts and from all ones on both
        netlists
      - Every check of the run
+   * - No port accepts a transfer while the logic behind it is in reset
+       (release 1.1)
+     - ``slave closed in reset``, a step of the ECO's bench patch
+       (``eco/2_slave_closed_in_reset.bench.patch``): 128 passes of a core
+       reset of the minimum length through every cycle of a counter write
+       and a counter read, alone and with a cfg reset, from random CONFIG
+       and counter values in both phases of ``cfg_clk``
+     - No handshake and no ready or valid of the slave from the edge at
+       which the logic behind it is in reset until it reopens, the data
+       flag cleared at edge 5, the reopening edge, the outcome of the
+       transfer in flight and the first access after the resets
    * - Reset in each cycle of a request crossing to ``core_clk``, cfg reset
      - ``cfg reset in each cycle of a register transfer`` (log pop and flag
        clear, 8 offsets), ``counter write against a cfg reset`` (16 offsets,
@@ -149,10 +160,15 @@ reset against ``cfg_clk``. The writes at edges 0 to 2 read 0 after the reset,
 the writes at edges 3 and 4 kept their value, and the reads at edges 3 and 4
 returned 0.
 
-The slave can still complete a handshake at a ``cfg_clk`` edge one
-``core_clk`` edge after the core side first clears, because its enable is
-registered on ``cfg_clk``. The monitor allows that edge, and the scratch copy
-with the window one edge earlier shows that the RTL needs it.
+In release 1.0 the slave could still complete a handshake at a ``cfg_clk``
+edge one ``core_clk`` edge after the core side first cleared, because its
+enable is registered on ``cfg_clk``, and the monitor allowed that edge
+(design review IR-3). Release 1.1 closes the slave before the logic behind
+it takes the reset (``runs/eco1.rst``). The released RTL fails the step
+``slave closed in reset`` at edge 3 of the first core reset, and the
+patched RTL passes it. The step ``counter write and read in the first edges
+of a core reset`` now expects a read at the closing edge to return the value
+from before the reset when the slave closes at edge 3.
 
 What was not checked
 --------------------
