@@ -581,3 +581,28 @@ views step keeps the models and the copies of the constraints
 (``SIGNOFF_KEEP_VIEWS``) but not the plain SDC files and their
 measurements, and its checks now take four more sessions in the views step
 and eight in ``make check-views``.
+
+Hand-off of ECO 1 (run 29)
+--------------------------
+
+``make handoff`` now gathers the views of the ECO layout by default. On run
+29 (``build/eco1/flow`` of commit bd4b40f, whose DEF is that of the clean
+clone's ``make signoff``), ``make -j4 handoff``, ``make -j4 check-views``
+and ``make -j4 check-views-bad`` passed in 895 s, 617 s and 203 s with two
+threads a session. The plain SDC files of both modes read in OpenSTA with
+the netlist, SPEF and cells alone, and every port agrees with sign-off's own
+constraints within 1 ps::
+
+    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.1213 ps (setup, axi_araddr[10])
+    compare_port_slack: func/FF: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.1783 ps (setup, scan_in[10])
+    compare_port_slack: shift/SS: 1271 ports, 1206 with setup and 1206 with hold paths, largest difference 0.3669 ps (hold, axi_awready)
+    compare_port_slack: shift/FF: 1271 ports, 1206 with setup and 1206 with hold paths, largest difference 0.4379 ps (hold, axi_rdata[24])
+    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.4379 ps (shift/FF hold axi_rdata[24])
+
+Every damaged copy of the bad case failed as it must, among them::
+
+    check-views-bad: delay case failed as expected: compare_port_slack: FAIL: func/SS: setup slack differs from sign-off's by more than 1 ps at 1 port: flt_data_err (121.0 against 130.9)
+    check-views-bad: procedure case failed as expected: port_slack: FAIL: .../redstart_dpc.func.sdc line 751 is no plain constraint (invalid command name "at_mean_arrival")
+
+The other view checks (models, both SPEF files with all 124,943 routed nets,
+both SDC files on the netlist, the GDS layers) passed as for run 28.
