@@ -586,7 +586,7 @@ Hand-off of ECO 1 (run 29)
 --------------------------
 
 ``make handoff`` now gathers the views of the ECO layout by default. On run
-29 (``build/eco1/flow`` of commit bd4b40f, whose DEF is that of the clean
+29 (``build/eco1/flow``, with the view targets of commit b529176, and a DEF equal to that of the clean
 clone's ``make signoff``), ``make -j4 handoff``, ``make -j4 check-views``
 and ``make -j4 check-views-bad`` passed in 895 s, 617 s and 203 s with two
 threads a session. The plain SDC files of both modes read in OpenSTA with
