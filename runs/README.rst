@@ -35,6 +35,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 26  closure.rst        GDS            +6.3 ps   0           +4.3 ps  0        0   37,691   714c9ad, RTL c26d14a
 27  closure.rst        GDS            +19.5 ps  0           +2.2 ps  1        0   36,618   714c9ad, RTL 1bf92ec
 28  closure.rst        GDS            +20.4 ps  0           +1.9 ps  0        0   36,618   a750fde, RTL 1bf92ec
+29  eco1.rst           GDS            +20.7 ps  0           +2.0 ps  0        0   36,619   (d)
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -71,3 +72,10 @@ sign-off run of ``make signoff`` in a clean clone (``signoff_fifth.rst``).
 Run 28 adds a relief round to the global route and is release 1.0, signed
 off by ``make signoff SIGNOFF_ARGS=--release`` in a clean clone
 (``signoff_sixth.rst``). ``redstart_dpc_final.png`` now shows run 28.
+
+Run 29 is functional ECO 1 on the routed database of run 28 (``eco1.rst``):
+(d) the ECO stage of commit 81f4747 and later, with the RTL patch of
+c0e8c42, on the flow of a750fde. Its area is run 28's with the 1.4 um2 of
+the seven added cells, and its overflow is that of a whole global route of
+the patched placement. It is release 1.1, and ``redstart_dpc_eco1.png``
+shows it, drawn by ``flow/picture.tcl`` from its final DEF.
