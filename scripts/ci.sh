@@ -139,9 +139,9 @@ eco_lane() {
         step signoff-eco "${eco_signoff[@]}" &
     fi
 
-    # The hand-off views are those of the ECO layout, and their timing sessions run eight at a time
-    step views "${checks_make[@]}" -j 8 handoff check-views
-    step views-bad "${checks_make[@]}" -j 8 check-views-bad
+    # The hand-off views are those of the ECO layout, and their timing sessions run four at a time, since eight with the other lanes ran out of memory
+    step views "${checks_make[@]}" -j 4 handoff check-views
+    step views-bad "${checks_make[@]}" -j 4 check-views-bad
     wait
 }
 
