@@ -105,9 +105,12 @@ layout, in the clone after the target had ended
             error die_area_um2: this run measured no figure die_area_um2
 
 The goals check needs the placement check in the same run for the die
-area. In ``build/so_eco_b`` (main tree, the same DEF) placement read a die
-of 50,319 um2 against the goal of 50,320, and the five ECO goals passed
-there and here.
+area. A further run in the clone (``--only
+placement,design,bench,frozen,goals``) passed all five checks, goals with
+8 of 8 items::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: bench_beats_per_cycle=3 bench_fault_latency_cycles=9 die_area_um2=50319 core_area_um2=48388 cell_area_um2=18976
 
 The views and the reset check's bad case were run by hand on the same ECO
 layout with the fixed targets (``runs/views.rst``): ``make handoff``,
