@@ -79,4 +79,6 @@ c0e8c42, on the flow of a750fde. Its area is run 28's with the 1.4 um2 of
 the seven added cells, and its overflow is that of a whole global route of
 the patched placement. It is release 1.1, and ``redstart_dpc_eco1.png``
 shows it, drawn by ``flow/picture.tcl`` from its final DEF. Its clean-clone
-``make signoff`` is recorded in ``signoff_seventh.rst``.
+``make signoff`` is recorded in ``signoff_seventh.rst``, where the sign-off
+command ran out of memory, and in ``signoff_eighth.rst``, where it gave
+SIGNOFF PASS.

@@ -170,3 +170,10 @@ four-state reset and final-equivalence checks on the ECO layout, each with
 its bad case. The sign-off command passed 21 of its checks there before the
 machine ran out of memory; the record of that run says which checks were
 run apart and which were not.
+
+The clean-clone ``make signoff`` at commit 5c1248c (``signoff_eighth.rst``)
+rebuilt the same ECO DEF byte for byte and passed all 25 of its steps in
+207 min 48 s: the views and every own check with its bad case, and the
+whole sign-off run, ``SIGNOFF PASS redstart_dpc_eco1: 29 passed``, with
+the port audit (clocks, sdc, constrained, exceptions), goals 8 of 8 and
+frozen 5 of 5 among them.
