@@ -17,7 +17,9 @@ its cells (``runs/eco1.rst``). The pins, the outline and the clock trees are
 those of run 28, as the ECO's sign-off checks, so the clock, pin and budget
 figures below were measured on run 28 unless a paragraph names run 29. The
 power and static drop figures come from the whole sign-off of release 1.0,
-which read the same figures as run 27 to the digits given here. The
+which read the same figures as run 27 to the digits given here; the whole
+sign-off of release 1.1 (commit 5c1248c, ``runs/signoff_eighth.rst``) read
+them again on run 29: 212.8 mW, a drop of 2.36% on VDD and 1.38% on VSS. The
 measurements behind them are recorded in ``runs/final_layout.rst``.
 
 Clocks
