@@ -45,5 +45,8 @@ RUN_PICTURE = STACK_DIR=$(abspath $(STACK_DIR)) QT_QPA_PLATFORM=offscreen openro
 # SLVT share of a placed or routed database, with COUNT_DB and SLVT_LIMIT_PCT in the environment
 RUN_COUNT_VT = $(PNR_EXE) -exit flow/count_vt.tcl
 
+# Copy of a database with every standard cell on its SLVT twin, with COUNT_DB and BAD_DB in the environment
+RUN_SLVT_BAD = $(PNR_EXE) -exit flow/slvt_bad.tcl
+
 # Further tool set-ups, one file per task
 include $(filter-out tools/tools.mk,$(sort $(wildcard tools/*.mk)))
