@@ -35,7 +35,7 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/bank_array.tcl flow/scan_swap.tcl fl
 
 .PHONY: final
 .PHONY: all stack synth floorplan place cts route-global route report-place report-ir picture check-floorplan \
-        check-floorplan-bad check-vt check-overflow check-overflow-bad clean-flow
+        check-floorplan-bad check-vt check-vt-bad check-overflow check-overflow-bad clean-flow
 all: place
 
 # Reduced metal stack
@@ -113,6 +113,20 @@ SLVT_LIMIT_PCT = 32
 LAYOUT_DB = $(lastword $(wildcard $(RESULTS)/3_place.odb $(RESULTS)/4_cts.odb $(RESULTS)/5_1_grt.odb $(RESULTS)/5_route.odb))
 check-vt:
 	COUNT_DB=$(LAYOUT_DB) SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(RUN_COUNT_VT)
+
+# The same check must fail a copy of the database with every standard cell on its SLVT twin
+VT_BAD_DIR = $(CHECK_DIR)/vt_bad
+check-vt-bad:
+	mkdir -p $(VT_BAD_DIR)
+	COUNT_DB=$(LAYOUT_DB) BAD_DB=$(VT_BAD_DIR)/slvt_all.odb $(RUN_SLVT_BAD) > $(VT_BAD_DIR)/copy.log 2>&1 || \
+	    { tail -5 $(VT_BAD_DIR)/copy.log; echo "check-vt-bad: the bad copy of $(LAYOUT_DB) was not written"; exit 1; }
+	@grep "^slvt_bad:" $(VT_BAD_DIR)/copy.log
+	@if COUNT_DB=$(VT_BAD_DIR)/slvt_all.odb SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) $(RUN_COUNT_VT) \
+	    > $(VT_BAD_DIR)/count.log 2>&1; then \
+	    echo "check-vt-bad: the check passed $(VT_BAD_DIR)/slvt_all.odb"; exit 1; fi
+	@grep -q "^count_vt: FAIL SLVT is" $(VT_BAD_DIR)/count.log || \
+	    { tail -5 $(VT_BAD_DIR)/count.log; echo "check-vt-bad: the check failed, but not on the SLVT share"; exit 1; }
+	@echo "check-vt-bad: failed as expected: $$(grep '^count_vt: FAIL' $(VT_BAD_DIR)/count.log)"
 
 # Floorplan rules on the placed design, or on another layout of it
 FLOORPLAN_DEF ?= $(RESULTS)/3_place.def

@@ -101,6 +101,7 @@ layout_lane() {
     after_flow signoff-early signoff run $CONFIG --early "$PLACED" -j "$lane_threads" --out "$ci_dir/signoff-early"
     after_flow floorplan "${checks_make[@]}" check-floorplan
     after_flow slvt-share "${checks_make[@]}" check-vt
+    after_flow slvt-share-bad "${checks_make[@]}" check-vt-bad
     step floorplan-bad "${checks_make[@]}" check-floorplan-bad
     after_flow overflow "${checks_make[@]}" check-overflow
     after_flow overflow-bad "${checks_make[@]}" check-overflow-bad

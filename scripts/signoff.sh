@@ -190,6 +190,7 @@ layout_lane() {
     step check-floorplan "$built" "${lane_make[@]}" check-floorplan
     step check-floorplan-bad stack "${lane_make[@]}" check-floorplan-bad
     step check-vt "$built" "${lane_make[@]}" check-vt
+    step check-vt-bad "$built" "${lane_make[@]}" check-vt-bad
     step check-overflow "$built" "${lane_make[@]}" check-overflow
     step check-overflow-bad "$built" "${lane_make[@]}" check-overflow-bad
     step check-gds-layers "$built" "${lane_make[@]}" check-gds-layers
