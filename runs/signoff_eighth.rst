@@ -176,3 +176,21 @@ Bad cases of the views check, each of which must fail::
 
 The other seven bad cases of the views (pin, fast, empty, shift, port,
 dnet, sdc) failed as well.
+
+Added after the run
+-------------------
+
+The SLVT share check had no bad case in this run. ``make check-vt-bad``
+(commit 3349864) writes a copy of the layout database with every standard
+cell that has an SLVT twin and no dont_touch moved to that twin, and fails
+unless the check fails the copy on its share. On the ECO layout of
+``build/eco1``, whose DEF is this run's, with the ECO variables of ``make
+signoff``::
+
+    slvt_bad: 97413 cells moved to their SLVT twin, 71 kept (no twin or dont_touch)
+    check-vt-bad: failed as expected: count_vt: FAIL SLVT is 99.9% of 122057 cells, above 32%
+
+With the limit raised to 100%, so that the check passes the copy, the
+target fails: ``check-vt-bad: the check passed
+build/eco1/checks/vt_bad/slvt_all.odb``. ``make signoff`` and CI now run
+the bad case beside ``check-vt``; no ``make signoff`` has run with it.
