@@ -1,25 +1,25 @@
 {
   "top": "redstart_dpc",
   "files": [
-    "build/eco1/src/rtl/dpc_pkg.sv",
-    "build/eco1/src/rtl/dpc_clock_gate.sv",
-    "build/eco1/src/rtl/dpc_clock_mux.sv",
-    "build/eco1/src/rtl/dpc_reset_sync.sv",
-    "build/eco1/src/rtl/dpc_sram_signature.sv",
-    "build/eco1/src/rtl/dpc_sram_meta.sv",
-    "build/eco1/src/rtl/dpc_tap.sv",
-    "build/eco1/src/rtl/dpc_request_tap.sv",
-    "build/eco1/src/rtl/dpc_pick_lowest.sv",
-    "build/eco1/src/rtl/dpc_lost_queue.sv",
-    "build/eco1/src/rtl/dpc_tracker_entry.sv",
-    "build/eco1/src/rtl/dpc_tracker.sv",
-    "build/eco1/src/rtl/dpc_crossbar.sv",
-    "build/eco1/src/rtl/dpc_bank.sv",
-    "build/eco1/src/rtl/dpc_timebase.sv",
-    "build/eco1/src/rtl/dpc_event_counter.sv",
-    "build/eco1/src/rtl/dpc_fault_log.sv",
-    "build/eco1/src/rtl/dpc_regs.sv",
-    "build/eco1/src/rtl/redstart_dpc.sv"
+    "build/eco2/src/rtl/dpc_pkg.sv",
+    "build/eco2/src/rtl/dpc_clock_gate.sv",
+    "build/eco2/src/rtl/dpc_clock_mux.sv",
+    "build/eco2/src/rtl/dpc_reset_sync.sv",
+    "build/eco2/src/rtl/dpc_sram_signature.sv",
+    "build/eco2/src/rtl/dpc_sram_meta.sv",
+    "build/eco2/src/rtl/dpc_tap.sv",
+    "build/eco2/src/rtl/dpc_request_tap.sv",
+    "build/eco2/src/rtl/dpc_pick_lowest.sv",
+    "build/eco2/src/rtl/dpc_lost_queue.sv",
+    "build/eco2/src/rtl/dpc_tracker_entry.sv",
+    "build/eco2/src/rtl/dpc_tracker.sv",
+    "build/eco2/src/rtl/dpc_crossbar.sv",
+    "build/eco2/src/rtl/dpc_bank.sv",
+    "build/eco2/src/rtl/dpc_timebase.sv",
+    "build/eco2/src/rtl/dpc_event_counter.sv",
+    "build/eco2/src/rtl/dpc_fault_log.sv",
+    "build/eco2/src/rtl/dpc_regs.sv",
+    "build/eco2/src/rtl/redstart_dpc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -54,10 +54,10 @@
   "bench": {
     "top": "redstart_dpc_tb",
     "files": [
-      "build/eco1/src/tb/redstart_dpc_tb.sv"
+      "build/eco2/src/tb/redstart_dpc_tb.sv"
     ],
     "inc": [
-      "build/eco1/src/tb",
+      "build/eco2/src/tb",
       "tests/cases/generated"
     ],
     "data": [],

@@ -2,7 +2,7 @@
 
 .PHONY: signoff
 
-SIGNOFF_CONFIG = signoff/$(DESIGN)_eco1.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN)_eco2.toml
 SIGNOFF_JOBS = 4
 SIGNOFF_ARGS ?= --record
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
@@ -11,13 +11,13 @@ SIGNOFF_CLEAN ?= 1
 # Folders that the run empties first, so that it builds as from a clean checkout
 SIGNOFF_CLEAN_DIRS = $(STACK_DIR) $(SYNTH_DIR) $(FLOW_DIR) $(CHECK_DIR) $(SCAN_DIR) $(BUILD_DIR)/tests $(ECO_DIR)
 
-# The release layout is rebuilt and checked against run 28, then the ECO is applied to it, and the checks beside
-# the sign-off read the ECO layout
+# The release layout is rebuilt and checked against run 28, then the patched RTL is laid out anew, and the checks
+# beside the sign-off read that layout
 SIGNOFF_RELEASE = check-release
-SIGNOFF_ECO = eco-src eco-synth eco eco-congestion
+SIGNOFF_ECO = eco-src eco-synth eco
 SIGNOFF_CHECK_VARS = CHECK_RESULTS=$(ECO_RESULTS) SCAN_LOGS=$(ECO_LOGS) SCAN_DIR=$(ECO_DIR)/scan_sim \
                      CHECK_DIR=$(ECO_DIR)/checks EQUIV_DIR=$(ECO_DIR)/checks/equiv \
-                     LAYOUT_DB=$(ECO_RESULTS)/5_route.odb FLOORPLAN_DEF=$(ECO_RESULTS)/6_final.def \
+                     LAYOUT_DB=$(ECO_RESULTS)/5_route.odb FLOORPLAN_DEF=$(ECO_RESULTS)/3_place.def \
                      GRT_LOG=$(ECO_GRT_LOG) OVERFLOW_BAD=$(ECO_DIR)/tests/overflow_bad \
                      DESIGN_JSON=$(ECO_JSON) SYNTH_DIR=$(ECO_SYNTH_DIR) VIEWS_FLOW=$(ECO_FLOW)
 
@@ -27,8 +27,9 @@ SIGNOFF_CHECK_VARS = CHECK_RESULTS=$(ECO_RESULTS) SCAN_LOGS=$(ECO_LOGS) SCAN_DIR
 SIGNOFF_KEEP = $(STACK_DONE) $(SYNTH_DIR)/$(DESIGN).v \
                $(addprefix $(RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 3_place.def 4_cts.odb \
                    5_1_grt.odb 5_route.odb 6_final.gds 6_final.def) \
-               $(ECO_SRC)/patches.txt $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_GRT_LOG) \
-               $(addprefix $(ECO_RESULTS)/,5_route.odb 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef)
+               $(ECO_SRC)/patches.txt $(ECO_SYNTH_DIR)/$(DESIGN).v \
+               $(addprefix $(ECO_RESULTS)/,1_synth.odb 2_floorplan.odb 3_place.odb 3_place.def 4_cts.odb 5_1_grt.odb \
+                   5_route.odb 6_final.odb 6_final.gds 6_final.def 6_final.v 6_final.spef)
 
 # Views that the checks read as built, after the step that builds them
 SIGNOFF_KEEP_VIEWS = $(subst $(VIEWS_FLOW)/,$(ECO_FLOW)/,$(VIEWS_SDC) $(VIEWS_SHIFT_SDC) $(VIEWS_LEF) \

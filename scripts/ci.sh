@@ -31,7 +31,7 @@ echo "ci: $cores cores: function sign-off -j $function_jobs, flow $flow_threads 
      "after the flow, routed sign-off -j $routed_jobs and three lanes of checks on $lane_threads threads each"
 
 CONFIG=signoff/redstart_dpc.toml
-ECO_CONFIG=signoff/redstart_dpc_eco1.toml
+ECO_CONFIG=signoff/redstart_dpc_eco2.toml
 PLACED=build/flow/results/asap7/redstart_dpc/base/3_place.def
 checks_make=(make TOOL_THREADS="$lane_threads" CHECK_THREADS="$lane_threads" SIM_THREADS="$lane_threads"
              EQUIV_THREADS="$lane_threads" VIEWS_THREADS="$lane_threads")
@@ -121,11 +121,11 @@ netlist_lane() {
     step reset-unknowns-bad "${checks_make[@]}" xcheck-bad
 }
 
-# Release layout, the ECO on it, and the ECO's bench, frozen items and equivalence
-# The ECO configuration judges the ECO layout against the release database that the flow has just rebuilt.
+# Release layout, the new layout of the patched RTL, and its bench, frozen items and equivalence
+# The ECO configuration judges the new layout against the release layout that the flow has just rebuilt.
 eco_lane() {
     after_flow release-layout "${checks_make[@]}" check-release
-    after_flow eco-layout "${checks_make[@]}" TOOL_THREADS="$flow_threads" eco-src eco-synth eco eco-congestion
+    after_flow eco-layout "${checks_make[@]}" TOOL_THREADS="$flow_threads" eco-src eco-synth eco
     if [ "$planning" = 0 ] && [ "$(cat "$ci_dir/eco-layout.result" 2> /dev/null)" != passed ]; then
         echo failed > "$ci_dir/signoff-eco.result"
         say "ci: signoff-eco: FAILED, not run since eco-layout failed"
