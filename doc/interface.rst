@@ -201,10 +201,13 @@ snoop data  SnpRespDataPtl (0x5)               any                        partia
 =========== ================================== ========================== =================
 
 For a copy-back request, NonCopyBackWrData is taken as dirty, and so is
-CopyBackWrData with any other Resp. A beat with any
-other opcode on a tap matches nothing and is counted as an orphan beat. Snoop
-data that the responder keeps as UC, UD or SD is stored rather than compared,
-because the responder may already have changed the line.
+CopyBackWrData with any other Resp. For a partial-write request (WriteBackPtl,
+WriteUniquePtl, WriteNoSnpPtl, WriteUniquePtlStash) every writeback beat that
+is not cancelled takes the class partial write, and CopyBackWrData with
+PassDirty = 1 is no exception. A beat with any other opcode on a tap matches
+nothing and is counted as an orphan beat. Snoop data that the responder keeps
+as UC, UD or SD is stored rather than compared, because the responder may
+already have changed the line.
 
 The byte-parity signature of a beat is the even parity of each of its 32
 bytes: bit ``i`` is the XOR of ``data[8i+7:8i]``. A line's signature is the
@@ -233,13 +236,14 @@ PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
 1. Key hit. If the request's key (type, TxnID, SrcID) equals either key of a
    live entry, the whole entry is replaced by the new request and RETRIED
    increments. If the entry completes in the same cycle, its line retires
-   normally and nothing is counted. If that entry completes and stays live
-   for its second key (see `Line assembly`_), a key hit on that second key
-   takes the entry as a new entry with nothing counted. A ``req_`` key hit
-   on the first key is ignored when the beat that completes the entry is
-   that key's last, so ``req_`` goes on to steps 2 and 3. Any other key hit
-   on the first key in that cycle replaces the entry: the line still
-   retires, and the second key is dropped as a replaced transaction, so
+   normally and nothing is counted. If that entry completes in that cycle and
+   stays live for its second key (see `Line assembly`_), a key hit on that
+   second key takes the entry as a new entry with nothing counted. In a later
+   cycle a key hit on the kept key replaces the entry like any other. A
+   ``req_`` key hit on the first key is ignored when the beat that completes
+   the entry is that key's last, so ``req_`` goes on to steps 2 and 3. Any
+   other key hit on the first key in that cycle replaces the entry: the line
+   still retires, and the second key is dropped as a replaced transaction, so
    RETRIED increments and the line becomes a lost update. The line takes its
    retire port before the lost update enters the lost-update queue, so the
    bank stores the line first and then invalidates it.
@@ -276,8 +280,9 @@ reclaim and the hit entry was its pick, ``req_`` is refused.
 
 If a request attaches as a second key to an entry in the cycle in which that
 entry completes, the entry stays live for the new key alone, with no half
-present and an age of zero, and the completed line is still retired. Such an
-entry takes no further key.
+present and an age of zero, and the completed line is still retired. This
+holds for a fill key too, whose line is then stored after the completed one.
+Such an entry takes no further key.
 
 Line assembly
 ~~~~~~~~~~~~~
@@ -304,22 +309,29 @@ from memory stands in them. A complete entry is freed at once and its line is
 retired. A beat that matches no live entry is an orphan and increments
 ORPHAN.
 
-A second key that is a snoop or a write never holds back the line that it
-attached to, and the line never drops that key's later halves. The key's data
-may come much later, or never (a write that the slice answered with RetryAck,
-a snoop answered without data), and meanwhile the line is the newest data
-that the bank could compare a clean snoop or fill against. When the entry
-completes and its second key, a snoop or a write, has halves still to come,
-the completed line is retired at once, with the halves that the key has
-written so far. The entry stays live for that key alone, with no half
-present, an age of zero and only the halves that the key has not yet written
-still expected (both for a snoop that has sent none). Those halves are
-assembled and retired as a line of their own, after the first in the same
-bank queue, so the bank stores them over the line's. A key that never sends
-them expires alone (see `Timeouts`_), and its line becomes a lost update,
-while the completed line has already been stored. A fill second key is never
-kept, because memory data must not be stored over newer data: its later
-beats are orphans.
+A second key that is a snoop or a write does not hold back the line that it
+attached to, with the one exception below, and the line never drops that key's
+later halves. The key's data may come much later, or never (a write that the
+slice answered with RetryAck, a snoop answered without data), and meanwhile
+the line is the newest data that the bank could compare a clean snoop or fill
+against. When the entry completes and its second key, a snoop or a write, has
+halves still to come, the completed line is retired at once, with the halves
+that the key has written so far. The entry stays live for that key alone, with
+no half present, an age of zero and only the halves that the key has not yet
+written still expected (both for a snoop that has sent none), and it takes no
+further key. Those halves are assembled and retired as a line of their own,
+after the first in the same bank queue, so the bank stores them over the
+line's. A key that never sends them expires alone (see `Timeouts`_), and its
+line becomes a lost update, while the completed line has already been stored.
+A fill second key that attached before the completion cycle is never kept,
+because memory data must not be stored over newer data: its later beats are
+orphans.
+
+A write second key does hold back its line when the first key is a one-half
+partial write. The entry awaits every half that either key expects, so it
+waits for the other half that the second write expects. If that write sends
+nothing, the entry waits until it expires (see `Timeouts`_), and its line is
+never compared.
 
 A line whose present halves are all cancelled is dropped at completion and
 increments CANCELLED. Other lines go to their bank, where each half is handled
@@ -386,8 +398,9 @@ line (POISON_DROP, ``flt_poison_err``, a log record).
 
 A clean half is compared only when the stored state is clean or dirty, clean
 compares are not suspended, and no lost update for the same bank is waiting
-(in the lost-update queue, in a retire register or in the bank queue).
-Otherwise the line increments UNKNOWN_SIG once and is
+(see `Lost updates`_) when the line is at B2. A line whose last beat was on
+the pins in cycle n and that meets no bank contention is at B2 in the cycle
+that starts at edge n+7. Otherwise the line increments UNKNOWN_SIG once and is
 not compared. A difference in any bit of a compared half raises one mismatch
 event for the line (MISMATCH, ``flt_data_err``, a log record).
 
@@ -431,39 +444,55 @@ a cycle is not freed by expiry in that cycle. The phase of the tick and of
 the epoch follows a free-running cycle count, so write CONFIG before traffic
 when a test depends on them.
 
-When an entry completes while its second key is a snoop or a write with
-halves still to come, the completed line is retired and the entry stays live
-for that key alone, with no half present and an age of zero, as after an
-attachment in the completion cycle (see `Line assembly`_). Data that the key
-sends later is then assembled and stored. An entry kept for a snoop is a
-snoop entry and expires after two ticks, and one kept for a write after
-three.
+When an entry completes while its second key is a snoop or a write with halves
+still to come, the completed line is retired and the entry stays live for that
+key alone, with no half present and an age of zero, and takes no further key,
+as after an attachment in the completion cycle (see `Line assembly`_). Data
+that the key sends later is then assembled and stored. An entry kept for a
+snoop is a snoop entry and expires after two ticks, and one kept for a write
+after three.
 
 Lost updates
 ~~~~~~~~~~~~
 
-A transaction that is refused, replaced, reclaimed or expires, and a line
-that finds its bank queue full, may have changed the line without the bank
-seeing it. Its line address goes into an eight-entry lost-update queue. The
-head of that queue is sent to its bank as an invalidation on any retire port
-that is idle. An invalidation that finds its bank queue full goes back into
-the lost-update queue. When a line address arrives and the lost-update queue
-has no room, LOST_OVERFLOW increments, clean compares are suspended and
-STATUS.SUSPENDED is set, until software writes CONTROL.REARM. An overflow in
-the cycle in which REARM acts is counted, but it leaves SUSPENDED clear,
-because the sweep that follows invalidates every line.
+A transaction that is refused, replaced, reclaimed or expires, and a line that
+finds its bank queue full, may have changed the line without the bank seeing
+it. Its line address goes into an eight-entry lost-update queue, at edge m+4
+for a request on the pins in cycle m that is refused, replaces an entry or
+reclaims one, at edge c+5 for an entry that expires, where c is the last cycle
+in which a beat on the pins still reaches the entry, and at edge n+7 for a
+line whose last beat was on the pins in cycle n and that its bank queue
+refuses. The oldest lines of the queue are sent to their banks as
+invalidations, one on each idle retire port, lowest port first. An
+invalidation that finds its bank queue full goes back into the lost-update
+queue.
+
+A lost update is waiting for its bank from the edge at which it enters the
+queue (from edge n+6 for a line that its bank queue refused) until the edge at
+which its invalidation reaches B2 in the bank. With nothing ahead of it in the
+lost-update queue or in the bank queue, that is four edges after it entered
+the queue, edge m+8 for a request. While it waits, the bank compares no clean
+half (see `Bank operations`_).
+
+When a line address arrives and the lost-update queue has no room,
+LOST_OVERFLOW increments, clean compares are suspended and STATUS.SUSPENDED is
+set, until software writes CONTROL.REARM. An overflow in the cycle in which
+REARM acts is counted, but it leaves SUSPENDED clear, because the sweep that
+follows invalidates every line.
 
 Bank queues
 ~~~~~~~~~~~
 
 Each bank queue holds four lines and takes up to three in a cycle, in retire
-port order. A line that finds the queue full increments QUEUE_FULL and, unless
-all of its halves are clean, becomes a lost update. A refused invalidation
-goes back to the lost-update queue and is not counted. A line that arrives
-while its bank sweeps is dropped and not counted. Lines of one bank are
-handled in queue order. A line is held in the queue while a line with the same
-index is between its read and its write, so that it sees the stored result of
-the line before it.
+port order. A line that arrives while the queue holds four lines is refused,
+even when the head issues in that cycle. It increments QUEUE_FULL and, unless
+every half that it carries is clean, becomes a lost update. Cancelled halves
+are not carried, so a line with one clean and one cancelled half is not lost.
+A refused invalidation goes back to the lost-update queue and is not counted.
+A line that arrives while its bank sweeps is dropped and not counted. Lines of
+one bank are handled in queue order. A line is held in the queue while a line
+with the same index is between its read and its write, so that it sees the
+stored result of the line before it.
 
 Faults
 ~~~~~~
@@ -488,18 +517,21 @@ Every event also writes a record into the 16-record fault log. At most one
 record is written each cycle, in this order: parity on the fill, writeback and
 snoop data taps, then bank 0 to bank 15, mismatch before poison. An event that
 finds no room, or that loses to another event in the same cycle, sets
-STATUS.LOG_LOST. The record is written, or LOG_LOST set, 2 cycles after the
-event sets its flag. CLEAR_LOG_LOST and a lost record in the same cycle leave
-LOG_LOST set, as for the flags. Counters count every event.
+STATUS.LOG_LOST. The record is written 2 cycles after the event sets its flag.
+LOG_LOST is set 1 cycle after the flag for an event that loses to another
+event of its cycle, and 2 cycles after it for an event that finds no room. A
+CLEAR_LOG_LOST that acts at the edge at which LOG_LOST is set leaves it set,
+as for the flags. Counters count every event.
 
 Registers
 ---------
 
-Offsets are in bytes. RO registers ignore writes. Every counter is 32 bits.
-Traffic counters wrap. Fault and unchecked counters saturate at 0xFFFFFFFF.
-A write to any counter clears it, or, when CONFIG.COUNTER_LOAD is 1, loads
-the written value. A write and an increment of the same counter in the same
-``core_clk`` cycle leave the written value.
+Offsets are in bytes. RO registers ignore writes. Bits outside the named
+fields read 0, and writes to them have no effect. Every counter is 32 bits.
+LINES and FILLS wrap, and every other counter saturates at 0xFFFFFFFF. A write
+to any counter clears it, or, when CONFIG.COUNTER_LOAD is 1, loads the written
+value. A write and an increment of the same counter in the same ``core_clk``
+cycle leave the written value.
 
 ======== =============== ==== ===============================================
 Offset   Name            Type Content
@@ -544,30 +576,71 @@ Offset   Name            Type Content
 
 CONTROL bits act when written as 1 with ``axi_wstrb[0]`` set. CONFIG bytes are
 written where their strobe is set. A counter write acts when any strobe is
-set.
+set, and it then clears the counter or loads all 32 bits of the written value,
+whatever the strobes.
 
 In the log, TAP is the data tap of a parity event, or the retire port (0 to 2)
 that carried the line of a bank event. BANK and LA are 0 for a parity event.
 TXNID is the beat's TxnID for a parity event and the first key's TxnID for a
-bank event. A record stays at the head until a read of LOG1 pops it. A pop and
-a new record in the same cycle are both taken, also when the log is full.
+bank event. For a line that an entry kept for its second key retires, TXNID is
+that key's TxnID. A record stays at the head until a read of LOG1 pops it. A
+pop and a new record in the same cycle are both taken, also when the log is
+full. With the log empty, LOG0 and LOG1 read 0 and a read of LOG1 pops
+nothing.
 
 READY is 0 from reset, and after REARM, until every bank has written the
-invalid state to all 256 indices (256 cycles). Until then every tap is
-ignored and nothing is counted.
+invalid state to all 256 indices (256 cycles). Until then every tap is ignored
+and nothing is counted. After REARM, READY reads 1 from the 261st ``core_clk``
+edge after the ``cfg_clk`` edge of the write's last handshake, and the taps
+take the beats and requests that the 262nd edge and later edges sample.
+`Resets`_ gives the same edges for a core reset.
 
 REARM clears the tracker, the lost-update queue, the bank queues and
 SUSPENDED, and starts the bank sweep. Counters, flags and the log are kept.
+With REARM acting at edge A (see `Clock domains`_), a beat or request on the
+pins in cycle A-4 or earlier is handled and counted as usual, and so is a
+request in cycle A-3. A beat in cycle A-3 is checked for DataCheck errors and
+then dropped without a count. From cycle A-2 on every tap is ignored until
+READY.
 
 Clock domains
 -------------
 
 ``cfg_clk`` is synchronous to ``core_clk``. The counters, the log and the
 flags live on ``core_clk`` and are read across the boundary without
-synchronizers. A write to CONTROL or to a counter reaches the ``core_clk``
-side as a request that acts in exactly one ``core_clk`` cycle. A pop of the
-log acts once for each R handshake of a LOG1 read. A read that follows a pop
-returns the next record.
+synchronizers. A read returns the values held after the first ``core_clk``
+edge that follows its AR handshake. A write to CONTROL or to a counter reaches
+the ``core_clk`` side as a request that acts in exactly one ``core_clk``
+cycle, at the fourth ``core_clk`` edge after the ``cfg_clk`` edge of its last
+AW or W handshake. A pop of the log acts once for each R handshake of a LOG1
+read, at the second ``core_clk`` edge after that handshake. A read that
+follows a pop returns the next record.
+
+The same-cycle rules of `Registers`_ and `Faults`_ (a flag set against its
+clear, a counter write against an increment, a pop against a new record) apply
+where both sides act at the same edge. A flag is set at the edge given in
+`Faults`_, and each counter increments at the edge below, counted from the
+cycle in which its beat or request was on the pins. The bank counters assume
+no bank contention.
+
+====== ============================================= ==============================
+Edge   Counted from                                  Counters
+====== ============================================= ==============================
+n+4    cycle n of a beat with a DataCheck error      PARITY_FIL, PARITY_WBK,
+                                                     PARITY_SNP
+n+6    cycle n of the beat                           ORPHAN
+n+6    cycle n of the line's last beat               CANCELLED
+m+5    cycle m of the request                        TRACKER_FULL, RETRIED,
+                                                     SNOOP_NO_DATA of a reclaim
+c+6    cycle c, the last in which a beat still       TIMEOUT, SNOOP_NO_DATA of an
+       reaches the entry                             expiry
+n+8    cycle n of the line's last beat               QUEUE_FULL
+E+2    edge E at which the lost update would enter   LOST_OVERFLOW
+       the queue (see `Lost updates`_)
+n+11   cycle n of the line's last beat               LINES, FILLS, MISMATCH,
+                                                     POISON_DROP, TAG_MISS,
+                                                     UNKNOWN_SIG, FILL_CONFLICT
+====== ============================================= ==============================
 
 Resets
 ------
@@ -624,12 +697,14 @@ Read address taken at the closing edge    The read returns the value from before
 Read data pending                         Given after the slave reopens.
 ========================================= ====================================================
 
-After ``core_rst_n`` rises, count from the first edge that samples it high
-as edge 1. The core side acts normally from edge 5, and the slave reopens at
-the first ``cfg_clk`` edge at or after edge 5 and takes its first transfer
-at the next ``cfg_clk`` edge. Counted in ``cfg_clk`` edges, a cfg reset
-closes the slave at edge 3 and clears it from edge 4, and the slave takes
-transfers again from edge 4 after ``cfg_rst_n`` rises.
+After ``core_rst_n`` rises, count from the first edge that samples it high as
+edge 1. The core side acts normally from edge 5. STATUS.READY reads 1 from
+edge 261, and the taps take the beats and requests that edge 262 and later
+edges sample. The slave reopens at the first ``cfg_clk`` edge at or after edge
+5 and takes its first transfer at the next ``cfg_clk`` edge. Counted in
+``cfg_clk`` edges, a cfg reset closes the slave at edge 3 and clears it from
+edge 4, and the slave takes transfers again from edge 4 after ``cfg_rst_n``
+rises.
 
 Where requests meet
 -------------------
@@ -689,10 +764,13 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Line retired, request takes the entry, no count
      - ``retry`` (key back in the completion cycle)
    * - Key hit on an entry kept for its snoop
-     - ``snp_`` renews it, ``req_`` goes on without it
+     - In the completion cycle ``snp_`` renews it, nothing counted, and
+       ``req_`` goes on without it. Later a hit on the kept key replaces
+       the entry (step 1): RETRIED, line lost
      - ``snoop_key_reused_on_entry_kept_for_silent_snoop``, ``messages_kept_snoop``
    * - Key hit on the write an entry is kept for
-     - ``req_`` renews it, nothing counted
+     - In the completion cycle ``req_`` renews it, nothing counted. Later it
+       replaces the entry (step 1): RETRIED, line lost
      - ``retire_early_write_key_retried_as_line_completes``
    * - Line completes before its second key's halves
      - Line retired, entry kept for the key's halves
@@ -775,7 +853,9 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Not freed by expiry in that cycle
      - ``retry`` (key reuse and attachment against the expiry)
    * - REARM and a beat or request
-     - Counted before the REARM, then ignored until READY
+     - With REARM acting at edge A, handled when on the pins by cycle A-4
+       (a request by A-3). A beat in cycle A-3 is checked for DataCheck and
+       dropped uncounted. Later ones are ignored until READY
      - ``loss`` (REARM against a DataCheck error)
    * - REARM and a line on its way to the bank
      - Processed before the sweep, or dropped uncounted

@@ -171,8 +171,13 @@ queue even though it retires.
 
 A second key does not hold back its line (finding MC-8 of the design review).
 A copy-back write that the slice answers with RetryAck sends no data, and a
-line held for it would keep newer data from the bank while a later clean
-snoop of the line was compared against older stored data.
+line held for it would keep newer data from the bank while a later clean snoop
+of the line was compared against older stored data. The one exception is a
+write second key on an entry whose first key is a one-half partial write. The
+entry awaits every half that either key expects, so it also waits for the
+other half that the second write expects. If that write sends nothing, the
+entry waits until it expires, and its line is never compared (finding RR-5,
+open).
 
 The rule costs each entry a register for the dropped key and moves the
 second key's two expected-half bits out of its key clock gate. Over the
@@ -220,11 +225,11 @@ A transaction that is refused, replaced, reclaimed or expires, snoops
 included, may have changed its line without the bank seeing it, and a stale
 signature would later raise a false flag on a clean compare. Its line address
 therefore goes into the eight-entry lost-update queue, and so does a line that
-finds its bank queue full unless all of its halves are clean. The head of the
-queue goes out as an invalidation on any retire port that is idle in that
-cycle. While an invalidation for a bank is waiting, that bank compares no clean
-half. When the queue overflows, clean compares are suspended until software
-re-arms the checker.
+finds its bank queue full unless every half that it carries is clean. The
+oldest lines of the queue go out as invalidations, one on each retire port
+that is idle in that cycle, lowest port first. While an invalidation for a
+bank is waiting, that bank compares no clean half. When the queue overflows,
+clean compares are suspended until software re-arms the checker.
 
 Line classes and bank operations
 --------------------------------
@@ -261,8 +266,9 @@ Same-index hold
 ~~~~~~~~~~~~~~~
 
 The head is held while a line with the same index that may write is in B1 or
-B2. It issues after that line's write, in cycle c+4 at the earliest, and reads
-the stored result.
+B2. A line may write when it is an invalidation or has a fill, dirty,
+full-write or partial-write half. It issues after that line's write, in cycle
+c+4 at the earliest, and reads the stored result.
 
 Sweep
 ~~~~~
@@ -279,7 +285,9 @@ events from B2 of each bank. F0 sets the two flag registers, writes at most one
 record a cycle into the 16-record fault log and increments the counters. The
 flags, the counters and the log live on ``core_clk``. The register file is an
 AXI4-Lite slave on ``cfg_clk``, and it reads the ``core_clk`` values directly
-across the synchronous boundary, within one ``core_clk`` period.
+across the synchronous boundary. It samples them at the ``cfg_clk`` edge that
+follows the AR handshake, so a read returns the values held after the first
+``core_clk`` edge that follows the handshake.
 
 A request from the ``cfg_clk`` side (a CONTROL write, a counter write or a log
 pop) crosses as a toggle of a ``cfg_clk`` register. The ``core_clk`` side
