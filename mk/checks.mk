@@ -86,7 +86,7 @@ equiv-final-bad: $(EQUIV_INPUTS) scripts/break_netlist.py
 	    { echo "equiv-final-bad: no gate was changed"; exit 1; }
 	$(EQUIV_RUN) --expect-difference $(CHECK_DIR)/equiv/bad $(CHECK_DIR)/equiv/bad.v
 
-.PHONY: report-banks report-timing-ends
+.PHONY: report-banks report-timing-ends report-crossings
 
 # Where each bank's registers lie against its own channel, and the M6 wires of its SRAM nets over the other
 # columns of the array
@@ -114,3 +114,19 @@ report-timing-ends:
 	    $(RUN_REPORT_TIMING_ENDS) > $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt 2>&1 || \
 	    { tail -20 $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt; exit 1; }
 	@grep -v "^read \|^generated-by\|^\[" $(TIMING_ENDS_DIR)/$(TIMING_ENDS_MODE).txt
+
+# Slack of the paths between core_clk and cfg_clk, and the clock arrival at the clock mux inputs, of the routed
+# design with the flow's extraction, one corner and mode in each session
+CROSSINGS_DIR = $(CHECK_DIR)/crossings
+report-crossings:
+	@test -n "$(RUN_REPORT_CROSSINGS)" || { echo "report-crossings: the tool set-up gives no RUN_REPORT_CROSSINGS"; exit 1; }
+	mkdir -p $(CROSSINGS_DIR)
+	@for corner in SS FF; do \
+	    for mode in func shift; do \
+	        report=$(CROSSINGS_DIR)/$${corner}_$${mode}.txt; \
+	        CROSS_CORNER=$$corner CROSS_MODE=$$mode CROSS_DEF=$(CHECK_RESULTS)/6_final.def \
+	        CROSS_SPEF=$(CHECK_RESULTS)/6_final.spef $(RUN_REPORT_CROSSINGS) > $$report 2>&1 || \
+	            { tail -20 $$report; exit 1; }; \
+	        grep "^report_crossings:" $$report; \
+	    done; \
+	done
