@@ -36,6 +36,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 27  closure.rst        GDS            +19.5 ps  0           +2.2 ps  1        0   36,618   714c9ad, RTL 1bf92ec
 28  closure.rst        GDS            +20.4 ps  0           +1.9 ps  0        0   36,618   a750fde, RTL 1bf92ec
 29  eco1.rst           GDS            +20.7 ps  0           +2.0 ps  0        0   36,619   (d)
+30  eco2.rst           GDS            +22.9 ps  0           +3.6 ps  0        0   37,531   (e)
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -82,3 +83,13 @@ shows it, drawn by ``flow/picture.tcl`` from its final DEF. Its clean-clone
 ``make signoff`` is recorded in ``signoff_seventh.rst``, where the sign-off
 command ran out of memory, and in ``signoff_eighth.rst``, where it gave
 SIGNOFF PASS.
+
+Run 30 is functional ECO 2 (``eco2.rst``): (e) the release flow of
+a750fde on the RTL of release 1.1 with the tracker repairs of commit
+771c6ed, laid out anew by ``make eco`` of commit 7ebd3a4. Its slack and
+hold are sign-off's, setup in the func mode at SS and hold the worst over
+both modes and all corners, and its area is the instance area with the
+SRAMs that sign-off's placement check reads (77.6% of the core). It is
+release 1.2, and ``redstart_dpc_eco2.png`` shows it, drawn by
+``flow/picture.tcl`` from its final DEF. Its clean-clone ``make signoff``
+is recorded in ``signoff_ninth.rst``.
