@@ -9,18 +9,17 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
-The block you take is release 1.1, the layout of functional ECO 1 (run 29).
-ECO 1 closes the AXI4-Lite slave before the logic behind it takes a reset,
-and adds seven cells to the routed layout of release 1.0 (run 28, built
-from commit a750fde with the RTL of commit 1bf92ec) without moving any of
-its cells (``runs/eco1.rst``). The pins, the outline and the clock trees are
-those of run 28, as the ECO's sign-off checks, so the clock, pin and budget
-figures below were measured on run 28 unless a paragraph names run 29. The
-power and static drop figures come from the whole sign-off of release 1.0,
-which read the same figures as run 27 to the digits given here; the whole
-sign-off of release 1.1 (commit 5c1248c, ``runs/signoff_eighth.rst``) read
-them again on run 29: 212.8 mW, a drop of 2.36% on VDD and 1.38% on VSS. The
-measurements behind them are recorded in ``runs/final_layout.rst``.
+The block you take is release 1.2, the layout of functional ECO 2 (run 30,
+commit 2b6a53a). It is a new layout of the RTL of release 1.0 with the
+patches ``eco/1`` to ``eco/4`` applied, made with the release flow and its
+settings. The patches close the AXI4-Lite slave before the logic behind it
+takes a reset (ECO 1, ``runs/eco1.rst``) and repair four tracker faults that
+left lines unchecked (ECO 2, ``runs/eco2.rst``). The pins, the pin order and
+the outline are those of releases 1.0 (run 28) and 1.1 (run 29), as the
+sign-off of ECO 2 checks. The cells, clock trees, wires, scan chains,
+parasitics and timing are new. Every figure below was measured on run 30
+unless a paragraph names another run. The power and static drop figures come
+from the whole sign-off of release 1.2 on run 30.
 
 Clocks
 ------
@@ -41,29 +40,29 @@ Insertion delay
 Each clock has a tree of its own inside the block, and the block's registers
 see the clock late by that tree's delay. The table gives the late arrival at
 the registers' clock pins, counted from the clock's pin with the 5% late
-derate of the constraints, as ``make report-clocks`` measured it on run 28
-(commit a750fde).
+derate of the constraints, as ``make report-clocks`` measured it on run 30
+with the flow's extraction.
 
 ========== ====== ============================ ============================
 Clock      Mode   SS: mean (min to max)        FF: mean (min to max)
 ========== ====== ============================ ============================
-core_clk   func   330.2 ps (313.3 to 351.7)    209.9 ps (194.0 to 226.0)
-cfg_clk    func   332.5 ps (330.2 to 334.0)    200.7 ps (199.5 to 202.4)
-scan_clk   shift  387.4 ps (364.3 to 409.0)    237.3 ps (213.9 to 253.5)
+core_clk   func   489.3 ps (468.5 to 527.5)    277.4 ps (259.9 to 311.1)
+cfg_clk    func   480.3 ps (478.9 to 481.9)    265.2 ps (264.2 to 266.3)
+scan_clk   shift  547.6 ps (522.4 to 585.9)    312.1 ps (293.8 to 345.9)
 ========== ====== ============================ ============================
 
-The SRAM clock pins are clocked ahead of their bank's registers, by 34.2 to
-94.5 ps at SS and 22.4 to 58.0 ps at FF (run 28), because the SRAM read
-needs the time.
+The SRAM clock pins are clocked ahead of their bank's registers, by 73.5 to
+162.9 ps at SS and 38.1 to 84.9 ps at FF, because the SRAM read needs the
+time.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, which the constraints take midway between the early and the late
-arrival. In run 28 (commit a750fde) that is 305.9 ps for ``core_clk``, 311.9
-ps for ``cfg_clk`` and 359.8 ps for ``scan_clk`` at SS, and 195.5, 188.5 and
-221.3 ps at FF. Your clock tree must therefore deliver each clock to the
-block's pin early by about that delay, as for any sink with that insertion
-delay. The timing models carry the same trees as their clock tree paths (see
-`Abstract and timing models`_).
+arrival. In sign-off's timing of run 30 that is 447.8 ps for ``core_clk``,
+437.8 ps for ``cfg_clk`` and 502.5 ps for ``scan_clk`` at SS, and 255.7,
+240.6 and 289.3 ps at FF. Your clock tree must therefore deliver each clock
+to the block's pin early by about that delay, as for any sink with that
+insertion delay. The timing models carry the same trees as their clock tree
+paths (see `Abstract and timing models`_).
 
 cfg_clk against core_clk
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -79,19 +78,20 @@ same divider and deliver them aligned.
 Any phase error between the two pins adds to the paths between the domains.
 A ``cfg_clk`` edge that arrives late takes its delay from the hold of the
 paths into ``cfg_clk`` and from the setup of the paths out of it, and an
-early edge takes it from the other two. A session of the layout tool on run
-28 (commit a750fde), with the flow's own extraction rather than sign-off's,
-found these worst slacks, in ps:
+early edge takes it from the other two. ``make report-crossings`` gives
+these worst slacks on run 30, with the flow's own extraction rather than
+sign-off's, in ps:
 
 ============================ ========= ========= ========= =========
 Paths                        Setup SS  Hold SS   Setup FF  Hold FF
 ============================ ========= ========= ========= =========
-``core_clk`` to ``cfg_clk``  74.7      45.0      322.8     23.9
-``cfg_clk`` to ``core_clk``  77.3      102.4     381.2     22.7
+``core_clk`` to ``cfg_clk``  83.2      60.4      341.8     27.6
+``cfg_clk`` to ``core_clk``  99.2      90.3      381.8     26.3
 ============================ ========= ========= ========= =========
 
-The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 23 ps
-late or 22 ps early against ``core_clk``. Both limits are set at FF. The
+The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 27 ps
+late or 26 ps early against ``core_clk``. Both limits are set at FF, where
+the hold of the paths into ``cfg_clk`` and out of it leaves the least. The
 slacks already allow for the constraints' uncertainty (21 ps for setup and 8
 ps for hold), and the window is what remains for your skew between the two
 pins.
@@ -102,31 +102,32 @@ scan_clk through the clock muxes
 ``scan_clk`` has no tree of its own. Each functional tree starts at a clock
 mux (``u_core_clock_mux`` and ``u_cfg_clock_mux``), which passes ``scan_clk``
 when ``scan_mode`` = 1. In shift mode ``scan_clk`` therefore runs through both
-functional trees. In run 28 ``scan_clk`` enters through a port buffer and
-splits. One branch reaches the core mux through one more BUFx12f, and the
-other reaches the cfg mux through a BUFx12f and four BUFx2 balance buffers.
-The flow adds these buffers after the trees are built, so that ``scan_clk``
-reaches the two muxes with about the offset that the functional clocks have.
-The ``cfg_clk`` tree serves only 153 registers and is shallow. The
-functional ``cfg_clk`` therefore passes three balance buffers ahead of its
-mux, which bring its registers level with those of ``core_clk``.
+functional trees. In run 30 ``scan_clk`` passes two BUFx12f, the port buffer
+and one more, to the core mux. The second of them also drives a third BUFx12f,
+which reaches the cfg mux through eight BUFx2 balance buffers. The flow adds
+these buffers after the trees are built, so that ``scan_clk`` reaches the two
+muxes with about the offset that the functional clocks have. The ``cfg_clk``
+tree serves only 154 registers and is shallow. The functional ``cfg_clk``
+therefore passes five balance buffers (BUFx4) ahead of its mux, which bring
+its registers close to those of ``core_clk`` (9.1 ps ahead at SS and 12.2 ps
+at FF).
 
-Arrival at the mux inputs in run 28 (commit a750fde), from the clock's pin,
-with the flow's extraction:
+Arrival at the mux inputs, from the clock's pin, with the flow's extraction
+(``make report-crossings``):
 
 ================================ ========== ==========
 Mux input                        SS         FF
 ================================ ========== ==========
-``core_clk`` at the core mux     42.5 ps    31.3 ps
-``cfg_clk`` at the cfg mux       239.5 ps   143.4 ps
-``scan_clk`` at the core mux     102.7 ps   61.6 ps
-``scan_clk`` at the cfg mux      281.6 ps   162.9 ps
+``core_clk`` at the core mux     57.1 ps    37.9 ps
+``cfg_clk`` at the cfg mux       349.3 ps   194.4 ps
+``scan_clk`` at the core mux     117.6 ps   75.8 ps
+``scan_clk`` at the cfg mux      400.2 ps   228.8 ps
 ================================ ========== ==========
 
-Between the two mux outputs ``scan_clk`` keeps 175.7 ps of the 198.3 ps that
-the functional clocks have at SS, and 99.4 of 112.2 ps at FF. The registers
-behind the ``cfg_clk`` root therefore receive ``scan_clk`` about 23 ps early
-at SS (``u_regs`` at a mean of 367.3 ps against 387.4 ps over all
+Between the two muxes ``scan_clk`` keeps 282.6 ps of the 292.2 ps that the
+functional clocks have at SS, and 153.0 of 156.5 ps at FF. The registers
+behind the ``cfg_clk`` root receive ``scan_clk`` about 23 ps early at SS
+(``u_regs`` at a mean of 524.6 ps against 547.6 ps over all
 registers). You only deliver ``scan_clk`` to its pin, early by its mean
 arrival, and hold ``scan_mode`` steady while it runs.
 
@@ -179,20 +180,21 @@ step that checks it.
 You need not time the reset pins against the clocks in functional operation.
 The functional constraints bound the path from each reset pin to the first
 stage of its synchronizer by one period of its own clock and check no hold
-there. In run 28 (commit a750fde) that path is a port buffer for
-``core_rst_n`` (131 ps at SS) and two inverters for ``cfg_rst_n`` (239 ps at
-SS), with the flow's extraction. In shift mode both resets are timed like every other input, against
-``scan_clk`` (see `Timing budgets`_). The four-state simulation (``make
-xcheck-netlist``) found every control output known in all 320 cycles after
-both resets on the netlist of run 28.
+there. In sign-off's timing of run 30 that path is six inverters for
+``core_rst_n`` (112 ps from the pin at SS) and four inverters and a buffer for
+``cfg_rst_n`` (294 ps), and both meet their bound at every corner. In shift
+mode both resets are timed like every other input, against ``scan_clk`` (see
+`Timing budgets`_). The four-state simulation (``make xcheck-netlist``) found
+every control output known in all 320 cycles after both resets on the netlist
+of run 30.
 
 Pins
 ----
 
 Every signal pin lies on the die edge. The table gives the pin centres of
-run 28 (commit a750fde) as the final DEF places them, in um from the die's
-south-west corner. The die is 201.042 by 250.29 um. The pins and supply
-straps have not moved since run 27.
+run 30 as the final DEF places them, in um from the die's south-west corner.
+The die is 201.042 by 250.29 um. The pins and supply straps are those of
+releases 1.0 and 1.1 and have not moved since run 27.
 
 ======= ====== ============= ================ ==================================================
 Edge    Pins   Layers        Span             Content
@@ -262,60 +264,62 @@ procedures of ``/opt/signoff/sdc.tcl``. If you read those instead, read the
 block's parasitics first and set the Tcl variable ``clock_tree_built`` to 1.
 Without the variable the budgets count from the ideal clock edge at the
 pins, and the block's inputs then miss hold by about the insertion delay
-(-250.8 ps at SS on ``dat_fil_poison[2]`` in run 28).
+(-250.8 ps at SS on ``dat_fil_poison[2]``, measured on run 28).
 
 Power
 -----
 
 The block's supply pins are its M7 straps, 18 for VDD and 19 for VSS in run
-28, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
+30, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
 each net lies every 10.8 um across the block. Connect every strap.
 
 Two figures are given for the block's power at SS, and they count different
 things. The specification's estimate takes each ``fakeram_256x64`` at 2.0 mW,
 each ``fakeram7_256x34`` at 1.2 mW and the logic at about 40 mW. Sign-off
-(the whole ``signoff run signoff/redstart_dpc.toml --release`` of run 28,
-commit a59e4ba) takes the Liberty power of every cell and SRAM of the final netlist,
-with its parasitics and the activity of the testbench's ``workload`` run, and
+takes the Liberty power of every cell and SRAM of the final netlist, with
+its parasitics and the activity of the testbench's ``workload`` run, and
 adds the specification's 2.0 and 1.2 mW to each SRAM. Its IR drop check
-loads the grid with the same sum.
+loads the grid with the same sum. The figures below are those of the whole
+``signoff run signoff/redstart_dpc_eco2.toml`` of release 1.2 (run 30,
+commit 2b6a53a).
 
 ==================================== ============== =====================
-Part                                 Specification  Sign-off, run 28
+Part                                 Specification  Sign-off, run 30
 ==================================== ============== =====================
 16 x ``fakeram_256x64``              32.0 mW        62.9 + 32.0 mW
 16 x ``fakeram7_256x34``             19.2 mW        62.8 + 19.2 mW
-every other cell                     40 mW          35.9 mW
-total                                91.2 mW        212.8 mW
-current on each rail at 0.63 V       144.8 mA       337.7 mA
+every other cell                     40 mW          37.2 mW
+total                                91.2 mW        214.1 mW
+current on each rail at 0.63 V       144.8 mA       339.8 mA
 ==================================== ============== =====================
 
 Each SRAM draws 3.93 mW by its Liberty view, and 6.7 mW of the sign-off total
 is leakage. The SRAMs' part is an estimate, because they have a typical view
 only, and glitches are not counted, because the simulation has no cell
-delays. Plan the chip's supply for the sign-off figure, about 338 mA on each
+delays. Plan the chip's supply for the sign-off figure, about 340 mA on each
 rail. It counts the SRAMs' Liberty power and the specification's figures
 together and errs on the high side.
 
 The specification's limit of 3% static drop on each rail (18.9 mV) is the
 block's own share. It is measured from the block's M7 pins to its cells, with
 every M7 strap fed along its whole length. At the sign-off power above, run
-28 (commit a59e4ba) drops 2.36% on VDD (14.9 mV, at the meta SRAM of bank
-14) and 1.38% on VSS (8.7 mV, at the meta SRAM of bank 3). The drop of the
-chip's grid up to those pins adds to it, so the chip must deliver the supply
-to the block's M7 pins within what the SoC's budget leaves after the block's
-3%.
+30 drops 2.37% on VDD (14.9 mV, at the meta SRAM of bank 14) and 1.38% on VSS
+(8.7 mV, at the meta SRAM of bank 1). The drop of the chip's grid up to those
+pins adds to it, so the chip must deliver the supply to the block's M7 pins
+within what the SoC's budget leaves after the block's 3%.
 
-The chip has no M8 or M9 either, and must feed each M7 strap at points
-along it. Fed only at its north and south ends, a strap would drop several
-hundred millivolts. The drop along a strap between two feed points counts in
-the chip's share. The table estimates it from the per-cell sign-off power of run 27, whose
-total and drop run 28 repeats,
-for a strap of 0.735 ohm/um (0.40 ohm a square at 0.544 um) that carries the
-current of the 10.8 um wide column around it. The bank array (x 48.3 to
-198.9 um, y 2.2 to 171.8 um) draws 11.4 uA/um2 on average. The worst strap is
-the VDD strap at x 160.8 um, which runs over the meta SRAMs of one bank
-column and carries the column's current as it lies along the strap.
+The chip has no M8 or M9 either, and must feed each M7 strap at points along
+it. Fed only at its north and south ends, a strap would drop several hundred
+millivolts. The drop along a strap between two feed points counts in the
+chip's share. The table estimates it for a strap of 0.735 ohm/um (0.40 ohm a
+square at 0.544 um) that carries the current of the 10.8 um wide column
+around it. The estimate rests on the per-cell sign-off power and the
+placement of run 27 (212.8 mW), not on run 30. The SRAMs, which draw 177 mW
+in both runs, are placed in run 30 as in run 27. The logic of run 30 is
+placed anew and draws 1.3 mW more. The bank array (x 48.3 to 198.9 um, y 2.2
+to 171.8 um) draws 11.4 uA/um2 on average. The worst strap is the VDD strap
+at x 160.8 um, which runs over the meta SRAMs of one bank column and carries
+the column's current as it lies along the strap.
 
 ============================= ====================== ======================
 Feed points on every M7       Bank array average     Worst strap
@@ -334,18 +338,17 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. In run 29 they hold 24,983 SDFH flip-flops: chain 9 holds
-1,564, chains 3, 7, 11 and 15 hold 1,562 and the others 1,561. ECO 1 added
-its three reset flops to chain 9, behind the synchronizers whose outputs
-they hold. The SRAMs are not scanned.
+``scan_out[i]``. In run 30 they hold 24,983 SDFH flip-flops: chains 2, 4,
+6, 9, 11, 13 and 15 hold 1,562 and the others 1,561. The SRAMs are not
+scanned.
 
 An SDFH cell drives QN, the inverse of SI, along the chain. A chain of odd
 length therefore returns its pattern inverted. Expect the chains of 1,561
 flip-flops to shift out the inverse of what you shifted in, and the chains of
-1,562 and 1,564 to shift it out unchanged. One full load takes 1,564
-``scan_clk`` cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern
-through every chain of the netlist of run 29 and found each with that length
-and polarity.
+1,562 to shift it out unchanged. One full load takes 1,562 ``scan_clk``
+cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern through
+every chain of the netlist of run 30 and found each with that length and
+polarity.
 
 ====== ============== ============ ============================================
 Mode   ``scan_mode``  ``scan_en``  Clock on every register
@@ -484,21 +487,21 @@ arrival at the corner that it times, and that register is not the same at
 SS and FF. A file can name only one, so the file names, for each clock, the
 register whose early and late arrivals at SS and at FF come closest to those
 of sign-off's registers there. The header of each file gives the largest
-gap. In run 28 these were:
+gap. In run 30 these are:
 
-======== ====== ================================================ ========
-Mode     Clock  Reference pin                                    Gap
-======== ====== ================================================ ========
-func     core   ``u_tracker.retire[193]$_DFF_P_/CLK``            0.570 ps
-func     cfg    ``u_regs.counter_value[28]$_DFFE_PP_/CLK``       0.132 ps
-shift    scan   ``u_tracker.copy_line[71]$_DFF_P_/CLK``          0.438 ps
-======== ====== ================================================ ========
+======== ====== ==================================================== ========
+Mode     Clock  Reference pin                                        Gap
+======== ====== ==================================================== ========
+func     core   ``g_bank[13].u_bank.compared_line[80]$_DFF_P_/CLK``  0.547 ps
+func     cfg    ``u_regs.counter_value[27]$_DFFE_PP_/CLK``           0.115 ps
+shift    scan   ``u_tracker.retire[62]$_DFF_P_/CLK``                 0.726 ps
+======== ====== ==================================================== ========
 
 A few delays count from the mean clock arrival as a number, because a
 reference register behind their port would put the port ahead of its own
-reference: ``scan_clk`` in func (300.7 ps, and 513.7 ps late) and
-``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in shift (357.5
-ps, and 3,357.5 ps late). These numbers are the means at SS. None of these
+reference: ``scan_clk`` in func (447.8 ps, and 660.8 ps late) and
+``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in shift (501.8
+ps, and 3,501.8 ps late). These numbers are the means at SS. None of these
 ports has a timed path in its mode, so the number changes no slack at either
 corner.
 
@@ -506,8 +509,8 @@ corner.
 FF twice, once from the mode's own SDC read in OpenROAD as sign-off reads it
 and once from the plain file read alone in OpenSTA, on the same netlist and
 SPEF, and fails if any port's worst setup or hold slack differs by more than
-1 ps. On run 28 all 1,271 ports agreed in both modes at both corners, within
-0.570 ps (``runs/views.rst``).
+1 ps. On run 30 all 1,271 ports agreed in both modes at both corners, within
+0.726 ps (``runs/views.rst``).
 
 The timing models are written from copies of the constraints in
 ``constraints/`` without the ``set_driving_cell`` line (see `Abstract and
@@ -516,9 +519,11 @@ timing models`_), not from these files.
 SRAM figures
 ~~~~~~~~~~~~
 
-No port arc of the timing models passes through an SRAM. In the routed
-block no timing path runs from an input port to an SRAM pin, or from an SRAM
-to an output port. The SRAMs' typical view stands in at SS and FF, so the
+No port arc of the timing models passes through an SRAM. In run 28 no
+timing path ran from an input port to an SRAM pin, or from an SRAM to an
+output port. In sign-off's timing of run 30 the worst path into every SRAM
+pin starts at a register, and the worst path to every output port starts
+away from the SRAMs. The SRAMs' typical view stands in at SS and FF, so the
 following figures of the SS and FF models are estimates:
 
 * the minimum period of ``core_clk`` (func) and ``scan_clk`` (shift),
@@ -598,18 +603,18 @@ the build copies to ``redstart_dpc.views.sdc`` without the
 counted into the arcs, and the drivers that you give the block's inputs at the
 chip take its place.
 
-The arcs count from the clock at the block's pins, so they contain the
-block's clock tree. Each model gives the tree's delay from the clock pin to
-the registers as its clock tree paths. In the models of run 28 (commit
-a750fde) these are 206.7 to 338.6 ps for ``core_clk`` and 322.3 to 336.0 ps
-for ``cfg_clk`` at SS, and 136.6 to 224.8 ps and 189.7 to 199.1 ps at FF. The
-inputs therefore need a long hold after the clock edge at the pin
-(``req_valid`` 199.9 ps at SS and 149.4 ps at FF in run 28), and your clock
-tree must deliver ``core_clk`` and ``cfg_clk`` to the block's pins early by
-about the block's insertion delay. The setup and hold arcs include the
-block's 5% derate (10% on the SRAMs). The clock-to-output arcs and the tree
-delays do not. No arc contains the clock uncertainty, which appears only in
-the minimum period of core_clk, so you add your own at the chip.
+The arcs count from the clock at the block's pins, so they contain the block's
+clock tree. Each model gives the tree's delay from the clock pin to the
+registers as its clock tree paths. In the models of run 30 these are 302.4 to
+523.1 ps for ``core_clk`` and 472.7 to 491.8 ps for ``cfg_clk`` at SS, and
+178.0 to 309.4 ps and 249.1 to 260.1 ps at FF. The inputs therefore need a
+long hold after the clock edge at the pin (``req_valid`` 331.3 ps at SS and
+199.5 ps at FF), and your clock tree must deliver ``core_clk`` and ``cfg_clk``
+to the block's pins early by about the block's insertion delay. The setup and
+hold arcs include the block's 5% derate (10% on the SRAMs). The
+clock-to-output arcs and the tree delays do not. No arc contains the clock
+uncertainty, which appears only in the minimum period of core_clk, so you add
+your own at the chip.
 
 The models leave out the following:
 
@@ -631,11 +636,11 @@ The shift models are written the same way from
 ``scan_clk`` to every register, and every data port, ``scan_in`` and
 ``scan_out`` among them, has its arcs to ``scan_clk``. ``core_clk``,
 ``cfg_clk``, ``scan_mode`` and ``scan_en`` have none. Use them to time the
-scan chains at the chip. In the shift models of run 28 (commit a750fde)
-``scan_in`` needs a hold of up to 288.1 ps after ``scan_clk`` at the block's
-pin at SS, and the largest hold arc is 319.4 ps (``dat_fil_poison[2]``),
-because the block's ``scan_clk`` tree is 259.9 to 395.6 ps deep there.
-``scan_out[0]`` follows ``scan_clk`` by 627.2 to 650.3 ps.
+scan chains at the chip. In the shift models of run 30 ``scan_in`` needs a
+hold of up to 394.6 ps after ``scan_clk`` at the block's pin at SS
+(``scan_in[5]``), and the largest hold arc is 457.9 ps (``core_rst_n``),
+because the block's ``scan_clk`` tree is 358.3 to 584.0 ps deep there.
+``scan_out[0]`` follows ``scan_clk`` by 719.0 to 752.4 ps.
 
 The SRAMs have a typical view only, which stands in at all three corners, so
 every arc on a path through an SRAM is an estimate. The wires are those of the
@@ -655,18 +660,18 @@ and LVS decks apply unchanged.
 What was not measured
 ---------------------
 
-The figures of run 28 above come from single measurements on its layout, and
+The figures of run 30 above come from single measurements on its layout, and
 some were not taken at all:
 
-* Sign-off's timing of run 28 (setup, hold and the port audit) is not part of
-  these notes. The slacks between ``cfg_clk`` and ``core_clk``, the mux
-  arrivals and the reset paths come from the flow's extraction.
-* The feed spacing estimates rest on the per-cell power of run 27. Run 28's
-  sign-off gave the same total, SRAM power and drop.
-* The testbench ran on the netlist of run 28 in the release's sign-off
-  (gatesim, 24 of 24 items), before the bench steps added after the
-  release. Those steps passed on that netlist in a separate ``--only
-  gatesim`` run.
+* The insertion delays, the slacks between ``cfg_clk`` and ``core_clk`` and
+  the mux arrivals come from the flow's extraction. The mean arrivals and
+  the reset paths come from sign-off's timing of run 30 (``signoff run
+  signoff/redstart_dpc_eco2.toml --only slack,electrical,routing``).
+* The hold that the inputs miss without ``clock_tree_built`` was measured on
+  run 28 only.
+* The feed spacing estimates rest on the per-cell power and placement of
+  run 27. Run 30's sign-off gave 1.3 mW more in all, the same SRAM power and
+  the same drop to within 0.01%.
 * No chip grid, chip clock tree or chip-level timing was run with the block,
   and the feed spacing figures are estimates that leave the M6 straps out.
 * Current density on the straps (electromigration) and dynamic drop were not

@@ -606,3 +606,75 @@ Every damaged copy of the bad case failed as it must, among them::
 
 The other view checks (models, both SPEF files with all 124,943 routed nets,
 both SDC files on the netlist, the GDS layers) passed as for run 28.
+
+Hand-off of ECO 2 (run 30)
+--------------------------
+
+The clean clone's ``make signoff`` at commit 2b6a53a rebuilt run 30 in
+``build/eco2/flow`` (DEF checksum 6ba83fc1, the same as the working tree's)
+and built its hand-off folder in the views step, in 2,808 s with four
+threads a session. ``make check-views`` then ran in a lane beside the whole
+sign-off with two threads a session and passed in 4,523 s. The manifest
+names commit 2b6a53a, not dirty. The abstract has the checksum of release
+1.0's (``8ec493b56bbe4844``), since pins and outline have not moved.
+
+The plain SDC files take these reference pins, in ps from the arrivals of
+sign-off's own pins at SS and FF::
+
+    views_sdc: core_clk reference pin g_bank[13].u_bank.compared_line[80]$_DFF_P_/CLK, 0.547 ps at most from the arrivals of SS u_tracker.u_lost_queue.slot[198]$_DFFE_PP_/CLK, FF g_bank[5].u_bank.read_signature[6]$_DFF_P_/CLK
+    views_sdc: cfg_clk reference pin u_regs.counter_value[27]$_DFFE_PP_/CLK, 0.115 ps at most from the arrivals of SS u_regs.w_data[28]$_DFFE_PP_/CLK, FF u_regs.request_bits[0]$_DFFE_PP_/CLK
+    views_sdc: scan_clk reference pin u_tracker.retire[62]$_DFF_P_/CLK, 0.726 ps at most from the arrivals of SS u_tracker.g_entry[16].u_entry.key1_type[1]$_DFF_P_/CLK, FF g_bank[7].u_bank.sweep_index[5]$_DFFE_PP_/CLK
+
+The SS register of ``core_clk`` and ``cfg_clk`` is the one that sign-off's
+slack check on run 30 took (``nearest`` in its ``sta.tsv``). The delays that
+count from the mean arrival as a number are 447.81 ps for ``core_clk`` in
+the func file and 501.77 ps for ``scan_clk`` in the shift file. The first is
+sign-off's mean. The second is 0.74 ps below sign-off's 502.51 ps. The shift
+sessions found rising arrivals at only 4,061 of the 24,983 register clock
+pins (``wrote ... shift.SS.arrivals, 4061 clock pins``), and the mean over
+those pins is 501.77 ps, so the session's mean covered only them. The ports
+that use it have no timed path in shift mode, so no slack moves.
+
+The comparison with sign-off's own constraints::
+
+    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.4911 ps (hold, scan_out[10])
+    compare_port_slack: func/FF: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.5473 ps (setup, scan_out[13])
+    compare_port_slack: shift/SS: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.1617 ps (hold, axi_awaddr[8])
+    compare_port_slack: shift/FF: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.7256 ps (hold, dat_fil_check[15])
+    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.7256 ps (shift/FF hold dat_fil_check[15])
+
+The other checks passed: 62 checks on the func models and 59 on the shift
+models, both SPEF files annotating all 135,056 nets with wires (359 have
+none, 187.71 pF in all), both SDC files read on the netlist without a
+missing object, and no shape on M8, M9, V7, V8 or V9 in the GDS. The model
+figures, the worse of rise and fall at the smallest slews and load, in ps:
+
+========================================= ================ ================
+Arc                                       SS               FF
+========================================= ================ ================
+``core_clk`` clock tree paths             302.4 to 523.1   178.0 to 309.4
+``cfg_clk`` clock tree paths              472.7 to 491.8   249.1 to 260.1
+``req_valid`` hold to ``core_clk``        331.3            199.5
+``scan_clk`` clock tree paths             358.3 to 584.0   214.3 to 349.6
+hold arcs to ``scan_clk``, 1,179          239.3 to 457.9   155.5 to 259.5
+``scan_in`` hold to ``scan_clk``, most    394.6            250.1
+``scan_out[0]`` from ``scan_clk``         719.0 to 752.4   394.6 to 411.6
+========================================= ================ ================
+
+The trees are about 150 ps deeper at SS and 70 ps at FF than in run 28, as
+``make report-clocks`` also shows. The highest hold arc to ``scan_clk`` is
+now that of ``core_rst_n`` and the lowest that of ``cfg_rst_n``. The most
+that a ``scan_in`` port needs is that of ``scan_in[5]`` at SS and
+``scan_in[10]`` at FF. The ``scan_in`` figures were read from the models
+with the functions of ``scripts/check_views.py``, which prints only
+``scan_in[0]``.
+
+``make check-views-bad`` passed in 478 s, every damaged copy failing as it
+must, among them::
+
+    check-views-bad: delay case failed as expected: compare_port_slack: FAIL: func/SS: setup slack differs from sign-off's by more than 1 ps at 1 port: flt_data_err (91.2 against 100.8)
+    check-views-bad: procedure case failed as expected: port_slack: FAIL: .../redstart_dpc.func.sdc line 751 is no plain constraint (invalid command name "at_mean_arrival")
+    check-views-bad: gds case failed as expected: check_gds_layers: FAIL: M8 holds 1 shape on 80/0
+
+No chip-level flow read the folder, and the models' clock tree paths and
+SRAM arcs rest on the SRAMs' typical view, as for run 28.
