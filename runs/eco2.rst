@@ -109,6 +109,10 @@ shift  TT      +6665.20    +7.67
 shift  FF      +6739.20    +3.61
 =====  ======  ==========  =========
 
+The clock trees came out deeper than run 28's: ``make report-clocks`` gives
+a mean ``core_clk`` arrival of 489.3 ps at SS (330.2 ps in run 28) and 277.4
+ps at FF (209.9 ps), with setup and hold still met at every corner.
+
 The ``[frozen]`` check kept pins, pin order and outline (3 of 3 items). Its
 figures show the layout is new: 27,485 cells added, 17,373 removed and
 104,666 moved against release 1.0.
@@ -136,12 +140,19 @@ case of its own.
 Reclaims beside a retry
 -----------------------
 
-Coverage of patches 1 to 5 showed one branch of the repair unreached: the
-snoop's reclaim choice while ``req_`` has a key hit.
-``eco/6_snoop_reclaim_beside_retry.bench.patch`` drives it in two cases of
-the retry run, and all 12 runs pass with it. Within that branch, the choice
-of the next highest entry is never taken, because ``req_`` keys are fill or
-write keys and never hit a snoop entry; the term is as old as release 1.0.
+Coverage of patches 1 to 5 showed one branch of the repair unreached, in
+the snoop's reclaim choice while ``req_`` has a key hit, and no case drove
+that choice at all. ``eco/6_snoop_reclaim_beside_retry.bench.patch`` drives
+it in two cases of the retry run, and all 12 runs pass with it. A probe on a
+scratch copy of the RTL shows the choice taken in both cases. The branch
+that coverage still reports (``dpc_tracker.sv`` line 454, its then-branch)
+is the choice of the next highest entry within it, which cannot be reached:
+``req_`` keys are fill or write keys and never hit a snoop entry, a term as
+old as release 1.0. The function sign-off of patches 1 to 6
+(``signoff run signoff/redstart_dpc_eco2.toml --only
+lock,design,bench,coverage,mutants`` at commit 3244947) passed: 17 of 17
+bench items, 99.9% of lines (998 of 999), 99.36% of branches (309 of 311),
+and 30 of 30 and 20 of 20 mutants caught.
 
 Writing those cases found a fault that the repair leaves. ``req_`` loads the
 lowest snoop entry for a reclaim whenever no entry is free, before its
