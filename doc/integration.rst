@@ -9,9 +9,11 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
-The block you take is release 1.2, the layout of functional ECO 2 (run 30,
-commit 2b6a53a). It is a new layout of the RTL of release 1.0 with the
-patches ``eco/1`` to ``eco/4`` applied, made with the release flow and its
+This note describes the layout of functional ECO 2 (run 30, commit
+2b6a53a), the candidate for release 1.2. Its whole sign-off has not
+finished: every check but the port audit has passed (see the README), and
+release 1.1 remains the last signed-off layout. It is a new layout of the
+RTL of release 1.0 with the patches ``eco/1`` to ``eco/4`` applied, made with the release flow and its
 settings. The patches close the AXI4-Lite slave before the logic behind it
 takes a reset (ECO 1, ``runs/eco1.rst``) and repair four tracker faults that
 left lines unchecked (ECO 2, ``runs/eco2.rst``). The pins, the pin order and
@@ -19,7 +21,8 @@ the outline are those of releases 1.0 (run 28) and 1.1 (run 29), as the
 sign-off of ECO 2 checks. The cells, clock trees, wires, scan chains,
 parasitics and timing are new. Every figure below was measured on run 30
 unless a paragraph names another run. The power and static drop figures come
-from the whole sign-off of release 1.2 on run 30.
+from the power and drop checks of that sign-off run on run 30, which
+passed.
 
 Clocks
 ------
@@ -279,9 +282,9 @@ each ``fakeram7_256x34`` at 1.2 mW and the logic at about 40 mW. Sign-off
 takes the Liberty power of every cell and SRAM of the final netlist, with
 its parasitics and the activity of the testbench's ``workload`` run, and
 adds the specification's 2.0 and 1.2 mW to each SRAM. Its IR drop check
-loads the grid with the same sum. The figures below are those of the whole
-``signoff run signoff/redstart_dpc_eco2.toml`` of release 1.2 (run 30,
-commit 2b6a53a).
+loads the grid with the same sum. The figures below are those of the power and
+drop checks of ``signoff run signoff/redstart_dpc_eco2.toml`` on run 30
+(commit 2b6a53a), which passed in a run whose port audit did not finish.
 
 ==================================== ============== =====================
 Part                                 Specification  Sign-off, run 30
