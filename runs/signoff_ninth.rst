@@ -19,8 +19,9 @@ and every own check with its bad case had passed, and the sign-off command
 had passed 24 of its checks, with two not applicable. Its port audit
 (clocks, sdc, constrained, exceptions) was still walking the ports of the first of its two passes: 923
 of 1,273 ports in func mode and 781 in shift mode after 2 h 13 min, about
-6.6 ports a minute, which leaves about four hours. The end of the session
-stopped it, so the command gave no verdict, wrote no ``report.json`` and no
+6.6 ports a minute, which left about four hours, more than the session had.
+The run was stopped at 15:45 to free the machine for a CI run of the final
+commit, so the command gave no verdict, wrote no ``report.json`` and no
 record rows, and run 30 is not signed off.
 
 - The clone's ECO DEF is byte for byte that of ``build/eco2`` (sha256
@@ -58,12 +59,12 @@ From the target's log::
     equiv-final-bad        PASS    214 s
     check-views            PASS   4523 s
     check-views-bad        PASS    478 s
-    signoff-run            (running when the session ended)
+    signoff-run            (stopped at 15:45, in the port audit)
 
 Checks of the sign-off command
 ------------------------------
 
-As the command printed them up to the end of the session::
+As the command printed them before it was stopped::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         3 of 3 items passed, 1 s
