@@ -14,12 +14,12 @@ each (12:17 to 13:21 and 13:35 to 14:46, ``runs/eco2.rst``), each under a
 watchdog that would have stopped it below 7 GB of free memory. The
 watchdog never acted.
 
-The run did not end within the working session. At 15:45 every build step
+The run did not reach its verdict. At 15:45 every build step
 and every own check with its bad case had passed, and the sign-off command
 had passed 24 of its checks, with two not applicable. Its port audit
 (clocks, sdc, constrained, exceptions) was still walking the ports of the first of its two passes: 923
 of 1,273 ports in func mode and 781 in shift mode after 2 h 13 min, about
-6.6 ports a minute, which left about four hours, more than the session had.
+6.6 ports a minute, which left about four hours, more than were available.
 The run was stopped at 15:45 to free the machine for a CI run of the final
 commit, so the command gave no verdict, wrote no ``report.json`` and no
 record rows, and run 30 is not signed off.
@@ -164,4 +164,4 @@ A whole run takes longer on this layout than the eighth run's 207 min 48 s:
 the views step took 2,808 s against 1,417 s and the views check 4,523 s
 against 2,046 s beside the function sign-offs, and the port audit needs
 well over the 8,000 s that it took on run 29. The next run should start
-early in a session, alone on the machine.
+early, alone on the machine.
