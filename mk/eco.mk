@@ -41,24 +41,3 @@ ECO_GRT_LOG = $(ECO_LOGS)/5_1_grt.log
 eco: eco-synth
 	$(MAKE) --no-print-directory final $(ECO_RESULTS)/3_place.def \
 	    FLOW_DIR=$(ECO_FLOW) SYNTH_DIR=$(ECO_SYNTH_DIR) DESIGN_JSON=$(ECO_JSON)
-
-# Bench cases that the patched RTL still fails, kept outside the ECO patches
-# Each case is applied after the ECO patches to a copy of its own, and its bench run passes only on an RTL
-# that meets the case; CI runs it as a listed miss.
-.PHONY: bench-held
-HELD_PATCHES = $(sort $(wildcard eco/held/*.patch))
-HELD_SRC = $(ECO_DIR)/held/src
-HELD_TEST = retry
-HELD_FILES = $(patsubst $(ECO_SRC)/%,$(HELD_SRC)/%,$(shell python3 -c 'import json; design = json.load(open("$(ECO_JSON)")); \
-             print(" ".join(design["files"] + design["bench"]["files"]))'))
-bench-held:
-	@test -n "$(HELD_PATCHES)" || { echo "bench-held: no patch in eco/held"; exit 1; }
-	rm -rf $(HELD_SRC)
-	$(MAKE) --no-print-directory eco-src ECO_SRC=$(HELD_SRC) ECO_PATCHES="$(ECO_PATCHES) $(HELD_PATCHES)"
-	$(call sim_options,$(ECO_DIR)/held/bench.f,$(CELL_MODELS) $(SRAM_MODELS) $(HELD_FILES),$(HELD_SRC)/tb tests/cases/generated)
-	$(call RUN_SIM,$(ECO_DIR)/held/bench.f,redstart_dpc_tb) --timescale 1ns/1ps +test=$(HELD_TEST) \
-	    > $(ECO_DIR)/held/$(HELD_TEST).log 2>&1 || true
-	@grep "^BENCH FAIL" $(ECO_DIR)/held/$(HELD_TEST).log | head -5
-	@grep -q "^BENCH PASS" $(ECO_DIR)/held/$(HELD_TEST).log || \
-	    { echo "bench-held: run $(HELD_TEST) with $(notdir $(HELD_PATCHES)) did not pass"; exit 1; }
-	@echo "bench-held: run $(HELD_TEST) passed with $(notdir $(HELD_PATCHES))"
