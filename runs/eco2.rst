@@ -4,10 +4,11 @@ Functional ECO 2: tracker repairs, laid out anew
 Release 1.1 (run 29) broke rules of ``doc/interface.rst`` in four places of
 the tracker. None raised a false flag, but each refused a request that the
 documents place, dropped the wrong entry or split a line that should have
-been checked, so lines went unchecked. ECO 2 repairs all four by a patch on
-the released RTL (``eco/3_tracker_repairs.rtl.patch``), adds a bench case for
-each (``eco/4_tracker_repairs.bench.patch``), and lays the patched RTL out
-anew with the release flow (run 30 in ``runs/README.rst``).
+been checked, so lines went unchecked. ECO 2 repairs all four by patches on
+the released RTL (``eco/3_tracker_repairs.rtl.patch`` and
+``eco/7_snoop_follows_req_decision.rtl.patch``), adds bench cases for each
+(patches 4, 5, 6, 8 and 9), and lays the patched RTL out anew with the
+release flow (run 31 in ``runs/README.rst``; run 30 laid out patch 3 alone).
 
 Faults and repairs
 ------------------
@@ -154,37 +155,104 @@ lock,design,bench,coverage,mutants`` at commit 3244947) passed: 17 of 17
 bench items, 99.9% of lines (998 of 999), 99.36% of branches (309 of 311),
 and 30 of 30 and 20 of 20 mutants caught.
 
-Writing those cases found a fault that the repair leaves. ``req_`` loads the
-lowest snoop entry for a reclaim whenever no entry is free, before its
-decision settles, and ``snp_`` keeps off that entry. With a single snoop
-entry ``snp_`` is then refused (TRACKER_FULL +1) although ``req_`` retries
-or attaches elsewhere and takes no snoop entry, where the interface has
-``snp_`` reclaim it. ``eco/held/7_single_snoop_entry_reclaim.bench.patch``
-holds two cases that show it, outside the ECO patches. ``make bench-held``
-applies them after the ECO patches and runs the retry run, which fails from
-the first of them::
+Snoop beside req_'s decision
+----------------------------
+
+Writing those cases found two places where the rule of fault 3 was still
+broken. ``req_`` loads the lowest snoop entry for a reclaim whenever no entry
+is free, before its decision settles, and ``snp_`` kept off that entry. With a
+single snoop entry ``snp_`` was then refused (TRACKER_FULL +1) although
+``req_`` retried or attached elsewhere and took no snoop entry. Where both
+ports named one line and ``req_`` attached, ``snp_`` also kept off every entry
+that ``req_`` line-hit rather than the one that ``req_`` took, and allocated
+where the interface attaches it to another entry of the line.
+
+``eco/7_snoop_follows_req_decision.rtl.patch`` lets the snoop keep off only
+the entry that ``req_`` takes: the entry that ``req_`` replaces, its lowest
+attachment candidate, or the reclaimed entry when ``req_`` neither hits a key
+nor attaches. The key selects of both slots follow the same decision, so the
+entry that ``snp_`` takes is loaded with the snoop's key. A first form of
+the change, with the snoop's choices taken from ``req_``'s pick, synthesized
+with the clock estimated 99 ps short of the layout, against 26 ps for patch 3
+alone, because the snoop's decision waited for the pick. In the change as
+kept, one tree over both ports' candidates tells whether ``req_``'s lowest
+candidate is also the snoop's and whether the snoop has a second one, and a
+mask from the entries' state tells whether ``req_`` attaches to the highest
+snoop entry. Synthesis then estimates the clock missed by 23 ps before
+layout.
+
+The two cases that showed the first place are now
+``eco/8_single_snoop_entry_reclaim.bench.patch``. Without patch 7 the retry
+run fails with 16 errors::
 
     BENCH FAIL cycle 26205: SNP reclaims entry 19, the only snoop entry, as REQ retries entry 5: counters LINES 433 (expected 434) TRACKER_FULL 1 (expected 0) ORPHAN 43 (expected 41) SNOOP_NO_DATA 610 (expected 611)
-    BENCH FAIL: 16 errors in run retry
 
-CI runs it as a listed miss. The mend needs the snoop's reclaim to follow
-``req_``'s decision rather than its load, on the path that sets the period,
-and a new layout.
+``eco/9_requests_beside_each_other.bench.patch`` adds a snoop beside a
+``req_`` attachment on one line, which fails without patch 7::
+
+    BENCH FAIL cycle 29913: SNP attaches to entry 5 as REQ attaches to entry 1 on the same line: counters LINES 455 (expected 456) TRACKER_FULL 1 (expected 0) ORPHAN 43 (expected 41)
+
+It also adds the controls of the earlier cases: a retry two cycles before
+the reclaim of a kept snoop entry, a snoop of a new line and a write that
+attaches to another snoop entry beside it, the single-entry load with two
+entries free, and a retry on another line. With patches 1 to 9 all 12 bench
+runs pass in the simulator, and the retry run ends at cycle 32,909.
+
+Run 31
+------
+
+``make eco`` (8 threads, 12 min) laid out the RTL of patches 1, 3 and 7 with
+the release flow and settings, unchanged:
+
+=============================== ======================== ==========================
+Figure                          Run 30 (patch 3)         Run 31 (patches 3 and 7)
+=============================== ======================== ==========================
+Synthesized cells               89,552                   92,395
+Without buffers and ties        88,914                   91,139
+Utilization at the floorplan    65.96%                   66.41%
+Utilization after routing       77.6%                    77.4%
+Global-route overflow           none                     none
+Router violations               0                        0
+Setup, func SS                  +22.90 ps                +32.05 ps
+Worst hold                      +3.61 ps (func and       +2.86 ps (shift FF)
+                                shift FF)
+SLVT share                      19.7% of 132,162         23.0% of 130,408
+=============================== ======================== ==========================
+
+Slack is sign-off's (``signoff run signoff/redstart_dpc_eco2.toml --only
+slack,electrical,routing`` on the same DEF, 36 of 36, 13 of 13 and 6 of 6
+items passed):
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +32.05      +19.58
+func   TT      +140.51     +12.65
+func   FF      +200.36     +4.07
+shift  SS      +6603.90    +19.58
+shift  TT      +6710.90    +12.65
+shift  FF      +6773.10    +2.86
+=====  ======  ==========  =========
+
+The clock trees are shallower than run 30's. ``make report-clocks`` gives a
+mean ``core_clk`` arrival of 365.6 ps at SS (489.3 ps in run 30) and 222.6 ps
+at FF (277.4 ps). ``make report-crossings`` lets ``cfg_clk`` arrive 16.4 ps
+late or 24.6 ps early at its pin at FF (37.0 and 89.6 ps at SS), against 27.6
+and 26.3 ps on run 30.
+
+The function sign-off of patches 1 to 8 (``signoff run
+signoff/redstart_dpc_eco2.toml --only lock,design,bench,coverage,mutants``
+at commit b04b8fe) passed: 17 of 17 bench items, 99.9% of lines (1,019 of
+1,020) and 99.68% of branches (310 of 311), the one point left being a case
+arm of ``req_type`` that no request reaches, and 29 of 30 and 20 of 20
+mutants caught. The mutant that survived ties one bit of the pick of the
+snoop's second candidate (``u_attach_snp_second_pick``, the first level of
+``dpc_pick_lowest``), so that with candidates at entries 5 and 7 both are
+granted. It is not equivalent: a SAT proof of the mutated pick against the
+unmutated one finds a request on which the grants differ.
 
 Left open
 ---------
 
-- ``snp_`` is refused a reclaim of the only snoop entry while ``req_`` takes
-  another entry (above, ``make bench-held``).
-
-- When ``req_`` attaches and both ports name one line, ``snp_`` still keeps
-  off every entry that ``req_`` line-hits, not only the one that ``req_``
-  takes. The two differ only when ``req_`` takes a snoop entry of the line
-  and another entry of the line, whose first key is not a snoop, has its
-  second key free; the snoop then allocates instead of attaching there.
-  Mending it needs slot 2's key select to follow ``req_``'s pick, a
-  priority pick on the path that already sets the period. No case covers
+- The mutant of the snoop's second-candidate pick has no case that catches
   it.
-- The bench has no control cases beside the new ones (a retry two cycles
-  before the fill, two free entries, ``req_`` on another line), and no case
-  of a snoop that reuses a key in the cycle of the reclaim.
