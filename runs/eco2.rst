@@ -250,9 +250,22 @@ snoop's second candidate (``u_attach_snp_second_pick``, the first level of
 ``dpc_pick_lowest``), so that with candidates at entries 5 and 7 both are
 granted. It is not equivalent: a SAT proof of the mutated pick against the
 unmutated one finds a request on which the grants differ.
+``eco/9a_second_snoop_candidate.bench.patch`` adds a case in which three
+entries of one line (2, 5 and 7) take a ``req_`` and a ``snp_`` request of
+the line in one cycle. ``req_`` attaches to entry 2, the snoop to entry 5,
+and entry 7 keeps its second key free. On a copy of the tree with that
+mutation in the pick alone, the retry run fails::
+
+    BENCH FAIL cycle 32921: SNP attaches to entry 5 as REQ attaches to entry 2, with entry 7 on the same line: counters LINES 475 (expected 476) ORPHAN 45 (expected 43)
+
+Unmutated, all 12 runs pass in the simulator with patches 1 to 9a. The
+patch is named 9a because ``make eco-src`` applies the patches in the order
+of their names as text, in which a name that begins with 10 comes before
+patch 1.
 
 Left open
 ---------
 
-- The mutant of the snoop's second-candidate pick has no case that catches
-  it.
+- The mutants of the sign-off were not drawn again on patches 1 to 9a, so
+  only the simulator's run on the mutated copy shows that the case catches
+  that mutant.
