@@ -260,16 +260,21 @@ foreach file $other_arrivals {
     puts "views_sdc: read $file, the $other corner"
 }
 
-# Choose one reference pin for all corners
+# Choose one reference pin and one shift for all corners
 # At each corner sign-off takes the pin nearest that corner's mean, and these differ. A plain file holds
-# one pin per clock, so it takes the pin whose early and late arrivals at every corner come closest to
-# those of sign-off's own pin there.
+# one pin per clock, so it takes the pin whose early and late arrivals at every corner differ from those
+# of sign-off's own pin there by the most nearly constant amount, and shifts the delays that count from
+# it by the middle of that range. In shift mode only the registers outside the clock gates have a rising
+# arrival in this session, so the pin nearest sign-off's own pins may still be more than a picosecond
+# away from them.
 set chosen {}
+set shifts {}
 set gaps {}
 dict for {clock pin} $references {
     set best {}
     dict for {candidate times} [dict get $arrivals $clock] {
-        set gap 0.0
+        set low Inf
+        set high -Inf
         dict for {other other_references} $corner_references {
             if {![dict exists $other_references $clock]} {
                 fail "the $other corner has no reference pin for $clock"
@@ -280,27 +285,29 @@ dict for {clock pin} $references {
             }
             set other_arrivals_of_clock [dict get $corner_arrivals $other $clock]
             if {![dict exists $other_arrivals_of_clock $candidate]} {
-                set gap Inf
+                set low Inf
                 break
             }
             foreach side {min max} {
                 set offset [expr {[dict get $other_arrivals_of_clock $candidate $side] - \
                                   [dict get $other_arrivals_of_clock $target $side]}]
-                set gap [expr {max($gap, abs($offset))}]
+                set low [expr {min($low, $offset)}]
+                set high [expr {max($high, $offset)}]
             }
         }
-        if {$gap ne "Inf"} {
-            lappend best [list $gap $candidate]
+        if {$low ne "Inf"} {
+            lappend best [list [expr {($high - $low) / 2}] $candidate [expr {($high + $low) / 2}]]
         }
     }
     if {![llength $best]} {
         fail "no clock pin of $clock is measured at every corner"
     }
-    lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] gap pin
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $best]] 0] gap pin shift
     dict set chosen $clock [dict get $pin_objects $pin]
+    dict set shifts $clock $shift
     dict set gaps $clock $gap
     set own [lmap {other other_references} $corner_references { string cat $other " " [dict get $other_references $clock] }]
-    puts "views_sdc: $clock reference pin $pin, [format %.3f $gap] ps at most from the arrivals of [join $own {, }]"
+    puts "views_sdc: $clock reference pin $pin, delays shifted by [format %.3f $shift] ps, then [format %.3f $gap] ps at most from the arrivals of [join $own {, }]"
 }
 
 # Turn an argument back into text
@@ -401,6 +408,19 @@ proc source_paragraph {site} {
     return [list $file,$start $text]
 }
 
+# Shift a port delay that counts from the reference pin
+# A pin that the clock reaches later by the shift needs that much less input delay and more output delay.
+proc shifted_delay {command delay shift} {
+    if {![string is double -strict $delay]} {
+        fail "$command with a reference pin has no delay before its ports: $delay"
+    }
+    switch -- $command {
+        set_input_delay { return [expr {$delay - $shift}] }
+        set_output_delay { return [expr {$delay + $shift}] }
+        default { fail "$command has a reference pin, and no rule shifts its delay" }
+    }
+}
+
 # Write the file
 # The numbers are in the libraries' units, which the file states, so that a timer with other units
 # refuses it.
@@ -414,9 +434,10 @@ puts $stream "# $design $mode mode, plain constraints"
 puts $stream "# Written from $::env(VIEWS_DEF) by reading [string map [list $::project_root/ {}] $source_sdc]"
 puts $stream "# with the clock trees built and the sign-off procedures resolved. Delays given as numbers count"
 puts $stream "# from the mean clock arrival at $corner. Each reference pin was chosen for its early and late arrivals,"
-puts $stream "# which come this close to those of the pins that sign-off takes at [join [dict keys $corner_references] { and }]:"
+puts $stream "# and the delays that count from it are shifted so that they come this close to those of the pins"
+puts $stream "# that sign-off takes at [join [dict keys $corner_references] { and }]:"
 dict for {clock gap} $gaps {
-    puts $stream "#   $clock, [format %.3f $gap] ps"
+    puts $stream "#   $clock, [format %.3f $gap] ps, with the delays shifted by [format %.3f [dict get $shifts $clock]] ps"
 }
 puts $stream ""
 puts $stream "set_units -time $time_unit -capacitance $capacitance_unit"
@@ -441,7 +462,9 @@ foreach call $::recorded {
     }
     set at [lsearch -exact $arguments -reference_pin]
     if {$at >= 0} {
-        lset arguments $at+1 [dict get $chosen [clock_of $arguments]]
+        set clock [clock_of $arguments]
+        lset arguments $at+1 [dict get $chosen $clock]
+        lset arguments end-1 [shifted_delay $command [lindex $arguments end-1] [dict get $shifts $clock]]
     }
     puts $stream [join [lmap argument [concat [list $command] $arguments] {argument_text $argument}] " "]
     incr written
