@@ -678,3 +678,52 @@ must, among them::
 
 No chip-level flow read the folder, and the models' clock tree paths and
 SRAM arcs rest on the SRAMs' typical view, as for run 28.
+
+Hand-off of ECO 2 (run 31)
+--------------------------
+
+The clean clone's ``make signoff`` at commit d5642cc rebuilt run 31 in
+``build/eco2/flow`` (DEF checksum a6189339, the same as the working tree's)
+and built its hand-off folder in the views step, in 2,302 s with four
+threads a session. ``make check-views`` then ran in a lane beside the whole
+sign-off and failed after 4,512 s, in shift mode only::
+
+    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.4949 ps (setup, scan_out[6])
+    compare_port_slack: FAIL: shift/SS: hold slack differs from sign-off's by more than 1 ps at 1204 ports: axi_araddr[10] (89.8 against 88.8), ...
+    compare_port_slack: FAIL: shift/FF: hold slack differs from sign-off's by more than 1 ps at 1204 ports: axi_araddr[10] (36.4 against 37.6), ...
+
+The plain shift file counted from ``u_req_tap.request[0]``, the register
+whose arrivals came nearest those of the registers that the mode's own SDC
+takes at SS and FF, and that was 1.27 ps away at one of them (0.73 ps in run
+30). Only the 4,061 registers outside the clock gates are candidates, since
+no others have a rising arrival in shift mode in the session. Commit 0211e2c
+therefore chooses the register whose gaps to those registers span the
+narrowest range and shifts every delay that counts from it by the middle of
+that range. The views of the clone were copied into ``build/eco2/flow`` of
+the working tree, whose DEF is the same, and ``make handoff check-views``
+and ``make check-views-bad`` ran there with two threads a session, beside
+the clone's sign-off::
+
+    views_sdc: core_clk reference pin g_bank[13].u_bank.g_slot[1].stored[5]$_DFF_P_/CLK, delays shifted by 4.554 ps, then 0.248 ps at most from the arrivals of SS g_bank[8].u_bank.reading_line[62]$_DFF_P_/CLK, FF g_bank[15].u_bank.g_slot[3].stored[10]$_DFF_P_/CLK
+    views_sdc: cfg_clk reference pin u_regs.read_address[1]$_DFFE_PP_/CLK, delays shifted by -0.046 ps, then 0.046 ps at most from the arrivals of SS u_regs.read_address[1]$_DFFE_PP_/CLK, FF u_regs.counter_value[6]$_DFFE_PP_/CLK
+    views_sdc: scan_clk reference pin u_tracker.staged_line[85]$_DFF_P_/CLK, delays shifted by -3.635 ps, then 0.086 ps at most from the arrivals of SS u_tracker.refused_line[99]$_DFF_P_/CLK, FF u_tracker.g_entry[7].u_entry.key2_expect[0]$_DFFE_PP_/CLK
+    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.2484 ps (setup, dat_fil_check[0])
+    compare_port_slack: func/FF: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.0859 ps (setup, flt_data_err)
+    compare_port_slack: shift/SS: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.0860 ps (setup, axi_araddr[4])
+    compare_port_slack: shift/FF: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.0857 ps (hold, axi_araddr[10])
+    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.2484 ps (func/SS setup dat_fil_check[0])
+
+The other checks passed in both runs: 62 checks on the func models and 59
+on the shift models, both SPEF files annotating all 133,300 nets with wires
+(365 have none, 185.22 pF in all), both SDC files read on the netlist
+without a missing object, and no shape on M8, M9, V7, V8 or V9 in the GDS.
+The model figures are given in the integration notes. ``make
+check-views-bad`` passed in the working tree, each of its ten damaged copies
+failing as it must.
+
+The check compares the plain files with the mode's own SDC read in
+OpenROAD, and in shift mode both see only the registers outside the clock
+gates. Sign-off times the gated registers as well, so its mean ``scan_clk``
+arrival at SS is 388.7 ps against the session's 386.0 ps, and the shift
+file's budgets count from a register about 2.7 ps earlier than sign-off's.
+No check measures that difference port by port.
