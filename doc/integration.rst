@@ -10,9 +10,9 @@ the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
 This note describes the layout of functional ECO 2 (run 31, commit
-b04b8fe), the candidate for release 1.2. No whole sign-off of it has
-finished yet. Sign-off's slack, electrical and routing checks have passed on
-it (see the README), and release 1.1 remains the last signed-off layout. It
+b04b8fe), the candidate for release 1.2. Its whole sign-off at commit
+d5642cc passed every check but the port audit, which did not finish (see the
+README), and release 1.1 remains the last signed-off layout. It
 is a new layout of the RTL of release 1.0 with the RTL patches ``eco/1``,
 ``eco/3`` and ``eco/7`` applied, made with the release flow and its
 settings. The patches close the AXI4-Lite slave before the logic behind it

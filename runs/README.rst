@@ -100,4 +100,5 @@ with the tracker repairs of commits 771c6ed and b04b8fe, laid out by ``make
 eco`` of commit b04b8fe. Its figures are taken as for run 30, and its area
 is the flow's instance area with the SRAMs (77.4% of the core). It is the
 candidate for release 1.2, and ``redstart_dpc_eco2.png`` shows it, drawn by
-``flow/picture.tcl`` from its final DEF.
+``flow/picture.tcl`` from its final DEF. Its clean-clone ``make signoff`` is
+recorded in ``signoff_tenth.rst``, where the port audit did not finish.
