@@ -258,8 +258,10 @@ PARAMS). Each entry holds one line and up to two keys. The lookup, in order:
    in the same cycle. When no entry is free, a snoop entry with no half
    present may be reclaimed (the lowest-numbered such entry for ``req_``, the
    highest other than ``req_``'s for ``snp_``); SNOOP_NO_DATA increments and
-   the reclaimed line becomes a lost update. With nothing to take, the request
-   is refused, TRACKER_FULL increments and its line becomes a lost update.
+   the reclaimed line becomes a lost update. If the reclaimed entry completes
+   in the same cycle, its line retires normally, nothing is counted, and the
+   request takes the entry. With nothing to take, the request is refused,
+   TRACKER_FULL increments and its line becomes a lost update.
 
 A request that replaces an entry (step 1) makes the replaced entry's line a
 lost update too. A beat that is written into an entry in the cycle in which a
@@ -790,6 +792,10 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
    * - Line of a dropped second key and its retire
      - Line stored first, then invalidated
      - ``retire_early_snoop_key_reused_as_line_completes_for_full_write``
+   * - Reclaim of an entry that completes in the same cycle
+     - Line retired, request takes the entry, no count
+     - ``retry`` (kept snoop entry of a full tracker loaded for a reclaim in
+       its completion cycle)
    * - Replace or reclaim and a beat into one entry
      - Request takes the entry, beat dropped
      - ``loss`` (reclaim of a snoop entry and its first beat), ``replace_drops_beat_written_in_same_cycle``,
@@ -815,8 +821,8 @@ model run (``messages_*`` and ``pipeline_*``, listed in ``runs/models.rst``).
      - Higher-ranked half is kept
      - ``merge`` (half ranks), ``owner_fill_with_full_write_attached_same_cycle``,
        ``owner_full_write_with_fill_attached_same_cycle``
-   * - Beats on two taps complete one entry
-     - Retire port of the lower tap
+   * - Beats on two taps match an entry in its completion cycle
+     - Retire port of the lower tap, whether or not its beat is written
      - ``fault`` (halves on two taps in one cycle)
    * - Two lines of one bank in one cycle
      - Queued in retire port order

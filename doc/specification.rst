@@ -188,9 +188,12 @@ measured. The tracker's worst setup end at sign-off went from +35.6 ps in
 run 23 to +30.5 ps in run 27 (``key1_srcid`` of entry 1), and the block's
 worst from +24.6 ps to +19.5 ps, now on a request-tap input.
 
-The retire port of the lowest-numbered tap whose beat completed the entry
-takes the line. In T3 each retire port reads its entry through the registered
-one-hot vector, with an AND-OR over all entries. A new allocation into the
+The retire port of the lowest-numbered tap whose beat matched the entry in
+its completion cycle, written or not, takes the line. A fill beat that the
+rank rule keeps from being written still counts, so a line that a write half
+completes beside it retires on port 0. In T3 each retire port reads its
+entry through the registered one-hot vector, with an AND-OR over all
+entries. A new allocation into the
 freed entry is written at the end of T3, after the read.
 
 Write data that is cancelled (CopyBackWrData with Resp I, or WriteDataCancel)
