@@ -38,6 +38,7 @@ Run Record             Stage reached  WNS       TNS         Hold     Overflow DR
 29  eco1.rst           GDS            +20.7 ps  0           +2.0 ps  0        0   36,619   (d)
 30  eco2.rst           GDS            +22.9 ps  0           +3.6 ps  0        0   37,531   (e)
 31  eco2.rst           GDS            +32.1 ps  0           +2.9 ps  0        0   37,463   (f)
+32  eco2.rst           GDS            +14.3 ps  0           +1.1 ps  0        0   38,168   (g)
 === ================== ============== ========= =========== ======== ======== === ======== ====================
 
 Run 4 tried bank fences and streets, which were not kept. The slack of run 6
@@ -98,7 +99,16 @@ Run 31 is functional ECO 2 with the snoop's decision repaired as well
 (``eco2.rst``): (f) the release flow of a750fde on the RTL of release 1.1
 with the tracker repairs of commits 771c6ed and b04b8fe, laid out by ``make
 eco`` of commit b04b8fe. Its figures are taken as for run 30, and its area
-is the flow's instance area with the SRAMs (77.4% of the core). It is the
-candidate for release 1.2, and ``redstart_dpc_eco2.png`` shows it, drawn by
-``flow/picture.tcl`` from its final DEF. Its clean-clone ``make signoff`` is
-recorded in ``signoff_tenth.rst``, where the port audit did not finish.
+is the flow's instance area with the SRAMs (77.4% of the core). Its
+clean-clone ``make signoff`` is recorded in ``signoff_tenth.rst``, where the
+port audit did not finish.
+
+Run 32 is functional ECO 2 with the reclaim at completion repaired as well
+(``eco2.rst``): (g) the release flow of a750fde on the RTL of release 1.1
+with the tracker repairs of commits 771c6ed, b04b8fe and 495660b, laid out
+by ``make eco`` of commit 495660b. Its slack is that of the timing sessions
+of its whole sign-off, setup in the func mode at SS and hold the worst over
+both modes and all corners, and its area is the flow's instance area with
+the SRAMs (78.9% of the core). It is the candidate for release 1.2, and
+``redstart_dpc_eco2.png`` shows it, drawn by ``flow/picture.tcl`` from
+its final DEF.

@@ -267,3 +267,97 @@ The function sign-off of patches 1 to 9a (the same command at commit
 8c50282) passed: 17 of 17 bench items, 99.9% of lines (1,019 of 1,020),
 99.68% of branches (310 of 311), and 30 of 30 and 20 of 20 mutants caught,
 one more mutant proved equivalent.
+
+Reclaim in the completion cycle
+-------------------------------
+
+A request with no free entry reclaims the snoop entry that it finds, and an
+entry kept for one more snoop half is such an entry. When that half arrived
+in the cycle of the reclaim, the entry completed at the same edge at which
+the request's key was loaded into it. Its valid bit followed only first-key
+loads, attachments and kept second keys, so the entry was cleared, and the
+tracker took the reclaim for a collision with the retiring line, which
+counts nothing and sends no lost update. The request was placed nowhere, its
+beats were orphans, and the bank kept the line's old signature, so a later
+clean copy raised a false mismatch.
+
+``eco/9b_reclaim_at_completion.rtl.patch`` keeps the entry valid under
+every reclaim load and registers that the load met a completion. A kept
+reclaim then holds the new key alone, as any kept reclaim does, and a
+dropped one frees the entry in the next cycle, since its keys and halves
+belong to the line that retired. The interface states the rule (Requests,
+step 3).
+
+``eco/9c_reclaim_at_completion.bench.patch`` adds six cases to the retry
+run. A WriteBackFull and a SnpUnique reclaim the kept entry in its
+completion cycle, each with a control one cycle later, and a retry and a
+snoop attachment, whose reclaim loads of the entry are dropped, meet the
+completion and are followed by a fill that must find the entry free.
+Without patch 9b the first case fails::
+
+    BENCH FAIL cycle 33651: copy-back of a clean line in the cycle after the last beat of kept snoop entry 0: counters LINES 480 (expected 481) ORPHAN 45 (expected 43)
+
+and its clean copy raises ``flt_data_err`` with MISMATCH +1. With the valid
+bit of patch 9b but without the freeing of a dropped load, the last two
+cases fail, because the completed entry stays behind with the kept snoop
+key and the fill reclaims it::
+
+    BENCH FAIL cycle 36561: REQ retries entry 1 in the cycle after the last beat of kept snoop entry 0, then a fill: counters SNOOP_NO_DATA 616 (expected 615)
+
+With patches 1 to 9c all 12 bench runs pass in the simulator, and the retry
+run ends at cycle 38,027.
+
+Run 32
+------
+
+``make eco`` (8 threads, 14 min) laid out the RTL of patches 1, 3, 7 and 9b
+at commit 495660b with the release flow and settings, unchanged:
+
+=============================== ======================== ==========================
+Figure                          Run 31 (patches 3 and 7) Run 32 (patches 3, 7, 9b)
+=============================== ======================== ==========================
+Synthesized cells               92,395                   90,449
+Without buffers and ties        91,139                   89,612
+Utilization at the floorplan    66.41%                   66.09%
+Utilization after routing       77.4%                    78.9%
+Global-route overflow           none                     none
+Router violations               0                        0
+Setup, func SS                  +32.05 ps                +14.3 ps
+Worst hold                      +2.86 ps (shift FF)      +1.1 ps (shift SS)
+SLVT share                      23.0% of 130,408         22.5% of 139,434
+=============================== ======================== ==========================
+
+Slack is that of the timing sessions of the whole sign-off of run 32
+(``signoff run signoff/redstart_dpc_eco2.toml -j 4 --record``, the worst path
+of each report):
+
+=====  ======  ==========  =========
+Mode   Corner  Setup (ps)  Hold (ps)
+=====  ======  ==========  =========
+func   SS      +14.3       +10.6
+func   TT      +139.2      +11.0
+func   FF      +197.8      +4.4
+shift  SS      +6486.0     +1.1
+shift  TT      +6640.3     +3.9
+shift  FF      +6723.5     +2.6
+=====  ======  ==========  =========
+
+Synthesis estimated the clock missed by 71 ps before layout, against 23 ps
+for run 31, and took a different structure (1,946 fewer cells). The worst
+setup paths now start at the registered decisions of R1 (``keep_join``,
+``keep_reclaim_snp_next``) and end at the first key fields of the entries,
+through the drop of a reclaim load that met a completion, which now joins
+the dropped allocation in the entry's ``live`` term. The clock trees came
+out deeper than run 31's: ``make report-clocks`` gives a mean ``core_clk``
+arrival of 527.7 ps at SS (365.6 ps in run 31) and 293.7 ps at FF (222.6
+ps). The deeper trees need more hold repair: the routed layout holds
+25,474 hold buffers against 18,612 in run 31 and 2,996 clock buffers against
+2,169, most of its 9,026 cells more. The worst hold end is the shift-mode
+input ``snp_addr[31]`` into the snoop tap at SS.
+
+The whole sign-off of run 32 (``runs/signoff_eleventh.rst``) ran the
+function checks on patches 1 to 9c: 17 of 17 bench items, coverage 3 of 3
+items with one point left (the ``req_type`` case arm), and 30 of 30 and 20
+of 20 mutants caught, one more mutant proved equivalent. All its checks but
+the four behind the port audit passed, and the audit did not end within the
+run.
