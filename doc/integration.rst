@@ -9,21 +9,22 @@ listens: every tap port is an input, and its outputs are the two fault flags,
 the AXI4-Lite slave and the scan outputs. Port behaviour is specified in
 :doc:`interface`, and the design in :doc:`specification`.
 
-This note describes the layout of functional ECO 2 (run 31, commit
-b04b8fe), the candidate for release 1.2. Its whole sign-off at commit
-d5642cc passed every check but the port audit, which did not finish (see the
-README), and release 1.1 remains the last signed-off layout. It
-is a new layout of the RTL of release 1.0 with the RTL patches ``eco/1``,
-``eco/3`` and ``eco/7`` applied, made with the release flow and its
-settings. The patches close the AXI4-Lite slave before the logic behind it
-takes a reset (ECO 1, ``runs/eco1.rst``) and repair four tracker faults that
-left lines unchecked (ECO 2, ``runs/eco2.rst``). The pins, the pin order and
+This note describes the layout of functional ECO 2 (run 32, laid out at
+commit 495660b), the candidate for release 1.2. Its whole sign-off has not
+finished (see the README), and release 1.1 remains the last signed-off
+layout. It is a new layout of the RTL of release 1.0 with the RTL patches
+``eco/1``, ``eco/3``, ``eco/7`` and ``eco/9b`` applied, made with the
+release flow and its settings. The patches close the AXI4-Lite slave before
+the logic behind it takes a reset (ECO 1, ``runs/eco1.rst``), repair four
+tracker faults that left lines unchecked, and keep a tracker entry that a
+request reclaims in the cycle in which it completes, which otherwise led to
+a false mismatch (ECO 2, ``runs/eco2.rst``). The pins, the pin order and
 the outline are those of releases 1.0 (run 28) and 1.1 (run 29). The cells,
 clock trees, wires, scan chains, parasitics and timing are new, and differ
-from those of run 30, the first layout of ECO 2. Every figure below was
-measured on run 31 unless a paragraph names another run. The power and
-static drop figures come from the power and drop checks of its whole
-sign-off run, which passed.
+from those of runs 30 and 31, the earlier layouts of ECO 2. Every figure
+below was measured on run 32 unless a paragraph names another run. The
+power and static drop figures come from the power and drop checks of its
+whole sign-off run, which passed.
 
 Clocks
 ------
@@ -44,26 +45,26 @@ Insertion delay
 Each clock has a tree of its own inside the block, and the block's registers
 see the clock late by that tree's delay. The table gives the late arrival at
 the registers' clock pins, counted from the clock's pin with the 5% late
-derate of the constraints, as ``make report-clocks`` measured it on run 31
+derate of the constraints, as ``make report-clocks`` measured it on run 32
 with the flow's extraction.
 
 ========== ====== ============================ ============================
 Clock      Mode   SS: mean (min to max)        FF: mean (min to max)
 ========== ====== ============================ ============================
-core_clk   func   365.6 ps (340.6 to 393.8)    222.6 ps (202.8 to 242.7)
-cfg_clk    func   363.6 ps (361.9 to 364.4)    212.0 ps (211.2 to 213.0)
-scan_clk   shift  430.1 ps (399.3 to 458.5)    259.9 ps (238.8 to 280.2)
+core_clk   func   527.7 ps (510.6 to 552.3)    293.7 ps (274.5 to 314.7)
+cfg_clk    func   510.9 ps (508.6 to 511.7)    285.0 ps (283.4 to 285.8)
+scan_clk   shift  593.2 ps (568.8 to 617.9)    344.4 ps (325.4 to 365.5)
 ========== ====== ============================ ============================
 
-The SRAM clock pins are clocked ahead of their bank's registers, by 48.0 to
-99.8 ps at SS and 26.4 to 62.5 ps at FF, because the SRAM read needs the
+The SRAM clock pins are clocked ahead of their bank's registers, by 87.4 to
+171.1 ps at SS and 39.2 to 94.2 ps at FF, because the SRAM read needs the
 time.
 
 The port budgets below count from the mean clock arrival at the block's
 registers, which the constraints take midway between the early and the late
-arrival. In sign-off's timing of run 31 that is 330.4 ps for ``core_clk``,
-330.9 ps for ``cfg_clk`` and 388.7 ps for ``scan_clk`` at SS, and 202.5,
-193.8 and 237.1 ps at FF. Your clock tree must therefore deliver each clock
+arrival. In sign-off's timing of run 32 that is 478.6 ps for ``core_clk``,
+469.4 ps for ``cfg_clk`` and 535.0 ps for ``scan_clk`` at SS, and 269.0,
+263.0 and 312.2 ps at FF. Your clock tree must therefore deliver each clock
 to the block's pin early by about that delay, as for any sink with that
 insertion delay. The timing models carry the same trees as their clock tree
 paths (see `Abstract and timing models`_).
@@ -83,18 +84,18 @@ Any phase error between the two pins adds to the paths between the domains.
 A ``cfg_clk`` edge that arrives late takes its delay from the hold of the
 paths into ``cfg_clk`` and from the setup of the paths out of it, and an
 early edge takes it from the other two. ``make report-crossings`` gives
-these worst slacks on run 31, with the flow's own extraction rather than
+these worst slacks on run 32, with the flow's own extraction rather than
 sign-off's, in ps:
 
 ============================ ========= ========= ========= =========
 Paths                        Setup SS  Hold SS   Setup FF  Hold FF
 ============================ ========= ========= ========= =========
-``core_clk`` to ``cfg_clk``  103.9     37.0      351.3     16.4
-``cfg_clk`` to ``core_clk``  80.6      89.6      363.9     24.6
+``core_clk`` to ``cfg_clk``  79.8      85.6      347.2     27.5
+``cfg_clk`` to ``core_clk``  88.3      58.6      367.1     21.8
 ============================ ========= ========= ========= =========
 
-The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 16 ps
-late or 24 ps early against ``core_clk``. Both limits are set at FF, where
+The block therefore tolerates a ``cfg_clk`` that reaches its pin up to 27 ps
+late or 21 ps early against ``core_clk``. Both limits are set at FF, where
 the hold of the paths into ``cfg_clk`` and out of it leaves the least. The
 slacks already allow for the constraints' uncertainty (21 ps for setup and 8
 ps for hold), and the window is what remains for your skew between the two
@@ -106,14 +107,14 @@ scan_clk through the clock muxes
 ``scan_clk`` has no tree of its own. Each functional tree starts at a clock
 mux (``u_core_clock_mux`` and ``u_cfg_clock_mux``), which passes ``scan_clk``
 when ``scan_mode`` = 1. In shift mode ``scan_clk`` therefore runs through both
-functional trees. In run 31 ``scan_clk`` passes two BUFx12f, the port buffer
+functional trees. In run 32 ``scan_clk`` passes two BUFx12f, the port buffer
 and one more, to the core mux. The second of them also drives a third BUFx12f,
-which reaches the cfg mux through four BUFx2 balance buffers. The flow adds
+which reaches the cfg mux through eight BUFx2 balance buffers. The flow adds
 these buffers after the trees are built, so that ``scan_clk`` reaches the two
 muxes with about the offset that the functional clocks have. The ``cfg_clk``
 tree serves only 154 registers and is shallow. The functional ``cfg_clk``
-therefore passes three balance buffers (BUFx4) ahead of its mux, which bring
-its registers close to those of ``core_clk`` (2.0 ps ahead at SS and 10.6 ps
+therefore passes five balance buffers (BUFx4) ahead of its mux, which bring
+its registers close to those of ``core_clk`` (16.8 ps ahead at SS and 8.7 ps
 at FF).
 
 Arrival at the mux inputs, from the clock's pin, with the flow's extraction
@@ -122,16 +123,16 @@ Arrival at the mux inputs, from the clock's pin, with the flow's extraction
 ================================ ========== ==========
 Mux input                        SS         FF
 ================================ ========== ==========
-``core_clk`` at the core mux     47.2 ps    32.8 ps
-``cfg_clk`` at the cfg mux       261.1 ps   151.3 ps
-``scan_clk`` at the core mux     114.2 ps   73.0 ps
-``scan_clk`` at the cfg mux      306.7 ps   184.2 ps
+``core_clk`` at the core mux     74.1 ps    46.1 ps
+``cfg_clk`` at the cfg mux       351.8 ps   196.5 ps
+``scan_clk`` at the core mux     140.4 ps   99.1 ps
+``scan_clk`` at the cfg mux      420.5 ps   246.7 ps
 ================================ ========== ==========
 
-Between the two muxes ``scan_clk`` keeps 192.5 ps of the 213.9 ps that the
-functional clocks have at SS, and 111.2 of 118.5 ps at FF. The registers
-behind the ``cfg_clk`` root receive ``scan_clk`` about 28 ps early at SS
-(``u_regs`` at a mean of 401.7 ps against 430.1 ps over all
+Between the two muxes ``scan_clk`` takes 280.1 ps at SS, against the 277.7
+ps of the functional clocks, and 147.6 ps at FF, against 150.4 ps. The
+registers behind the ``cfg_clk`` root receive ``scan_clk`` about 21 ps early
+at SS (``u_regs`` at a mean of 571.9 ps against 593.2 ps over all
 registers). You only deliver ``scan_clk`` to its pin, early by its mean
 arrival, and hold ``scan_mode`` steady while it runs.
 
@@ -184,19 +185,19 @@ step that checks it.
 You need not time the reset pins against the clocks in functional operation.
 The functional constraints bound the path from each reset pin to the first
 stage of its synchronizer by one period of its own clock and check no hold
-there. In sign-off's timing of run 31 that path is four inverters and a
-buffer for ``core_rst_n`` (150 ps from the pin at SS) and two inverters for
-``cfg_rst_n`` (139 ps), and both meet their bound at every corner. In shift
+there. In sign-off's timing of run 32 that path is four inverters and a
+hold buffer for ``core_rst_n`` (129 ps from the pin at SS) and four inverters
+for ``cfg_rst_n`` (291 ps), and both meet their bound at every corner. In shift
 mode both resets are timed like every other input, against ``scan_clk`` (see
 `Timing budgets`_). The four-state simulation (``make xcheck-netlist``) found
 every control output known in all 320 cycles after both resets on the netlist
-of run 31.
+of run 32.
 
 Pins
 ----
 
 Every signal pin lies on the die edge. The table gives the pin centres of
-run 31 as the final DEF places them, in um from the die's south-west corner.
+run 32 as the final DEF places them, in um from the die's south-west corner.
 The die is 201.042 by 250.29 um. The pins and supply straps are those of
 releases 1.0 and 1.1 and have not moved since run 27.
 
@@ -274,7 +275,7 @@ Power
 -----
 
 The block's supply pins are its M7 straps, 18 for VDD and 19 for VSS in run
-31, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
+32, each 0.544 um wide and running from y 2.15 to 248.14 um. One strap of
 each net lies every 10.8 um across the block. Connect every strap.
 
 Two figures are given for the block's power at SS, and they count different
@@ -284,30 +285,30 @@ takes the Liberty power of every cell and SRAM of the final netlist, with
 its parasitics and the activity of the testbench's ``workload`` run, and
 adds the specification's 2.0 and 1.2 mW to each SRAM. Its IR drop check
 loads the grid with the same sum. The figures below are those of the power and
-drop checks of ``signoff run signoff/redstart_dpc_eco2.toml`` on run 31
-(commit d5642cc), which passed in the whole sign-off run of that commit.
+drop checks of ``signoff run signoff/redstart_dpc_eco2.toml`` on run 32,
+which passed in its whole sign-off run.
 
 ==================================== ============== =====================
-Part                                 Specification  Sign-off, run 31
+Part                                 Specification  Sign-off, run 32
 ==================================== ============== =====================
 16 x ``fakeram_256x64``              32.0 mW        62.9 + 32.0 mW
 16 x ``fakeram7_256x34``             19.2 mW        62.8 + 19.2 mW
-every other cell                     40 mW          36.9 mW
-total                                91.2 mW        213.8 mW
-current on each rail at 0.63 V       144.8 mA       339.3 mA
+every other cell                     40 mW          39.5 mW
+total                                91.2 mW        216.5 mW
+current on each rail at 0.63 V       144.8 mA       343.6 mA
 ==================================== ============== =====================
 
 Each SRAM draws 3.93 mW by its Liberty view, and 7.1 mW of the sign-off total
 is leakage. The SRAMs' part is an estimate, because they have a typical view
 only, and glitches are not counted, because the simulation has no cell
-delays. Plan the chip's supply for the sign-off figure, about 340 mA on each
+delays. Plan the chip's supply for the sign-off figure, about 345 mA on each
 rail. It counts the SRAMs' Liberty power and the specification's figures
 together and errs on the high side.
 
 The specification's limit of 3% static drop on each rail (18.9 mV) is the
 block's own share. It is measured from the block's M7 pins to its cells, with
 every M7 strap fed along its whole length. At the sign-off power above, run
-31 drops 2.36% on VDD (14.9 mV, at the meta SRAM of bank 14) and 1.38% on VSS
+32 drops 2.37% on VDD (14.9 mV, at the meta SRAM of bank 14) and 1.38% on VSS
 (8.7 mV, at the meta SRAM of bank 1). The drop of the chip's grid up to those
 pins adds to it, so the chip must deliver the supply to the block's M7 pins
 within what the SoC's budget leaves after the block's 3%.
@@ -318,12 +319,12 @@ millivolts. The drop along a strap between two feed points counts in the
 chip's share. The table estimates it for a strap of 0.735 ohm/um (0.40 ohm a
 square at 0.544 um) that carries the current of the 10.8 um wide column
 around it. The estimate rests on the per-cell sign-off power and the
-placement of run 27 (212.8 mW), not on run 31. The SRAMs, which draw 177 mW
-in runs 27 and 31, are placed in run 31 as in run 27. The logic of run 31 is
-placed anew, and its power is 1.0 mW above run 27's. The bank array (x 48.3 to 198.9 um, y 2.2 to 171.8 um) draws
-11.4 uA/um2 on average. The worst strap is the VDD strap at x 160.8 um, which
-runs over the meta SRAMs of one bank column and carries the column's current
-as it lies along the strap.
+placement of run 27 (212.8 mW), not on run 32. The SRAMs, which draw 177 mW
+in runs 27 and 32, are placed in run 32 as in run 27. The logic of run 32 is
+placed anew, and its power is 3.7 mW above run 27's. The bank array (x 48.3
+to 198.9 um, y 2.2 to 171.8 um) draws 11.4 uA/um2 on average. The worst
+strap is the VDD strap at x 160.8 um, which runs over the meta SRAMs of one
+bank column and carries the column's current as it lies along the strap.
 
 ============================= ====================== ======================
 Feed points on every M7       Bank array average     Worst strap
@@ -342,16 +343,15 @@ Scan
 ----
 
 The block has full scan in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. In run 31 they hold 24,983 SDFH flip-flops: chains 2, 4,
-6, 9, 11, 13 and 15 hold 1,562 and the others 1,561. The SRAMs are not
-scanned.
+``scan_out[i]``. In run 32 they hold 25,003 SDFH flip-flops: chains 0, 3,
+6, 9 and 12 hold 1,562 and the others 1,563. The SRAMs are not scanned.
 
 An SDFH cell drives QN, the inverse of SI, along the chain. A chain of odd
-length therefore returns its pattern inverted. Expect the chains of 1,561
+length therefore returns its pattern inverted. Expect the chains of 1,563
 flip-flops to shift out the inverse of what you shifted in, and the chains of
-1,562 to shift it out unchanged. One full load takes 1,562 ``scan_clk``
+1,562 to shift it out unchanged. One full load takes 1,563 ``scan_clk``
 cycles, 15.6 us at 10 ns. ``make scan-flush`` shifted a pattern through
-every chain of the netlist of run 31 and found each with that length and
+every chain of the netlist of run 32 and found each with that length and
 polarity.
 
 ====== ============== ============ ============================================
@@ -492,21 +492,21 @@ SS and FF. A file can name only one, so the file names, for each clock, the
 register whose early and late arrivals at SS and at FF differ from those of
 sign-off's registers there by the most nearly constant amount, and shifts
 every delay that counts from it by the middle of that range. The header of
-each file gives the shift and the largest gap left. In run 31 these are:
+each file gives the shift and the largest gap left. In run 32 these are:
 
 ======== ====== ===================================================== ========= ========
 Mode     Clock  Reference pin                                         Shift     Gap
 ======== ====== ===================================================== ========= ========
-func     core   ``g_bank[13].u_bank.g_slot[1].stored[5]$_DFF_P_/CLK`` 4.554 ps  0.248 ps
-func     cfg    ``u_regs.read_address[1]$_DFFE_PP_/CLK``              -0.046 ps 0.046 ps
-shift    scan   ``u_tracker.staged_line[85]$_DFF_P_/CLK``             -3.635 ps 0.086 ps
+func     core   ``g_bank[3].u_bank.compared_line[101]$_DFF_P_/CLK``   -6.623 ps 0.158 ps
+func     cfg    ``u_regs.counter_index[1]$_DFFE_PP_/CLK``             -0.248 ps 0.135 ps
+shift    scan   ``u_tap_fil.input_data[220]$_DFF_P_/CLK``             2.881 ps  0.153 ps
 ======== ====== ===================================================== ========= ========
 
 A few delays count from the mean clock arrival as a number, because a
 reference register behind their port would put the port ahead of its own
-reference: ``scan_clk`` in func (330.4 ps, and 543.4 ps late) and
-``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in shift (386.0
-ps, and 3,386.0 ps late). These numbers are the means at SS. None of these
+reference: ``scan_clk`` in func (478.6 ps, and 691.6 ps late) and
+``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in shift (534.7
+ps, and 3,534.7 ps late). These numbers are the means at SS. None of these
 ports has a timed path in its mode, so the number changes no slack at either
 corner.
 
@@ -514,18 +514,21 @@ corner.
 FF twice, once from the mode's own SDC read in OpenROAD as sign-off reads it
 and once from the plain file read alone in OpenSTA, on the same netlist and
 SPEF, and fails if any port's worst setup or hold slack differs by more than
-1 ps. On run 31 all 1,271 ports agreed in both modes at both corners, within
-0.248 ps (``make handoff check-views`` at commit 0211e2c).
+1 ps. On run 32 all 1,271 ports agreed in both modes at both corners, within
+0.158 ps (``make handoff`` and ``make check-views`` at commit ab16da0).
 
 In shift mode that comparison does not reach sign-off's own figures. With
 ``scan_en`` held at 1, OpenSTA passes no rising edge through the clock gates,
-so a session of OpenROAD or OpenSTA finds rising arrivals at only the 4,061
-registers outside the gates, of the 24,983. Both sides of the check, and the
-shift file's mean of 386.0 ps at SS, come from those registers. Sign-off
-times the gated registers too, and its mean at SS is 388.7 ps. The shift
-file's budgets therefore count from a register about 2.7 ps earlier than
+so a session of OpenROAD or OpenSTA finds rising arrivals at only the 4,081
+registers outside the gates, of the 25,003. Both sides of the check, and the
+shift file's mean of 534.7 ps at SS, come from those registers. Sign-off
+times the gated registers too, and its mean at SS is 535.0 ps. The shift
+file's budgets therefore count from a register about 0.3 ps earlier than
 sign-off's, and you should allow for that when you time the scan ports with
-the shift file.
+the shift file. In run 32 chain 5 begins at a gated register
+(``g_bank[1].u_bank.read_signature[0]``), so such a session finds no timed
+path from ``scan_in[5]`` at all. Sign-off times that port (hold slack 91.6
+ps at SS and 19.5 ps at FF), and the shift models carry its arcs.
 
 The timing models are written from copies of the constraints in
 ``constraints/`` without the ``set_driving_cell`` line (see `Abstract and
@@ -536,7 +539,7 @@ SRAM figures
 
 No port arc of the timing models passes through an SRAM. In run 28 no
 timing path ran from an input port to an SRAM pin, or from an SRAM to an
-output port. In sign-off's timing of run 31 the worst path into every SRAM
+output port. In sign-off's timing of run 32 the worst path into every SRAM
 pin starts at a register, and the worst path to every output port starts
 away from the SRAMs. The SRAMs' typical view stands in at SS and FF, so the
 following figures of the SS and FF models are estimates:
@@ -620,11 +623,11 @@ chip take its place.
 
 The arcs count from the clock at the block's pins, so they contain the block's
 clock tree. Each model gives the tree's delay from the clock pin to the
-registers as its clock tree paths. In the models of run 31 these are 229.9 to
-378.4 ps for ``core_clk`` and 349.0 to 363.8 ps for ``cfg_clk`` at SS, and
-141.4 to 240.7 ps and 199.8 to 209.0 ps at FF. The inputs therefore need a
-long hold after the clock edge at the pin (``req_valid`` 229.4 ps at SS and
-157.6 ps at FF), and your clock tree must deliver ``core_clk`` and ``cfg_clk``
+registers as its clock tree paths. In the models of run 32 these are 318.1 to
+532.8 ps for ``core_clk`` and 512.0 to 528.8 ps for ``cfg_clk`` at SS, and
+187.6 to 305.2 ps and 269.6 to 280.9 ps at FF. The inputs therefore need a
+long hold after the clock edge at the pin (``req_valid`` 381.5 ps at SS and
+220.8 ps at FF), and your clock tree must deliver ``core_clk`` and ``cfg_clk``
 to the block's pins early by about the block's insertion delay. The setup and
 hold arcs include the block's 5% derate (10% on the SRAMs). The
 clock-to-output arcs and the tree delays do not. No arc contains the clock
@@ -651,11 +654,11 @@ The shift models are written the same way from
 ``scan_clk`` to every register, and every data port, ``scan_in`` and
 ``scan_out`` among them, has its arcs to ``scan_clk``. ``core_clk``,
 ``cfg_clk``, ``scan_mode`` and ``scan_en`` have none. Use them to time the
-scan chains at the chip. In the shift models of run 31 ``scan_in`` needs a
-hold of up to 316.7 ps after ``scan_clk`` at the block's pin at SS
-(``scan_in[0]``), and the largest hold arc is 327.8 ps (``req_addr[15]``),
-because the block's ``scan_clk`` tree is 293.1 to 446.5 ps deep there.
-``scan_out[0]`` follows ``scan_clk`` by 638.5 to 668.1 ps.
+scan chains at the chip. In the shift models of run 32 ``scan_in`` needs a
+hold of up to 444.2 ps after ``scan_clk`` at the block's pin at SS
+(``scan_in[1]``), and the largest hold arc is 489.5 ps (``snp_addr[31]``),
+because the block's ``scan_clk`` tree is 400.4 to 623.1 ps deep there.
+``scan_out[0]`` follows ``scan_clk`` by 735.5 to 768.8 ps.
 
 The SRAMs have a typical view only, which stands in at all three corners, so
 every arc on a path through an SRAM is an estimate. The wires are those of the
@@ -675,17 +678,17 @@ and LVS decks apply unchanged.
 What was not measured
 ---------------------
 
-The figures of run 31 above come from single measurements on its layout, and
+The figures of run 32 above come from single measurements on its layout, and
 some were not taken at all:
 
 * The insertion delays, the slacks between ``cfg_clk`` and ``core_clk`` and
   the mux arrivals come from the flow's extraction. The mean arrivals and
-  the reset paths come from sign-off's timing of run 31 (``signoff run
-  signoff/redstart_dpc_eco2.toml --only slack,electrical,routing``).
+  the reset paths come from the timing of run 32 in its whole sign-off run
+  (``signoff run signoff/redstart_dpc_eco2.toml``).
 * The hold that the inputs miss without ``clock_tree_built`` was measured on
   run 28 only.
 * The feed spacing estimates rest on the per-cell power and placement of
-  run 27. Run 31's sign-off gave 1.0 mW more in all, the same SRAM power and
+  run 27. Run 32's sign-off gave 3.7 mW more in all, the same SRAM power and
   the same drop to within 0.01%.
 * No chip grid, chip clock tree or chip-level timing was run with the block,
   and the feed spacing figures are estimates that leave the M6 straps out.

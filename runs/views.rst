@@ -679,51 +679,65 @@ must, among them::
 No chip-level flow read the folder, and the models' clock tree paths and
 SRAM arcs rest on the SRAMs' typical view, as for run 28.
 
-Hand-off of ECO 2 (run 31)
+Hand-off of ECO 2 (run 32)
 --------------------------
 
-The clean clone's ``make signoff`` at commit d5642cc rebuilt run 31 in
-``build/eco2/flow`` (DEF checksum a6189339, the same as the working tree's)
-and built its hand-off folder in the views step, in 2,302 s with four
-threads a session. ``make check-views`` then ran in a lane beside the whole
-sign-off and failed after 4,512 s, in shift mode only::
+Run 32 was laid out in ``build/eco2/flow`` of the working tree from the
+sources of commit 495660b (DEF checksum 3b81ad81). ``make handoff`` built its hand-off folder
+in 2,954 s with four threads a session, as the first step of a run of the
+checks beside the whole sign-off of the same layout. ``make check-views`` and
+``make check-views-bad`` then ran in a lane of that run with two threads a
+session and passed in 6,074 s and 907 s. The manifest names commit ab16da0,
+dirty with ``runs/eco2.rst`` changed. Neither differs from 495660b in what the
+layout and the views are built from. The abstract has the checksum of release
+1.0's (``8ec493b56bbe4844``), since pins and outline have not moved.
 
-    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.4949 ps (setup, scan_out[6])
-    compare_port_slack: FAIL: shift/SS: hold slack differs from sign-off's by more than 1 ps at 1204 ports: axi_araddr[10] (89.8 against 88.8), ...
-    compare_port_slack: FAIL: shift/FF: hold slack differs from sign-off's by more than 1 ps at 1204 ports: axi_araddr[10] (36.4 against 37.6), ...
+The plain SDC files take these reference pins and shifts::
 
-The plain shift file counted from ``u_req_tap.request[0]``, the register
-whose arrivals came nearest those of the registers that the mode's own SDC
-takes at SS and FF, and that was 1.27 ps away at one of them (0.73 ps in run
-30). Only the 4,061 registers outside the clock gates are candidates, since
-no others have a rising arrival in shift mode in the session. Commit 0211e2c
-therefore chooses the register whose gaps to those registers span the
-narrowest range and shifts every delay that counts from it by the middle of
-that range. The views of the clone were copied into ``build/eco2/flow`` of
-the working tree, whose DEF is the same, and ``make handoff check-views``
-and ``make check-views-bad`` ran there with two threads a session, beside
-the clone's sign-off::
+    views_sdc: core_clk reference pin g_bank[3].u_bank.compared_line[101]$_DFF_P_/CLK, delays shifted by -6.623 ps, then 0.158 ps at most from the arrivals of SS g_bank[14].u_bank.g_slot[0].stored[62]$_DFF_P_/CLK, FF g_bank[7].u_bank.g_slot[1].stored[50]$_DFF_P_/CLK
+    views_sdc: cfg_clk reference pin u_regs.counter_index[1]$_DFFE_PP_/CLK, delays shifted by -0.248 ps, then 0.135 ps at most from the arrivals of SS u_regs.w_data[16]$_DFFE_PP_/CLK, FF u_regs.aw_word[5]$_DFFE_PP_/CLK
+    views_sdc: scan_clk reference pin u_tap_fil.input_data[220]$_DFF_P_/CLK, delays shifted by 2.881 ps, then 0.153 ps at most from the arrivals of SS u_tracker.lost_pending[13]$_DFF_P_/CLK, FF u_tracker.g_entry[14].u_entry.loaded_reclaim_snp_next$_SDFF_PP0_/CLK
 
-    views_sdc: core_clk reference pin g_bank[13].u_bank.g_slot[1].stored[5]$_DFF_P_/CLK, delays shifted by 4.554 ps, then 0.248 ps at most from the arrivals of SS g_bank[8].u_bank.reading_line[62]$_DFF_P_/CLK, FF g_bank[15].u_bank.g_slot[3].stored[10]$_DFF_P_/CLK
-    views_sdc: cfg_clk reference pin u_regs.read_address[1]$_DFFE_PP_/CLK, delays shifted by -0.046 ps, then 0.046 ps at most from the arrivals of SS u_regs.read_address[1]$_DFFE_PP_/CLK, FF u_regs.counter_value[6]$_DFFE_PP_/CLK
-    views_sdc: scan_clk reference pin u_tracker.staged_line[85]$_DFF_P_/CLK, delays shifted by -3.635 ps, then 0.086 ps at most from the arrivals of SS u_tracker.refused_line[99]$_DFF_P_/CLK, FF u_tracker.g_entry[7].u_entry.key2_expect[0]$_DFFE_PP_/CLK
-    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.2484 ps (setup, dat_fil_check[0])
-    compare_port_slack: func/FF: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.0859 ps (setup, flt_data_err)
-    compare_port_slack: shift/SS: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.0860 ps (setup, axi_araddr[4])
-    compare_port_slack: shift/FF: 1271 ports, 1205 with setup and 1205 with hold paths, largest difference 0.0857 ps (hold, axi_araddr[10])
-    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.2484 ps (func/SS setup dat_fil_check[0])
+The SS and FF registers of ``core_clk`` and ``cfg_clk`` are those that
+sign-off's slack check on run 32 took (``nearest`` in its ``sta.tsv``). The
+delays that count from the mean arrival as a number are 478.55 ps for
+``scan_clk`` in the func file, which is sign-off's mean, and 534.73 ps for
+``core_clk``, ``cfg_clk``, ``scan_mode`` and ``scan_en`` in the shift file.
+The shift sessions found rising arrivals at 4,081 of the 25,003 register
+clock pins (``wrote ... shift.SS.arrivals, 4081 clock pins``). They are 20
+more than in run 31, because the 20 flip-flops that patch 9b adds to the
+tracker entries (``reclaim_at_complete``) lie outside the clock gates.
 
-The other checks passed in both runs: 62 checks on the func models and 59
-on the shift models, both SPEF files annotating all 133,300 nets with wires
-(365 have none, 185.22 pF in all), both SDC files read on the netlist
-without a missing object, and no shape on M8, M9, V7, V8 or V9 in the GDS.
-The model figures are given in the integration notes. ``make
-check-views-bad`` passed in the working tree, each of its ten damaged copies
-failing as it must.
+The comparison with sign-off's own constraints::
+
+    compare_port_slack: func/SS: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.1577 ps (hold, dat_fil_check[10])
+    compare_port_slack: func/FF: 1271 ports, 1236 with setup and 1234 with hold paths, largest difference 0.1578 ps (setup, flt_poison_err)
+    compare_port_slack: shift/SS: 1271 ports, 1204 with setup and 1204 with hold paths, largest difference 0.1534 ps (setup, axi_awaddr[3])
+    compare_port_slack: shift/FF: 1271 ports, 1204 with setup and 1204 with hold paths, largest difference 0.1529 ps (setup, axi_araddr[3])
+    compare_port_slack: PASS: 5084 ports in 4 pairs of mode and corner, largest difference 0.1578 ps (func/FF setup flt_poison_err)
+
+The other checks passed: 62 checks on the func models and 59 on the shift
+models, both SPEF files annotating all 142,324 nets with wires (361 have
+none, 198.18 pF in all), both SDC files read on the netlist without a missing
+object, and no shape on M8, M9, V7, V8 or V9 in the GDS. The model figures
+are given in the integration notes. ``make check-views-bad`` failed each of
+its ten damaged copies as it must, among them::
+
+    check-views-bad: delay case failed as expected: compare_port_slack: FAIL: func/SS: setup slack differs from sign-off's by more than 1 ps at 1 port: flt_data_err (132.8 against 142.9)
+    check-views-bad: procedure case failed as expected: port_slack: FAIL: .../redstart_dpc.func.sdc line 752 is no plain constraint (invalid command name "at_mean_arrival")
+    check-views-bad: gds case failed as expected: check_gds_layers: FAIL: M8 holds 1 shape on 80/0
 
 The check compares the plain files with the mode's own SDC read in
 OpenROAD, and in shift mode both see only the registers outside the clock
-gates. Sign-off times the gated registers as well, so its mean ``scan_clk``
-arrival at SS is 388.7 ps against the session's 386.0 ps, and the shift
-file's budgets count from a register about 2.7 ps earlier than sign-off's.
-No check measures that difference port by port.
+gates. Sign-off's mean ``scan_clk`` arrival at SS is 535.05 ps against the
+session's 534.73 ps, so the shift file's budgets count from a register about
+0.3 ps earlier than sign-off's (2.7 ps in run 31). No check measures that
+difference port by port.
+
+In shift mode one port fewer has a timed path than in run 31 (1,204 against
+1,205). Chain 5 now begins at ``g_bank[1].u_bank.read_signature[0]``, a
+register behind a clock gate, so neither side of the comparison finds a path
+from ``scan_in[5]``, and the check does not cover that port. Sign-off's own
+timing of the shift mode does (hold slack 91.6 ps at SS and 19.5 ps at FF),
+and the shift models carry its arcs (a hold of 424.7 ps at SS). No chip-level
+flow read the folder.
