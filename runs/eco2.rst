@@ -311,7 +311,9 @@ Run 32
 ------
 
 ``make eco`` (8 threads, 14 min) laid out the RTL of patches 1, 3, 7 and 9b
-at commit 495660b with the release flow and settings, unchanged:
+at commit 495660b with the release flow and settings, unchanged. A clean
+clone of commit ab16da0 laid it out again to the same DEF (sha256
+``3b81ad81...``, ``runs/signoff_eleventh.rst``):
 
 =============================== ======================== ==========================
 Figure                          Run 31 (patches 3 and 7) Run 32 (patches 3, 7, 9b)
